@@ -1,0 +1,69 @@
+// RM_IHPSG13_1P_512x32_c2_bm_bist with read capture and MBIST compare
+module sram_512x32 (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  input  wire        men,
+  input  wire        wen,
+  input  wire        ren,
+  input  wire [8:0] addr,
+  input  wire [31:0] din,
+  output wire [31:0] dout,
+
+  input  wire        bist_en,
+  input  wire        bist_men,
+  input  wire        bist_wen,
+  input  wire        bist_ren,
+  input  wire [8:0] bist_addr,
+  input  wire [31:0] bist_din,
+  input  wire        cmp_en,
+  input  wire [31:0] cmp_data,
+  input  wire        fail_clear,
+  output wire        fail
+);
+
+  wire [31:0] macro_dout;
+  reg  [31:0] dout_q;
+  reg        fail_q;
+
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(wen),
+    .A_REN(ren),
+    .A_ADDR(addr),
+    .A_DIN(din),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM({32{1'b1}})
+  );
+
+  // read capture beside the pins
+  always @(posedge clk) begin
+    dout_q <= macro_dout;
+  end
+
+  assign dout = dout_q;
+
+  // sticky compare result
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_q <= 1'b0;
+    end else if (fail_clear) begin
+      fail_q <= 1'b0;
+    end else if (cmp_en && (dout_q != cmp_data)) begin
+      fail_q <= 1'b1;
+    end
+  end
+
+  assign fail = fail_q;
+
+endmodule
