@@ -1,0 +1,29 @@
+# Teide-SGW build and checks
+
+SIGNOFF_CONFIG := signoff/teide_sgw.toml
+PYTHON ?= python3
+
+.PHONY: all ci bench signoff-function early model model-test unit floorplan-check signoff clean
+
+all: bench
+
+# function checks of sign-off (testbench, mutants) on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+# reference model tests
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# Murphi models, outside CI
+model:
+	bash model/run_models.sh
+
+# unit benches of the RTL
+unit:
+	bash tests/unit/run_all.sh
+
+-include flow/flow.mk

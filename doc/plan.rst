@@ -1,0 +1,1042 @@
+Teide-SGW design plan
+=====================
+
+Teide-SGW is the safety gateway between the zone switch and the PCIe
+controller of the zonal controller. It takes Ethernet frames on a 64-bit
+AXI4-Stream, checks the AUTOSAR E2E Profile 4 protection of each frame against
+the state of its stream, keeps the frame in a 32 KB page buffer until the
+verdict is known, and writes it into a per-stream ring of 2 KB slots in host
+memory as PCIe posted writes. Configuration arrives in band, as frames on a
+reserved stream. The block runs on core_clk (118 MHz, 8.474 ns) except for the
+TLP former and the credit port, which run on the PCIe controller's pcie_clk
+(125 MHz, 8.0 ns). It is built in IHP SG13G2 as one flat level, ``teide_sgw``,
+of about 31,000 standard cells and 14 SRAM macros.
+
+The ports, the configuration packet, the slot format and the outcome wherever
+two requests meet are given in "Teide-SGW interface". The signals between units
+are given in "Units and their interfaces".
+
+Data flow
+---------
+
+We follow one data frame through the block. The ingress port registers each
+beat and passes it through a two-entry skid buffer to the parser. The parser
+finds the E2E header at byte 14, or at byte 18 behind a VLAN tag, and realigns
+the frame into the stored stream: Length, Counter and Data ID in stored beat 0,
+then the data from beat 1. The stream ends at the E2E Length. The first
+CRC-32P4 engine runs over the stored stream at one beat per cycle.
+
+At the first stored beat the checker reads the stream's configuration and state
+words, and the buffer decides admission. An admitted frame's beats go to the
+banks as they arrive. Five cycles after the last beat the checker has compared
+the CRC, Data ID, length, counter window and deadline, drives ``vd_``, and hands
+the verdict and the descriptor fields to the buffer.
+
+The scoreboard keeps the frame until its stream has ring credit and no older
+frame of that stream is waiting, and then releases it. The egress reader
+follows the frame's descriptor and page links, streams the stored beats to the
+TLP builder and frees each page after its last beat. A second CRC-32P4 sees the
+same beats, and its result goes into the slot header, which tells the host
+whether the frame still matches its received CRC after its time in the buffer.
+The builder reads the stream's ring entry, writes a control word, the payload
+and the slot header into the crossing FIFO, and advances the ring's write
+count. On the pcie side the TLP former cuts each slot into Memory Write TLPs of
+at most 256 bytes on ``pw_``.
+
+Credit comes back on ``cr_`` in the pcie domain and crosses to the
+scoreboard's per-stream counters through an eight-entry flop FIFO.
+Configuration frames take the same path as data frames up to the checker.
+``config_unit`` keeps their records as the parser delivers them and applies
+them at a passing verdict. A configuration therefore does not wait behind the
+buffer or behind PCIe back-pressure.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Placed in
+   * - ``ingress_port``
+     - core
+     - ``ing_`` port registers, skid buffer, ``ing_tready`` pacing
+     - north band, under the ingress pins
+   * - ``frame_parser``
+     - core
+     - VLAN detection, E2E fields, realignment, length rules
+     - northwest
+   * - ``crc32p4`` (check)
+     - core
+     - CRC-32P4 at 64 bits a beat, a partial last beat in the next cycle
+     - northwest
+   * - ``e2e_checker``
+     - core
+     - configuration and state reads, checks, state write, ``vd_``
+     - northwest, above the configuration and state SRAMs
+   * - ``config_unit``
+     - core
+     - records of a configuration frame, applied at its verdict
+     - northwest
+   * - ``buffer_manager``
+     - core
+     - free pages, reservation, page links, descriptors, bank striping
+     - spine, under the link table
+   * - ``packet_buffer``
+     - core
+     - bank wrappers, per-bank write buffers, bank arbitration
+     - bank channels, arbitration in the spine
+   * - ``release_scoreboard``
+     - core
+     - entries, age matrix, credit counters, per-stream counts, admission
+     - spine
+   * - ``egress_reader``
+     - core
+     - descriptor and link walk, page freeing
+     - upper spine
+   * - ``crc32p4`` (recheck)
+     - core
+     - CRC-32P4 over the egress beats
+     - upper spine
+   * - ``tlp_builder``
+     - core
+     - ring entry, control word, slot header, crossing FIFO writes and
+       piece commits
+     - rows between the ring table and the crossing SRAMs, and the crossing
+       channel
+   * - ``tlp_former``
+     - pcie
+     - TLPs from the crossing FIFO onto ``pw_``
+     - crossing channel
+   * - ``credit_crossing``
+     - pcie to core
+     - ``cr_`` port registers and the credit FIFO
+     - north channel above the crossing SRAMs
+   * - ``mbist_controller`` (core)
+     - core
+     - March C- over four groups, the ``mbist_`` pins
+     - south end of the spine, beside the test pins
+   * - ``mbist_controller`` (pcie)
+     - pcie
+     - March C- over port B of the crossing SRAMs
+     - crossing channel
+   * - ``reset_control``
+     - both
+     - reset synchronizers, warning cycle, joint-reset handshake
+     - north band, beside the reset pins
+
+Kit cells and macros are instantiated only inside the wrappers ``sram_*``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Clock
+   * - packet banks
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 8
+     - 784.48 x 191.34
+     - core
+   * - link table
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - 416.64 x 191.34
+     - core
+   * - stream configuration, stream state, ring table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 3
+     - 784.48 x 64.36
+     - core
+   * - crossing FIFO, low and high 32 bits
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+     - port A core (write), port B pcie (read)
+
+Packet banks
+~~~~~~~~~~~~
+
+A page is 32 beats (256 bytes), and the 128 pages make the 32 KB buffer. Each
+page spreads over all eight banks, four words in each. Beat k of page p is
+stored in bank (p + k) mod 8 at word 4p + k / 8. Consecutive beats of a frame
+therefore walk across the banks one per cycle, on the ingress side and on the
+egress side alike.
+
+When the ingress and the egress need the same bank in one cycle, the egress
+read wins and the ingress beat waits in that bank's write buffer. Both sides
+step one bank per cycle. In the next cycle the egress has moved on and the
+buffered beat is written. The offset between the two walks changes only at a
+page or frame boundary, where either side can jump to any bank, the one it just
+used included, and each bank's buffer holds two beats for that case. A single
+buffer shared by all banks would not drain, since the egress blocks a different
+bank in each cycle and the backlog grows at each page change. An overflow of a
+bank write buffer is an error in the testbench.
+
+Link table
+~~~~~~~~~~
+
+Words 0 to 127 hold the next-page link of each page. Words 128 + 3p to
+130 + 3p hold the three descriptor words of the frame whose first page is p, so
+page 127's last descriptor word is word 511. Per frame the ingress side writes
+one link for each page after the first and three descriptor words, and the
+egress side reads the same number. That is 6 accesses in the 9 cycles of a
+64-byte frame and 16 in the 192 cycles of a 1,522-byte frame, well within the
+single port.
+
+Stream tables
+~~~~~~~~~~~~~
+
+The configuration, state and ring SRAMs hold one 64-bit word per stream,
+addressed by the stream index. Their fields are given in "Teide-SGW interface",
+section Configuration. No reset clears them. The enable, quota and state-valid
+flag of each stream are kept in flops that a core reset does clear, and a word
+that has not been written since power-up is not taken as valid. The checker
+reads the configuration and state words at the first stored beat and writes the
+state at the verdict. The builder reads the ring word at the start of a frame
+and writes back only the write count under the bit mask, and a ring write from
+a configuration frame in the same cycle keeps its base and size.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+The two 256x32 two-port macros form one FIFO of 256 words of 64 bits. The
+builder writes port A on core_clk and the former reads port B on pcie_clk. For
+one frame the FIFO holds a control word (slot address bits 63:11 and W), then
+the W payload words and the slot header, which is also their order in the
+slot.
+
+SRAM outputs
+~~~~~~~~~~~~
+
+The kit's Liberty at the slow corner (1.08 V, 125 C) gives a read access of
+6.4 to 6.5 ns for the 512-word macros at the clock slews and loads we expect
+(6.7 ns at the far corner of the table), and 5.2 to 5.3 ns for the 64- and
+256-word macros. What is left of the period after the access, 5% OCV on the
+macro's delay, the setup uncertainty and the 0.19 ns setup of
+``sg13g2_dfrbp_1``, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read access (ns)
+     - Left (ns)
+   * - 512x64, core
+     - 6.47
+     - 8.474 - 0.25 - 1.05 x 6.47 - 0.19 = 1.24
+   * - 512x32, core
+     - 6.43
+     - 1.28
+   * - 64x64, core
+     - 5.20
+     - 2.57
+   * - 256x32 port B, pcie
+     - 5.31
+     - 8.0 - 0.24 - 1.05 x 5.31 - 0.19 = 2.00
+
+About 1.2 to 1.3 ns after a bank or link read leaves no room for logic, so
+each SRAM output is captured in a flop beside its pin (the wrapper's ``dout``
+register) and used in the next cycle. A read presented in cycle c is therefore
+available in cycle c + 2. The capture flops sit in the channel rows within a
+few tens of microns of the pins, and the clock tree balances them with the
+macro clock pins. ``A_DLY`` and ``B_DLY`` are tied to 1 and the functional bit
+masks are all ones, except the ring table's.
+
+Ingress and check
+-----------------
+
+Line rate
+~~~~~~~~~
+
+The ingress takes one 64-bit beat per core cycle, 64 bits / 8.474 ns =
+7.55 Gb/s, against the target of 7.5 Gb/s. The margin is 0.7%. Over the
+workload run the block may refuse at most about one offered beat in 144. The
+switch leaves one idle cycle after each frame, and a frame of L bytes takes
+ceil(L / 8) + 1 cycles: nine for 64 bytes, 192 for 1,522 bytes. The workload
+run's ``FIGURE ingress_gbps`` counts the accepted beats over the cycles in which
+a beat was offered. Its sender leaves the idle cycle as the switch does, and the
+figure reads 7.55 Gb/s only if no offered beat is refused.
+
+Pacing
+~~~~~~
+
+``ing_tready`` enforces the idle cycle after each last beat and keeps the first
+beats of two frames at least nine cycles apart. A frame of 64 bytes or more is
+not held back by the second rule at line rate. For shorter frames it bounds the
+work in the checker. If frame A has its last beat in cycle t, its verdict is in
+cycle t + 5. The next frame B starts in cycle t + 2 at the earliest, and a
+third frame C nine cycles after B, in cycle t + 11 or later. At most two frames
+are in the checker at once, and the checker needs one forwarding path between
+them.
+
+Frame end and length
+~~~~~~~~~~~~~~~~~~~~
+
+The stored and checked stream ends at the E2E Length, P = Length - 12, and
+anything after it is discarded. A minimum-size Ethernet frame carrying a short
+E2E message has padding after the data (a Length of 20 in a 64-byte frame
+leaves 30 bytes of padding). The sender's CRC covers only the Length bytes, so
+a stream that ran to the end of the frame would fail the CRC and put the
+padding into the slot. A Length below 12 or beyond the received bytes is a
+LENGTH_ERROR. A frame cut at 1,522 bytes (too long, or no ``ing_tlast``) gets
+its own code, TRUNCATED. The host can then tell a framing fault on the switch
+side from a sender's bad Length. The cut also bounds each frame to its 2 KB
+slot and to the crossing FIFO.
+
+Verdict
+~~~~~~~
+
+The last beat is accepted in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - port register
+   * - 2
+     - realignment into the stored stream
+   * - 3
+     - CRC of the last full beat
+   * - 4
+     - partial bytes of the last beat and final XOR
+   * - 5
+     - CRC compare, Data ID, length, counter window and deadline, verdict
+       register driving ``vd_``
+
+``vd_valid`` is high in cycle 5, one cycle inside the bound of six. The
+workload run reports the largest distance as ``FIGURE verdict_cycles``, and
+with no contention it must read 5.
+
+Check hazard
+~~~~~~~~~~~~
+
+A frame's state is read at its first stored beat and written at its verdict.
+The next frame of the same stream can have its first beat two cycles after the
+last beat of the previous one, before that write. Every state or configuration
+write at a verdict is therefore also applied to the captured copy of a later
+frame of that stream still in the checker ("Teide-SGW interface", section
+Where requests meet). With at most two frames in the checker this is one
+bypass, and the per-beat CRC update and the window check stay one cycle each.
+
+Buffer and release
+------------------
+
+Pages and reservation
+~~~~~~~~~~~~~~~~~~~~~
+
+A stored frame takes 1 + ceil(P / 8) beats. The largest frame has
+P = 1,522 - 26 = 1,496 bytes, 188 beats, and needs six pages (188 / 32 =
+5.9). An admitted frame reserves six pages at its first beat and cannot run
+out of pages halfway, and the pages it did not use return at its last
+beat. Pages run out before entries: 32 entries of largest frames would need
+192 pages, and at most 21 such frames (126 pages) fit before the next one finds
+fewer than six free.
+
+Admission drops a frame rather than stall. A frame that finds no entry, fewer
+than six free pages, a full quota or a full uncovered share gets NO_ROOM and
+nothing of it is stored, while ingress moves on for the other streams and for
+configuration.
+
+Quotas
+~~~~~~
+
+A frame is admitted while its stream holds fewer pages than its quota, and then
+reserves six. A stream with quota q therefore holds at most q + 5 pages.
+Because a full buffer drops rather than stalls, the quotas may add up to more
+than 128 pages. Streams then share the free pages in arrival order, and a
+stream can be refused while it is below its quota. If q + 5 summed over all
+streams is at most 128, a stream below its quota always finds six free pages. A
+stream with quota 0 is refused all frames. A stream that sends 1,522-byte
+frames needs a quota of at least 7 to hold two of them at a time, and 6n - 5
+for n.
+
+Uncovered share
+~~~~~~~~~~~~~~~
+
+A frame is covered when its stream's frames already in the scoreboard are
+fewer than its ring credit. Without a limit, a stream whose host has stopped
+returning credit could fill the scoreboard with small frames. Thirty-two
+64-byte frames take all 32 entries but only 32 pages, well inside a quota of
+40, and all other streams then get NO_ROOM until that host returns credit.
+
+An uncovered frame is therefore admitted only while uncovered frames hold fewer
+than half of the entries and at most 58 pages before it, which is 64 with its
+own reservation, half of the 128. Covered traffic always keeps at least half of
+the entries and half of the pages against uncovered frames. An entry keeps the
+mark it got at admission until it is released.
+
+Scoreboard size
+~~~~~~~~~~~~~~~
+
+``SCOREBOARD_ENTRIES`` is the sizing parameter, 32 as planned and 16 to 48
+allowed. Its value is set from the first synthesis, see runs/. That synthesis
+picks the count that brings the design nearest 31,000 cells, and the cell
+estimate in this plan is corrected if the range cannot reach that figure. The
+entry count sets the burst absorbed under PCIe back-pressure, not the sustained
+rate. With ``pw_ready`` low and 64-byte frames at line rate, 32 entries and the
+16 frames the crossing FIFO can hold last 48 x 9 = 432 cycles (3.7 us) before
+the first NO_ROOM. With 1,522-byte frames the pages limit the burst to 21
+frames (34 us). The age matrix grows with the square of the entry count (496
+flops at 32 entries, 1,128 at 48).
+
+Egress
+------
+
+Slot layout and TLP order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot header sits in the slot's last 8 bytes, at offset 2,040, and the
+payload is right-aligned against it in whole 8-byte words, from offset
+2,040 - 8W with W = ceil(P / 8). The former sends the 8W + 8 bytes as TLPs in
+increasing address order with Relaxed Ordering clear, so the header is the last
+address written.
+
+PCIe does not make a multi-DW write atomic. If the header sat first in address
+order, a host polling it could see the new header while the rest of the same
+TLP still held the previous lap's bytes. With Relaxed Ordering clear, the
+updates of one write are observed in increasing address order, and later
+posted writes after earlier ones (PCI Express Base Specification, Update
+Ordering and Granularity Provided by a Write Transaction). A header at the
+highest address is seen last.
+
+The layout also suits the builder. The control word can be written as soon as
+a frame starts, the header is the last word and needs the recheck status,
+which exists only after the last payload word, and the FIFO order is the slot
+order. Because the slot ends on a 256-byte boundary, the TLP count is always
+ceil((8W + 8) / 256). A 1,522-byte frame (W = 187) starts at offset 544 and is
+sent as one TLP of 224 bytes and five of 256.
+
+Builder and crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The builder commits the crossing FIFO one TLP piece at a time. The core side
+passes ``commit_gray``, a Gray count of pieces that steps by one per commit,
+and the former starts a TLP as soon as its whole piece is committed, while the
+builder is still writing the rest of the frame. The former takes the piece
+sizes from the control word. The pcie side passes back ``sent_gray``, a Gray
+count of frames sent in full, and the core keeps the word counts of up to 16
+frames in flight to know the free space.
+
+Whole-frame commits would not keep up. A 1,522-byte frame takes W + 2 = 189 of
+the 256 words and frees them only when it has been sent. While the former sends
+it, the builder can write only 67 words of the next frame, and the former then
+waits for the other 122 words before it can start that frame. One frame then
+takes 200 x 8.0 + 122 x 8.474 = 2,634 ns against the 192 x 8.474 = 1,627 ns of
+its arrival, about 62% of line rate.
+
+Egress, core side
+~~~~~~~~~~~~~~~~~
+
+Per frame the builder writes W + 2 words: the control word in the cycle of
+stored beat 0, the W payload words, and the header. The recheck CRC finishes
+two cycles after the last payload beat. The builder keeps the header's word
+free, writes the next frame's control word meanwhile, and fills the header in
+when the recheck status is ready. The header's piece commits two cycles late,
+and no write cycle is lost. For an untagged frame W <= ceil((L - 26) / 8) <=
+ceil(L / 8) - 3, and the W + 2 writes fit into the ceil(L / 8) + 1 ingress
+cycles with at least two to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (bytes)
+     - W
+     - FIFO writes (W + 2)
+     - Ingress cycles
+     - Spare
+   * - 64
+     - 5
+     - 7
+     - 9
+     - 2
+   * - 1,299
+     - 160
+     - 162
+     - 164
+     - 2
+   * - 1,522
+     - 187
+     - 189
+     - 192
+     - 3
+
+A VLAN tag shortens the payload by four bytes and does not reduce the spare
+cycles. The reader uses them to prefetch the next descriptor and each next
+page link, and the builder has no structural bubble.
+
+The bank write side has more room. A frame stores 1 + W beats, at least two
+fewer than it arrives in: a 64-byte frame arrives in eight beats and stores
+six, which leaves three of its nine cycles for the bank write buffers to catch
+up, and a 1,522-byte frame leaves four.
+
+Egress, pcie side
+~~~~~~~~~~~~~~~~~
+
+A frame is 2W + 2 data DWs in ceil((8W + 8) / 256) TLPs. With a 4DW header
+each TLP costs two header beats, and the former needs
+(W + 1) + 2 x ceil((8W + 8) / 256) beats of 8.0 ns, against
+(ceil(L / 8) + 1) x 8.474 ns for the frame's arrival. Each piece holds a whole
+number of 8-byte words and therefore an even number n of data DWs. A 3DW header
+then costs the same beats, ceil((3 + n) / 2) = 2 + n / 2, and is never slower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (bytes)
+     - W
+     - TLPs
+     - Beats
+     - Sent (ns)
+     - Arrival (ns)
+     - Margin
+   * - 64
+     - 5
+     - 1
+     - 8
+     - 64.0
+     - 76.3
+     - 16.1%
+   * - 1,299
+     - 160
+     - 6
+     - 173
+     - 1,384.0
+     - 1,389.7
+     - 0.41%
+   * - 1,522
+     - 187
+     - 6
+     - 200
+     - 1,600.0
+     - 1,627.0
+     - 1.66%
+
+Across 64 to 1,522 bytes the margin dips each time a frame needs one more TLP:
+0.87% at 787 bytes (the first with four TLPs), 0.59% at 1,043 (five) and 0.41%
+at 1,299 to 1,304 (six), the smallest. A VLAN tag only raises it. At 1,299
+bytes the margin is 5.7 ns per frame, less than one pcie beat. The former must
+therefore read control words ahead and send back-to-back TLPs with no idle
+beat. It is still far above the tolerance of a PCIe reference clock.
+
+Crossing FIFO occupancy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame's words return to the builder only when the whole frame has been sent,
+so at 1,522 bytes the FIFO holds the frame being sent (189 words) plus what the
+builder writes of the next one meanwhile. With piece commits the former trails
+the builder by about one piece. Sending the last piece of a frame takes 34 beats
+(272 ns), its commit needs up to three pcie cycles to arrive (24 ns), and the
+sent count up to three core cycles to return (25 ns). In those 321 ns, 38 core
+cycles, the builder writes at most 38 words, and the FIFO peaks near
+189 + 38 = 227 words.
+
+If the FIFO does fill, as it will under back-pressure on ``pw_``, the former
+still has work. At most one piece is open, up to 33 words (a control word and
+32 data words). The frames already sent but not yet reported back hold at most
+one 1,522-byte frame and a few words more, because the report takes about
+three core cycles. Whenever the builder is held, at least
+256 - 33 - 192 = 31 words of committed pieces are waiting for the former. The
+limit of 16 frames in flight binds first for small frames (16 x 7 = 112 words
+at 64 bytes) and covers the crossing's round trip, about 130 ns or two 64-byte
+frames, many times over.
+
+Budget summary
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Derived
+     - Target
+   * - ingress
+     - 7.55 Gb/s, one beat per 8.474 ns
+     - 7.5 Gb/s
+   * - verdict
+     - 5 cycles after the last beat
+     - at most 6
+   * - bank write side
+     - at least 3 spare cycles per frame
+     - no ingress stall
+   * - egress, core side
+     - at least 2 spare cycles per frame
+     - line rate
+   * - egress, pcie side
+     - margin 0.41% or more (16.1% at 64 bytes, 1.66% at 1,522)
+     - positive at every size
+   * - crossing FIFO
+     - peak about 227 of 256 words at 1,522 bytes
+     - no throughput loss
+   * - SRAM capture
+     - 1.2 to 1.3 ns left after a 512-word read
+     - positive at the slow corner
+   * - pages
+     - 21 largest frames, six-page reservation
+     - no stall, drop on NO_ROOM
+
+Clocks and modes
+----------------
+
+core_clk (8.474 ns) clocks everything except the pcie domain and reaches all
+fourteen SRAMs' port A. pcie_clk (8.0 ns) clocks the TLP former, the credit
+port and its half of the credit FIFO, port B of the crossing SRAMs, the pcie
+MBIST controller and the synchronizers of core-side signals. Its tree stays in
+the northeast. The two clocks are asynchronous. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate`` and are open while ``scan_en`` is
+high.
+
+Each signal that crosses between the clocks is a Gray count or a level held
+long enough for a two-flop ``sync_cell``: the piece and frame counts of the
+crossing FIFO, the credit FIFO pointers (four bits each way), the MBIST start
+and results, the reset state and the joint-reset request and acknowledge. The
+crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of
+8.0 ns and ``set_false_path -hold``. The bound keeps the bits of one Gray step
+within one period of the faster clock, and a receiver cannot see bits of two
+steps at once. Hold has no meaning between asynchronous clocks. No multicycle
+or false path inside one clock is planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Constraints
+   * - ``func``
+     - core_clk 8.474 ns, pcie_clk 8.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``mbist_start`` 0
+     - constraints/func.sdc
+   * - ``shift``
+     - both 40 ns (25 MHz)
+     - ``test_mode`` 1, ``scan_en`` 1, ``mbist_start`` 0
+     - constraints/shift.sdc
+   * - ``mbist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - constraints/mbist.sdc
+
+Setup uncertainty is 250 ps on core_clk and 240 ps on pcie_clk, hold
+uncertainty 50 ps on both, in every mode. Setup is signed off at the slow
+corner (1.08 V, 125 C) with 5% OCV, hold at the slow and fast corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+Inputs are budgeted from the mean clock arrival at the port registers. The
+ingress inputs arrive 3.4 ns after the edge, which leaves 8.474 - 3.4 - 0.25 =
+4.8 ns for the wire from the pin, the register's setup and any clock skew.
+Outputs must be at the pin 3.2 ns before the next edge, which leaves 5.0 ns on
+core_clk and 4.6 ns on pcie_clk for the clock latency, the register and the
+wire into 15 fF. The port registers sit within about 100 um of their pins, so
+both budgets are loose. Test and MBIST pins have half the period (4.2 ns in
+``func``, 20 ns in ``shift``).
+
+Resets
+------
+
+Assertion and the warning cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin is synchronized in its own domain for assertion as well as for
+release: two synchronizer flops, then one register that drives the domain
+reset. The output of the synchronizer, ``rst_warn_n``, falls one cycle before
+the domain reset, and in that cycle the units stop committing to the crossing
+and writing the SRAMs.
+
+An asynchronous assertion would clear the builder's address and data
+registers at an arbitrary point in the cycle. The crossing SRAM, whose contents
+survive a lone core reset, could then see its address change inside the setup
+window of a write and overwrite a word of a committed frame. The ring table's
+write count, which also survives, could be corrupted the same way, and the
+retained ``commit_gray`` register could capture a changing input. With the
+assertion synchronized, the clear follows a clock edge as a timed recovery
+path, and the warning cycle has already set the enables and commit strobes
+idle. No retained flop or SRAM sees its inputs change inside a setup window.
+The price is that both clocks must run while a reset is asserted.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A lone reset must last 8 cycles of its own clock ("Teide-SGW interface",
+section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - pin sampled (the edge may just miss it, or the first flop settle late)
+     - 1
+   * - synchronizer
+     - 2
+   * - domain register, after the warning cycle
+     - 1
+   * - the other domain's view: two synchronizer flops, a sampling cycle and
+       the register that acts on it
+     - 4
+   * - total
+     - 8
+
+For a core reset the other domain's view is the pcie side's copy of the core
+reset, which drops ``cr_ready``. Four pcie cycles (32.0 ns) fit in four core
+cycles (33.9 ns). Nothing on the core side has to see a pcie reset alone, and
+its length is kept the same for the joint case. A joint reset needs both pins
+low together for 8 cycles of each clock, so that the core side sees both
+synchronized pins asserted at once, its copy of the pcie pin taking up to four
+core cycles like its own.
+
+A lone core reset also discards the credits accepted before ``cr_ready``
+fell for it. A credit accepted in the last pcie cycle before that reaches the
+core side about four core cycles later, which can be after a minimum-length
+core reset has ended. The credit crossing must therefore recognize such
+entries rather than rely on the reset still being asserted. Each credit entry
+carries one more bit, the pcie side's count of core resets modulo 2. The core
+flips its copy in the warning cycle of a core reset, the pcie side flips
+its copy in the cycle it drops ``cr_ready`` for that reset, and the core drops
+entries whose bit differs from the core's. Both bits are crossing state and
+are cleared only by a joint reset.
+
+What each reset clears
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table in "Teide-SGW interface", section Resets, gives what is seen at the
+ports. Behind it, a core reset alone clears ``ingress_port``,
+``frame_parser``, both ``crc32p4`` instances, ``e2e_checker``, ``config_unit``,
+``buffer_manager`` (all pages become free), the write buffers of
+``packet_buffer``, ``release_scoreboard`` with the credit counters, enables,
+quotas and state-valid flags, ``egress_reader``, the core MBIST controller and
+most of ``tlp_builder``. It keeps the crossing state: ``commit_gray``, the
+synchronized ``sent_gray``, the word counts of the frames in flight, the
+builder's open-frame record, the core-side credit FIFO pointer and the
+synchronizers of the pcie side's pointers. A pcie reset alone clears
+``tlp_former`` and the ``cr_`` port registers, and keeps the former's read
+position at the start of its current frame, its count of frames sent, the
+pcie-side credit FIFO pointer and the synchronizers of the core's pointers. A
+joint reset clears all of this, the retained crossing state included. No reset
+clears an SRAM.
+
+A lone core reset can cut off a frame whose first piece has already been
+handed over. The pcie side would send that piece and then wait for the rest
+forever, and the host's slot would not get its header. After the reset the
+builder therefore completes the open frame from its retained record, writing
+the remaining payload words as zeros and a slot header with code ABORTED. The
+former's protocol and the host ring stay intact.
+
+Joint reset
+~~~~~~~~~~~
+
+The crossing pointers are cleared only by a joint reset, through a request and
+acknowledge between the domains ("Units and their interfaces", section Reset
+control). The request and acknowledge flops have no asynchronous reset. If each
+domain cleared its pointers on its view of both pins, a short overlap of the
+pins could clear one side and not the other. The two sides would then disagree
+on the FIFO's contents, for example the core at 37 committed pieces and the
+pcie side at zero, and the former would send 37 pieces of stale words. With the
+handshake only the core decides, the pcie side clears only while it sees the
+request, and both stay in reset until the acknowledge has come back and fallen.
+A short overlap is taken either as two lone resets or as one joint reset, and
+both domains agree which.
+
+The handshake lengthens the release. After the later pin rises, the core needs
+about three cycles to see its pin, the pcie side three pcie cycles to see the
+request fall, and the core three more cycles to see the acknowledge fall, about
+ten core cycles in all. After a minimum overlap of eight cycles the request may
+still be on its way, which adds about ten more. A host should wait for
+``ing_tready`` rather than count cycles.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros cover 1.62 mm2, from the SIZE lines of the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Each (um2)
+     - Count
+     - Total (um2)
+   * - 512x64
+     - 150,102
+     - 8
+     - 1,200,819
+   * - 512x32
+     - 79,720
+     - 1
+     - 79,720
+   * - 64x64
+     - 50,489
+     - 3
+     - 151,467
+   * - 256x32, two-port
+     - 96,267
+     - 2
+     - 192,533
+   * - all
+     -
+     - 14
+     - 1,624,540
+
+The standard cells are estimated at 0.63 mm2, about 31,000 cells at 20 um2 on
+average, of which about a fifth are scan flops of 63 to 69 um2. This is an
+estimate until the first synthesis gives the real area. At 54% utilization,
+counted as cell and macro area over core area before placement repair, the core
+is (1.62 + 0.63) / 0.54 = 4.17 mm2, and with width 1.5 times height it is about
+2,502 by 1,668 um. ``flow/size_floorplan.tcl`` recomputes the outline from the
+synthesized netlist, and the outline is frozen with the RTL. If synthesis gives
+0.77 mm2 of cells, as it would with about 9,000 scan flops, the core grows to
+4.43 mm2, about 2,579 by 1,719 um. The macro columns and channels keep their
+sizes, and the spine and the north band take up the difference.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (core coordinates, um)
+     - Orientation
+   * - banks 0 to 3
+     - west column, flush west, y about 40, 301, 533 and 794
+     - MX, R0, MX, R0
+   * - banks 4 to 7
+     - east column, flush east, same heights
+     - MX, R0, MX, R0
+   * - stream configuration, stream state
+     - flush west above bank 3, y = 1,025 and 1,160
+     - MX, R0
+   * - ring table
+     - flush east above bank 7, y = 1,025
+     - MX
+   * - link table
+     - centred at the top of the spine, y = 1,025
+     - R0
+   * - crossing, low and high
+     - flush east, y = 1,224 and 1,431, 100 um under the north edge
+     - MX, R0
+
+The banks fill the south 59% of the core in two columns of 784.48 um. In each
+column they pair up with their pin edges facing a horizontal channel of 70 um
+(MX below, R0 above), where the capture registers, write buffers and MBIST
+compares sit. A strip of rows 40 um high runs under the southmost bank and
+between the two pairs, whose non-pin edges would otherwise meet. One column
+stacks 40 + 191.34 + 70 + 191.34 + 40 + 191.34 + 70 + 191.34 = 985 um, 59% of
+the height. Between the columns a spine 2,502 - 2 x 784.48 = 933 um wide runs
+the full height of the columns. It holds the buffer manager, scoreboard, egress
+reader and recheck, with the core MBIST controller at its south end beside the
+test pins.
+
+The north band above the columns is 683 um high. In the northwest the ingress
+port, parser, CRC and checker sit under their pins, with the configuration and
+state SRAMs paired on a 70 um channel below them. In the northeast the two
+crossing SRAMs sit one above the other over the east column (MX below, R0
+above), facing a 70 um channel that holds the builder's write side and the TLP
+former, and a 100 um channel along the north edge above them holds the ``pw_``
+and ``cr_`` port registers. The pcie domain stays small and local. The stack
+takes 100 + 136.97 + 70 + 136.97 = 444 um of the band. Side by side the two
+would cover 1,406 um of the width and leave 310 um of spine. The ring table
+sits under the stack beside the builder, and the link table at the top of the
+spine beside the scoreboard, with its pins facing south.
+
+The SRAMs block Metal1 to Metal4, and vertical routes go through the spine or
+beside a macro. The link table leaves passages of about 258 um on each side,
+and no channel narrows along its length. The floorplan script snaps every macro
+to the row and site grid. Halos are 2 um at the pin
+edges and 5 um at the sides, instead of the platform's 40 um, which would take
+most of each channel.
+
+Pins
+~~~~
+
+The north edge carries all 183 wide-interface pins, the clocks and the resets,
+west to east in the order of ``flow/pin_order.txt``. Over the 2,502 um edge the
+pitch is 13.7 um, and each group falls over the logic that serves it: the
+ingress pins over the northwest, the clocks and resets near the middle, and
+``cr_`` and ``pw_`` over the northeast. The order is provisional. The
+host-interface block's port list, from which the order must be transcribed, is
+not among the project's documents, and chip integration must confirm the order
+against it. The 36 test and MBIST pins sit on the south edge under the spine.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+Each bank channel serves two banks. The write buffers sit in the channel, so
+one write bus serves both banks, and the two banks' captured read words are
+merged there, since the egress reads one bank per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets along one bank channel
+     - Count
+   * - write data, shared
+     - 64
+   * - read data, merged
+     - 64
+   * - addresses, enables and write-buffer controls, 12 per bank
+     - 24
+   * - MBIST shared (``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_bit``,
+       ``cmp_bit``, ``fail_clear``)
+     - 14
+   * - MBIST per bank (``bist_en``, ``bist_men``, ``cmp_en``, ``fail``)
+     - 8
+   * - total
+     - 174
+
+A 70 um channel has 145 horizontal tracks on each of Metal3 and Metal5 at the
+platform's 0.48 um track pitch, 290 in all. The Metal5 power straps take about
+8% of theirs, which leaves about 278. The 174 nets run the full 784 um of the
+channel, since the pins spread along the whole macro edge, and would take 63%
+of those tracks, a little over half. Metal3 also carries the local wiring of
+the channel's cells. Metal5 over the two banks beside the channel adds
+almost 400 tracks each, less the straps over the macros. Long runs can pass
+over a bank and drop into the channel near their pins, and the channel's own
+tracks keep room to spare.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are 2% of the instances, a mix of gates and scan flops with their
+inputs tied, in groups placed before global placement. In the bank columns the
+rows are in the strips and channels, whose centres are 35 + 191.34 + 20 = 246 um
+apart. A point over a bank can then be 123 um from the nearest row. Along those
+rows the groups must then be at most 2 x sqrt(150^2 - 123^2) = 171 um apart, and
+we use 160 um (worst distance sqrt(80^2 + 123^2) = 147 um). In the spine and the
+north band a square grid of 200 um keeps each point within 141 um. That makes
+about 125 groups of five cells, an estimate until synthesis gives the instance
+count. The spare-cell reach script measures the distance on the final layout.
+
+Power grid
+----------
+
+The block grid uses three layers. Metal1 carries the follow-pin rails of the
+rows. Metal5 carries horizontal straps, 2 um wide, in VDD and VSS pairs at a
+75.6 um pitch over the rows and a 30 um pitch over the SRAMs. TopMetal1 carries
+vertical straps and the block's VDD and VSS pins. TopMetal2 belongs to the
+chip, and the block draws nothing on it.
+
+Each SRAM has its VDD!, VDDARRAY! and VSS! pins as upright Metal4 stripes. VSS!
+spans the whole macro, but VDD! spans only the 38.8 um next to the pin edge
+(47.0 um on the two-port macros) and VDDARRAY! the rest. The 30 um pitch puts a
+strap of each net over both bands in either orientation.
+
+Taps
+~~~~
+
+The chip's TopMetal2 feeds each rail at six taps, three in each of two rows
+at a quarter and three quarters of the core height, at a sixth, a half and five
+sixths of the width. Since W / 6 = H / 4 = 417 um, the taps sit on a square grid
+of 834 um at x = 417, 1,251 and 2,085 um and y = 417 and 1,251 um. They are the
+sources of the IR analysis. The TopMetal1 straps come in VDD and VSS pairs on a
+pitch of W / 30 (about 83 um), so that a pair is centred under each tap column.
+
+IR budget
+~~~~~~~~~
+
+The limit is 2% at 1.25 times the power of the workload run. Static drop scales
+with current, which makes it 1.6% at the workload's power, 19.2 mV per rail at
+1.20 V. The block is one level, and the chip's drop down to the taps comes
+out of the chip's share.
+
+For a first sizing we assume 100 mW in the workload (an estimate, with about
+30 to 40 mW in the SRAMs). That is 83 mA per rail and 13.9 mA per tap. A tap's
+current runs along its TopMetal1 strap, up to 417 um each way, and spreads
+sideways on Metal5 up to 417 um to the next tap column. Taking each path alone
+and the load as uniform:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+   * - tapped TopMetal1 strap, 10 um wide (2.1 mOhm/um): 6.9 mA each way,
+       falling to zero over 417 um
+     - 6.9 mA x 2.1 mOhm/um x 208 um = 3.0 mV
+   * - Metal5, 2 um straps at 75.6 um per net (0.103 Ohm/sq), 417 um of
+       sideways spread
+     - 6.8 mV
+   * - both
+     - about 10 mV of 19.2 mV
+
+The tapped strap is the weak point. At the platform's default of 2.2 um the
+same strap alone drops about 14 mV. The TopMetal1 straps are therefore 10 um
+wide, which TopMetal1 can afford because no signal uses it, and which also
+helps the kit's 25% minimum density of TopMetal1. The Metal1 rails and the
+denser straps over the SRAMs lower the sideways term. The drop on the routed
+design, with the workload run's activity, is recorded in runs/.
+
+Spare cells are placed before global placement, hold repair runs before
+routing, and decap fills at least half of the sites left free after routing.
+Each takes its sites at a different stage, so the three do not compete late in
+the flow.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan uses eight chains of kit scan flops (``sg13g2_sdfrbp_1``). Chains 0 to 6
+hold the core_clk flops and chain 7 the pcie_clk flops. No chain changes
+clock, and no lock-up latch is needed between the domains. The chain lengths
+come from the scan insertion and are recorded in runs/. Clock gates are open
+while ``scan_en`` is high. In ``test_mode`` each ``reset_sync`` passes its
+reset pin straight to the domain reset, and the reset pins control all flops
+during test. Both clocks shift at 25 MHz, and the test pins are budgeted at half
+that period. The SRAMs are not on the chains, but their capture registers are.
+
+MBIST
+~~~~~
+
+MBIST covers all fourteen macros through their BIST ports and reports one
+``mbist_fail`` bit per macro port. The groups are given in "Teide-SGW
+interface", section MBIST. They are sized to keep the SRAM power near the
+workload's, from the kit's typical Liberty energies (80 pJ per write and 69 pJ
+per read on a 512x64 bank, 26 to 50 pJ on the smaller macros). All figures are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SRAM power (mW)
+     - March C- cycles
+   * - banks 0 to 3, core
+     - 35
+     - 5,120
+   * - banks 4 to 7, core
+     - 35
+     - 5,120
+   * - link, configuration, state, ring, core
+     - 20
+     - 5,120
+   * - crossing port A, core
+     - 7
+     - 2,560
+   * - crossing port B, pcie
+     - 7
+     - 2,560
+   * - all fourteen at once, for comparison
+     - about 100
+     -
+
+The workload itself uses about 30 to 40 mW in the SRAMs: two bank accesses per
+cycle, one crossing write and one crossing read. March C- takes ten operations
+per word, and the smaller macros of a group idle while the address is beyond
+them. A run takes about 17,900 core cycles and 2,560 pcie cycles, about
+0.17 ms. The figure measured by ``+test=mbist`` is recorded in runs/.
