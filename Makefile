@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/teide_sgw.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench signoff-function early model model-test unit floorplan-check signoff clean
+.PHONY: all ci bench signoff-function early model model-test unit signoff clean
 
 all: bench
 
@@ -27,3 +27,10 @@ unit:
 	bash tests/unit/run_all.sh
 
 -include flow/flow.mk
+
+# sign-off's early check of constraints and taps on the CI placement
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out build/signoff-early
+
+# everything CI runs on a landing
+ci: model-test unit signoff-function place place-checks-bad check-floorplan check-floorplan-bad early

@@ -260,8 +260,9 @@ Verdicts
 
 ``vd_valid`` rises exactly five ``core_clk`` cycles after the cycle in which
 the last beat of a frame was accepted (the cut beat for a truncated frame), for
-every frame, data or configuration. Verdicts leave in ingress order, at most one
-every nine cycles.
+every frame, data or configuration. Verdicts leave in ingress order and at
+least two cycles apart. A one-beat frame that follows a long one gets its
+verdict two cycles after the long frame's.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +324,11 @@ every nine cycles.
      - Slot header only: a core reset cut the frame while it was being sent.
      - slot
 
-When several checks fail, the first in this order gives the code: TRUNCATED,
-LENGTH_ERROR, CRC_ERROR, DATA_ID_ERROR, COUNTER_REPEAT, COUNTER_JUMP, TIMEOUT.
-UNCONFIGURED is decided before NO_ROOM.
+When several checks fail, the first in this order gives the code:
+UNCONFIGURED, NO_ROOM, TRUNCATED, LENGTH_ERROR, CRC_ERROR, DATA_ID_ERROR,
+COUNTER_REPEAT, COUNTER_JUMP, TIMEOUT. A dropped frame (UNCONFIGURED or
+NO_ROOM) never changes the stream's state. The counter and received CRC of a
+runt are reported as zero.
 
 Counter window and timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +338,10 @@ Delta 0 gives COUNTER_REPEAT and delta above the stream's ``max_delta`` gives
 COUNTER_JUMP. The first frame after the stream is configured, or after a core
 reset, has no valid state and accepts any counter with no timeout check.
 
-A tick counter of 32 bits advances every 1,024 ``core_clk`` cycles. A frame of
+A tick counter of 32 bits advances every 1,024 ``core_clk`` cycles. It starts
+at zero when the core reset ends, so the tick of a verdict is floor(c / 1,024),
+where c counts the cycles from the first one after the reset to the
+``vd_valid`` cycle. A frame of
 a stream with valid state and a non-zero ``timeout`` gets TIMEOUT if
 (tick at its verdict − tick of the last accepted frame) mod 2^32 exceeds
 ``timeout``. Gaps of 2^32 ticks (10.3 hours) alias.
@@ -356,7 +362,11 @@ The data is a list of 1 to 8 records of 16 bytes. A frame whose payload length
 is not a multiple of 16, or which holds no record, more than 8 records or a
 record with an unknown target or index, gets CONFIG_REJECTED, as does one that
 fails any E2E check. A passing frame gets CONFIG_APPLIED and its records take
-effect at its verdict, in record order.
+effect at its verdict, in record order. The configuration stream's counter
+state follows the same rule as a data stream's, so a frame that passes its E2E
+checks but is rejected for a bad record still moves the counter. Ring records
+wait in the configuration unit's eight-entry queue until the builder takes
+them, and a frame whose records find that queue full gets CONFIG_REJECTED.
 
 .. list-table:: Record
    :header-rows: 1
@@ -420,7 +430,8 @@ of these hold, and otherwise gets NO_ROOM and nothing of it is stored:
   and at most 58 pages.
 
 A frame is covered if its stream's frames already in the scoreboard are fewer
-than its ring credit. An admitted frame reserves six pages. The pages it did not
+than its ring credit. A frame keeps the mark it got at admission until it is
+released, even if credit arrives meanwhile. An admitted frame reserves six pages. The pages it did not
 use return at its last beat, and the rest return as the egress reads them. A
 stream holds the pages of its frames from admission until they are released.
 
@@ -442,7 +453,10 @@ the ring size after it configures a ring, and each slot it frees afterwards.
 ``cr_ready`` is low while either domain is in reset, while the eight-entry
 credit FIFO is full, while ``mbist_start`` is high and after an MBIST run until
 the next reset. A credit return reaches the counter about four ``core_clk``
-cycles after it is accepted.
+cycles after it is accepted. Credits accepted before a core reset are dropped
+by the core side, even when they reach it after the reset has ended, so the
+host returns its credit again after every core reset. A credit accepted in the
+cycles just before a pcie reset may be lost in the same way.
 
 What the host receives
 ----------------------
@@ -525,8 +539,9 @@ On ``pw_`` the header and data DWs follow each other with no gap: beat 0 is
 {DW1, DW0}; with a 3DW header beat 1 is {data DW0, DW2}; with a 4DW header beat
 1 is {DW3, DW2} and data starts in beat 2. Data DW bits 7:0 hold the byte at
 the lowest address. ``pw_empty`` is set on the last beat when the DW count is
-odd. TLPs follow each other with no idle beat while ``pw_ready`` is high and
-frames are ready.
+odd, which is the case for every 3DW header and never for a 4DW one. Unused
+bits of a beat are zero. TLPs follow each other with no idle beat while
+``pw_ready`` is high and frames are ready.
 
 Resets
 ------
@@ -562,7 +577,8 @@ three cycles is discarded with everything else in flight.
 The crossing pointers and their synchronizers are cleared only by a joint
 reset. When the core domain sees both resets asserted, it asks the pcie domain
 to clear its side, and both domains stay in reset until the pcie side has
-confirmed and both pins are high. A shorter overlap is taken either as two lone
+confirmed and both pins are high. After a joint reset the core domain leaves
+reset about 20 ``core_clk`` cycles after the later pin rises. A shorter overlap is taken either as two lone
 resets or as a joint reset, and both domains always agree which.
 
 A core reset alone cuts off any frame being handed over to the pcie side. The

@@ -62,10 +62,15 @@ to a known value while both pins are low.
 Ingress and check (core)
 ------------------------
 
-``ingress_port`` registers the ``ing_`` ports and feeds ``frame_parser``
-through a two-entry skid buffer. ``frame_parser`` realigns the stored stream and
-extracts the E2E fields. ``crc32p4`` (first instance) runs over the stored
-stream. ``e2e_checker`` reads the configuration and state SRAMs at the first
+``ingress_port`` registers the ``ing_`` ports and feeds ``frame_parser``.
+Nothing behind it ever stalls, so it needs no skid buffer, and ``ing_tready``
+is a register whose input sees ``ing_tvalid`` and ``ing_tlast`` through a few
+gates so that it can fall in the cycle after a last beat. ``frame_parser``
+realigns the stored stream and extracts the E2E fields. ``crc32p4`` (first
+instance, inside the parser) runs over the stored stream a cycle ahead of
+``st_``, so that a last beat left over after ``ing_tlast`` still has its CRC by
+the verdict. ``st_first`` follows the first accepted beat by three cycles (a
+one-beat frame), four (untagged) or five (tagged). ``e2e_checker`` reads the configuration and state SRAMs at the first
 stored beat, checks at the last, writes the state and drives ``vd_``.
 ``config_unit`` holds the records of a configuration frame and applies them at
 its verdict. These units share signals among themselves as they choose.
@@ -149,7 +154,7 @@ pointers.
 
 Crossing FIFO words, in order for one frame: a control word, the W payload
 words, then the slot header. The control word holds the slot address bits 63:11
-and W. Pieces are the TLPs: piece 0 holds the control word and the words of the
+in bits 63:11 and W in bits 7:0. Pieces are the TLPs: piece 0 holds the control word and the words of the
 first TLP, and every later piece 32 words, the last ending with the header.
 
 Crossing signals (each through ``sync_cell``):
