@@ -585,7 +585,12 @@ A core reset alone cuts off any frame being handed over to the pcie side. The
 TLPs of it already handed over are sent, and after the reset the core side
 completes the slot with zero payload and a slot header whose code is ABORTED,
 so the host ring has no hole. Frames still in the buffer are lost, and the host
-must enable its streams and return its credit again.
+must enable its streams and return its credit again. The frames handed over
+before the reset still hold their slots, so the host waits until they have
+arrived (the crossing FIFO drains within about 2.3 us while ``pw_ready`` is
+high) and then returns, for each stream, the number of slots it has free,
+not the ring size. After a lone pcie reset the host returns again any credit
+it offered in the three ``pcie_clk`` cycles before the pin fell.
 
 After a joint reset, or after power-up, the host must configure every stream
 and ring before it sends data.
@@ -646,7 +651,7 @@ Where requests meet
      - The write goes first and the read follows in the next cycle.
    * - Checker read of a stream whose state or configuration is written later,
        while its frame is still in the checker
-     - Every state or configuration write to a stream is also applied to the
+     - Every write to the state or configuration SRAM is also applied to the
        captured copy of any later frame of that stream in the checker, so the
        verdict uses the newest value.
    * - Configuration write and checker read of the configuration SRAM in one cycle

@@ -38,7 +38,7 @@ module teide_sgw (
   output wire [15:0] mbist_fail
 );
 
-  localparam SCOREBOARD_ENTRIES = 32;
+  localparam SCOREBOARD_ENTRIES = 16;
 
   // scan chains are stitched after synthesis
   assign scan_out = 8'd0;
