@@ -87,8 +87,6 @@ module mbist_controller #(
   reg  [8:0]        bist_addr_q;
   reg               bist_bit_q;
   reg               expect_q;
-  reg  [MACROS-1:0] compare1;
-  reg               expect1;
   reg  [MACROS-1:0] cmp_en_q;
   reg               cmp_bit_q;
 
@@ -271,18 +269,14 @@ module mbist_controller #(
     end
   end
 
-  // compare two cycles after each read
+  // Compare one cycle after each read here and one more in the wrapper
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      compare1 <= {MACROS{1'b0}};
-      expect1 <= 1'b0;
       cmp_en_q <= {MACROS{1'b0}};
       cmp_bit_q <= 1'b0;
     end else begin
-      compare1 <= bist_men_q & {MACROS{bist_ren_q}};
-      expect1 <= expect_q;
-      cmp_en_q <= compare1;
-      cmp_bit_q <= expect1;
+      cmp_en_q <= bist_men_q & {MACROS{bist_ren_q}};
+      cmp_bit_q <= expect_q;
     end
   end
 

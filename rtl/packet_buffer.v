@@ -133,7 +133,7 @@ module packet_buffer (
         .bist_addr(bist_addr),
         .bist_din({64{bist_bit}}),
         .cmp_en(cmp_en[b]),
-        .cmp_data({64{cmp_bit}}),
+        .cmp_bit(cmp_bit),
         .fail_clear(fail_clear),
         .fail(bank_fail[b])
       );

@@ -21,7 +21,7 @@ module sram_2p_256x32 (
   input  wire [7:0]  a_bist_addr,
   input  wire [31:0] a_bist_din,
   input  wire        a_cmp_en,
-  input  wire [31:0] a_cmp_data,
+  input  wire        a_cmp_bit,
   input  wire        a_fail_clear,
   output wire        a_fail,
 
@@ -32,7 +32,7 @@ module sram_2p_256x32 (
   input  wire [7:0]  b_bist_addr,
   input  wire [31:0] b_bist_din,
   input  wire        b_cmp_en,
-  input  wire [31:0] b_cmp_data,
+  input  wire        b_cmp_bit,
   input  wire        b_fail_clear,
   output wire        b_fail
 );
@@ -43,6 +43,10 @@ module sram_2p_256x32 (
   reg  [31:0] b_dout_q;
   reg         a_fail_q;
   reg         b_fail_q;
+  reg         a_cmp_en_q;
+  reg         a_cmp_bit_q;
+  reg         b_cmp_en_q;
+  reg         b_cmp_bit_q;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(a_clk),
@@ -92,13 +96,35 @@ module sram_2p_256x32 (
 
   assign b_dout = b_dout_q;
 
+  // The expected bits come from the far MBIST controllers one cycle early and
+  // are registered here, so the compares are local to the macro.
+  always @(posedge a_clk or negedge a_rst_n) begin
+    if (!a_rst_n) begin
+      a_cmp_en_q <= 1'b0;
+      a_cmp_bit_q <= 1'b0;
+    end else begin
+      a_cmp_en_q <= a_cmp_en;
+      a_cmp_bit_q <= a_cmp_bit;
+    end
+  end
+
+  always @(posedge b_clk or negedge b_rst_n) begin
+    if (!b_rst_n) begin
+      b_cmp_en_q <= 1'b0;
+      b_cmp_bit_q <= 1'b0;
+    end else begin
+      b_cmp_en_q <= b_cmp_en;
+      b_cmp_bit_q <= b_cmp_bit;
+    end
+  end
+
   // sticky compare results
   always @(posedge a_clk or negedge a_rst_n) begin
     if (!a_rst_n) begin
       a_fail_q <= 1'b0;
     end else if (a_fail_clear) begin
       a_fail_q <= 1'b0;
-    end else if (a_cmp_en && (a_dout_q != a_cmp_data)) begin
+    end else if (a_cmp_en_q && (a_dout_q != {32{a_cmp_bit_q}})) begin
       a_fail_q <= 1'b1;
     end
   end
@@ -108,7 +134,7 @@ module sram_2p_256x32 (
       b_fail_q <= 1'b0;
     end else if (b_fail_clear) begin
       b_fail_q <= 1'b0;
-    end else if (b_cmp_en && (b_dout_q != b_cmp_data)) begin
+    end else if (b_cmp_en_q && (b_dout_q != {32{b_cmp_bit_q}})) begin
       b_fail_q <= 1'b1;
     end
   end

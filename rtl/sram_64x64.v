@@ -18,7 +18,7 @@ module sram_64x64 (
   input  wire [5:0] bist_addr,
   input  wire [63:0] bist_din,
   input  wire        cmp_en,
-  input  wire [63:0] cmp_data,
+  input  wire        cmp_bit,
   input  wire        fail_clear,
   output wire        fail
 );
@@ -26,6 +26,8 @@ module sram_64x64 (
   wire [63:0] macro_dout;
   reg  [63:0] dout_q;
   reg        fail_q;
+  reg        cmp_en_q;
+  reg        cmp_bit_q;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -54,13 +56,25 @@ module sram_64x64 (
 
   assign dout = dout_q;
 
+  // The expected bit comes from the far MBIST controller one cycle early and
+  // is registered here, so the compare is local to the macro.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_en_q <= 1'b0;
+      cmp_bit_q <= 1'b0;
+    end else begin
+      cmp_en_q <= cmp_en;
+      cmp_bit_q <= cmp_bit;
+    end
+  end
+
   // sticky compare result
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 1'b0;
     end else if (fail_clear) begin
       fail_q <= 1'b0;
-    end else if (cmp_en && (dout_q != cmp_data)) begin
+    end else if (cmp_en_q && (dout_q != {64{cmp_bit_q}})) begin
       fail_q <= 1'b1;
     end
   end

@@ -435,7 +435,7 @@ module teide_sgw (
     .bist_addr(bist_addr[5:0]),
     .bist_din({64{bist_bit}}),
     .cmp_en(cmp_en[9]),
-    .cmp_data({64{cmp_bit}}),
+    .cmp_bit(cmp_bit),
     .fail_clear(fail_clear),
     .fail(macro_fail[9])
   );
@@ -457,7 +457,7 @@ module teide_sgw (
     .bist_addr(bist_addr[5:0]),
     .bist_din({64{bist_bit}}),
     .cmp_en(cmp_en[10]),
-    .cmp_data({64{cmp_bit}}),
+    .cmp_bit(cmp_bit),
     .fail_clear(fail_clear),
     .fail(macro_fail[10])
   );
@@ -590,7 +590,7 @@ module teide_sgw (
     .bist_addr(bist_addr),
     .bist_din({32{bist_bit}}),
     .cmp_en(cmp_en[8]),
-    .cmp_data({32{cmp_bit}}),
+    .cmp_bit(cmp_bit),
     .fail_clear(fail_clear),
     .fail(macro_fail[8])
   );
@@ -750,7 +750,7 @@ module teide_sgw (
     .bist_addr(bist_addr[5:0]),
     .bist_din({64{bist_bit}}),
     .cmp_en(cmp_en[11]),
-    .cmp_data({64{cmp_bit}}),
+    .cmp_bit(cmp_bit),
     .fail_clear(fail_clear),
     .fail(macro_fail[11])
   );
@@ -780,7 +780,7 @@ module teide_sgw (
     .a_bist_addr(bist_addr[7:0]),
     .a_bist_din({32{bist_bit}}),
     .a_cmp_en(cmp_en[12]),
-    .a_cmp_data({32{cmp_bit}}),
+    .a_cmp_bit(cmp_bit),
     .a_fail_clear(fail_clear),
     .a_fail(macro_fail[12]),
     .b_bist_en(pcie_bist_en[0]),
@@ -790,7 +790,7 @@ module teide_sgw (
     .b_bist_addr(pcie_bist_addr[7:0]),
     .b_bist_din({32{pcie_bist_bit}}),
     .b_cmp_en(pcie_cmp_en[0]),
-    .b_cmp_data({32{pcie_cmp_bit}}),
+    .b_cmp_bit(pcie_cmp_bit),
     .b_fail_clear(pcie_fail_clear),
     .b_fail(pcie_macro_fail[0])
   );
@@ -815,7 +815,7 @@ module teide_sgw (
     .a_bist_addr(bist_addr[7:0]),
     .a_bist_din({32{bist_bit}}),
     .a_cmp_en(cmp_en[13]),
-    .a_cmp_data({32{cmp_bit}}),
+    .a_cmp_bit(cmp_bit),
     .a_fail_clear(fail_clear),
     .a_fail(macro_fail[13]),
     .b_bist_en(pcie_bist_en[1]),
@@ -825,7 +825,7 @@ module teide_sgw (
     .b_bist_addr(pcie_bist_addr[7:0]),
     .b_bist_din({32{pcie_bist_bit}}),
     .b_cmp_en(pcie_cmp_en[1]),
-    .b_cmp_data({32{pcie_cmp_bit}}),
+    .b_cmp_bit(pcie_cmp_bit),
     .b_fail_clear(pcie_fail_clear),
     .b_fail(pcie_macro_fail[1])
   );

@@ -244,7 +244,7 @@ module tb_buffer;
     .bist_addr(9'd0),
     .bist_din(32'd0),
     .cmp_en(1'b0),
-    .cmp_data(32'd0),
+    .cmp_bit(1'b0),
     .fail_clear(1'b0),
     .fail(link_fail)
   );
@@ -1274,12 +1274,11 @@ module tb_buffer;
         wait_cycles(1);
         bist_ren <= 1'b0;
         bist_men <= 8'h00;
-        wait_cycles(1);
         cmp_bit <= 1'b1;
         cmp_en <= 8'hff;
         wait_cycles(1);
         cmp_en <= 8'h00;
-        wait_cycles(1);
+        wait_cycles(2);
         if (bank_fail != 8'h00) begin
           fail("BIST compare failed on a good word");
         end
@@ -1288,12 +1287,11 @@ module tb_buffer;
         wait_cycles(1);
         bist_ren <= 1'b0;
         bist_men <= 8'h00;
-        wait_cycles(1);
         cmp_bit <= 1'b0;
         cmp_en <= 8'h0f;
         wait_cycles(1);
         cmp_en <= 8'h00;
-        wait_cycles(1);
+        wait_cycles(2);
         if (bank_fail != 8'h0f) begin
           fail("BIST compare missed a bad word");
         end

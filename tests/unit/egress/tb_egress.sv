@@ -169,7 +169,7 @@ module tb_egress;
     .men(ring_men), .wen(ring_wen), .ren(ring_ren), .addr(ring_addr),
     .din(ring_din), .bm(ring_bm), .dout(ring_dout),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(6'd0), .bist_din(64'd0), .cmp_en(1'b0), .cmp_data(64'd0),
+    .bist_addr(6'd0), .bist_din(64'd0), .cmp_en(1'b0), .cmp_bit(1'b0),
     .fail_clear(1'b0), .fail()
   );
 
@@ -179,10 +179,10 @@ module tb_egress;
     .b_clk(pcie_clk), .b_rst_n(pcie_rst_n), .b_men(xb_men), .b_ren(xb_ren),
     .b_addr(xb_addr), .b_dout(xb_dout[31:0]),
     .a_bist_en(1'b0), .a_bist_men(1'b0), .a_bist_wen(1'b0), .a_bist_ren(1'b0),
-    .a_bist_addr(8'd0), .a_bist_din(32'd0), .a_cmp_en(1'b0), .a_cmp_data(32'd0),
+    .a_bist_addr(8'd0), .a_bist_din(32'd0), .a_cmp_en(1'b0), .a_cmp_bit(1'b0),
     .a_fail_clear(1'b0), .a_fail(),
     .b_bist_en(1'b0), .b_bist_men(1'b0), .b_bist_wen(1'b0), .b_bist_ren(1'b0),
-    .b_bist_addr(8'd0), .b_bist_din(32'd0), .b_cmp_en(1'b0), .b_cmp_data(32'd0),
+    .b_bist_addr(8'd0), .b_bist_din(32'd0), .b_cmp_en(1'b0), .b_cmp_bit(1'b0),
     .b_fail_clear(1'b0), .b_fail()
   );
 
@@ -192,10 +192,10 @@ module tb_egress;
     .b_clk(pcie_clk), .b_rst_n(pcie_rst_n), .b_men(xb_men), .b_ren(xb_ren),
     .b_addr(xb_addr), .b_dout(xb_dout[63:32]),
     .a_bist_en(1'b0), .a_bist_men(1'b0), .a_bist_wen(1'b0), .a_bist_ren(1'b0),
-    .a_bist_addr(8'd0), .a_bist_din(32'd0), .a_cmp_en(1'b0), .a_cmp_data(32'd0),
+    .a_bist_addr(8'd0), .a_bist_din(32'd0), .a_cmp_en(1'b0), .a_cmp_bit(1'b0),
     .a_fail_clear(1'b0), .a_fail(),
     .b_bist_en(1'b0), .b_bist_men(1'b0), .b_bist_wen(1'b0), .b_bist_ren(1'b0),
-    .b_bist_addr(8'd0), .b_bist_din(32'd0), .b_cmp_en(1'b0), .b_cmp_data(32'd0),
+    .b_bist_addr(8'd0), .b_bist_din(32'd0), .b_cmp_en(1'b0), .b_cmp_bit(1'b0),
     .b_fail_clear(1'b0), .b_fail()
   );
 

@@ -197,7 +197,7 @@ module tb_mbist;
         .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(9'd0), .din(64'd0), .dout(),
         .bist_en(core_bist_en[m]), .bist_men(core_bist_men[m]), .bist_wen(core_bist_wen),
         .bist_ren(core_bist_ren), .bist_addr(core_bist_addr), .bist_din({64{core_bist_bit}}),
-        .cmp_en(core_cmp_en[m]), .cmp_data({64{core_cmp_bit}}), .fail_clear(core_fail_clear),
+        .cmp_en(core_cmp_en[m]), .cmp_bit(core_cmp_bit), .fail_clear(core_fail_clear),
         .fail(core_fail[m])
       );
     end
@@ -208,7 +208,7 @@ module tb_mbist;
     .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(9'd0), .din(32'd0), .dout(),
     .bist_en(core_bist_en[8]), .bist_men(core_bist_men[8]), .bist_wen(core_bist_wen),
     .bist_ren(core_bist_ren), .bist_addr(core_bist_addr), .bist_din({32{core_bist_bit}}),
-    .cmp_en(core_cmp_en[8]), .cmp_data({32{core_cmp_bit}}), .fail_clear(core_fail_clear),
+    .cmp_en(core_cmp_en[8]), .cmp_bit(core_cmp_bit), .fail_clear(core_fail_clear),
     .fail(core_fail[8])
   );
 
@@ -219,7 +219,7 @@ module tb_mbist;
         .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(6'd0), .din(64'd0), .bm(64'd0), .dout(),
         .bist_en(core_bist_en[m]), .bist_men(core_bist_men[m]), .bist_wen(core_bist_wen),
         .bist_ren(core_bist_ren), .bist_addr(core_bist_addr[5:0]), .bist_din({64{core_bist_bit}}),
-        .cmp_en(core_cmp_en[m]), .cmp_data({64{core_cmp_bit}}), .fail_clear(core_fail_clear),
+        .cmp_en(core_cmp_en[m]), .cmp_bit(core_cmp_bit), .fail_clear(core_fail_clear),
         .fail(core_fail[m])
       );
     end
@@ -231,11 +231,11 @@ module tb_mbist;
     .b_dout(xb_dout[31:0]),
     .a_bist_en(core_bist_en[12]), .a_bist_men(core_bist_men[12]), .a_bist_wen(core_bist_wen),
     .a_bist_ren(core_bist_ren), .a_bist_addr(core_bist_addr[7:0]), .a_bist_din({32{core_bist_bit}}),
-    .a_cmp_en(core_cmp_en[12]), .a_cmp_data({32{core_cmp_bit}}), .a_fail_clear(core_fail_clear),
+    .a_cmp_en(core_cmp_en[12]), .a_cmp_bit(core_cmp_bit), .a_fail_clear(core_fail_clear),
     .a_fail(core_fail[12]),
     .b_bist_en(pcie_bist_en[0]), .b_bist_men(pcie_bist_men[0]), .b_bist_wen(pcie_bist_wen),
     .b_bist_ren(pcie_bist_ren), .b_bist_addr(pcie_bist_addr[7:0]), .b_bist_din({32{pcie_bist_bit}}),
-    .b_cmp_en(pcie_cmp_en[0]), .b_cmp_data({32{pcie_cmp_bit}}), .b_fail_clear(pcie_fail_clear),
+    .b_cmp_en(pcie_cmp_en[0]), .b_cmp_bit(pcie_cmp_bit), .b_fail_clear(pcie_fail_clear),
     .b_fail(pcie_fail[0])
   );
 
@@ -245,11 +245,11 @@ module tb_mbist;
     .b_dout(xb_dout[63:32]),
     .a_bist_en(core_bist_en[13]), .a_bist_men(core_bist_men[13]), .a_bist_wen(core_bist_wen),
     .a_bist_ren(core_bist_ren), .a_bist_addr(core_bist_addr[7:0]), .a_bist_din({32{core_bist_bit}}),
-    .a_cmp_en(core_cmp_en[13]), .a_cmp_data({32{core_cmp_bit}}), .a_fail_clear(core_fail_clear),
+    .a_cmp_en(core_cmp_en[13]), .a_cmp_bit(core_cmp_bit), .a_fail_clear(core_fail_clear),
     .a_fail(core_fail[13]),
     .b_bist_en(pcie_bist_en[1]), .b_bist_men(pcie_bist_men[1]), .b_bist_wen(pcie_bist_wen),
     .b_bist_ren(pcie_bist_ren), .b_bist_addr(pcie_bist_addr[7:0]), .b_bist_din({32{pcie_bist_bit}}),
-    .b_cmp_en(pcie_cmp_en[1]), .b_cmp_data({32{pcie_cmp_bit}}), .b_fail_clear(pcie_fail_clear),
+    .b_cmp_en(pcie_cmp_en[1]), .b_cmp_bit(pcie_cmp_bit), .b_fail_clear(pcie_fail_clear),
     .b_fail(pcie_fail[1])
   );
 

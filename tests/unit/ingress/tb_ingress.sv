@@ -156,7 +156,7 @@ module tb_ingress;
     .men(conf_men), .wen(conf_wen), .ren(conf_ren), .addr(conf_addr),
     .din(conf_din), .bm({64{1'b1}}), .dout(conf_dout),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(6'd0), .bist_din(64'd0), .cmp_en(1'b0), .cmp_data(64'd0),
+    .bist_addr(6'd0), .bist_din(64'd0), .cmp_en(1'b0), .cmp_bit(1'b0),
     .fail_clear(1'b0), .fail()
   );
 
@@ -165,7 +165,7 @@ module tb_ingress;
     .men(state_men), .wen(state_wen), .ren(state_ren), .addr(state_addr),
     .din(state_din), .bm({64{1'b1}}), .dout(state_dout),
     .bist_en(1'b0), .bist_men(1'b0), .bist_wen(1'b0), .bist_ren(1'b0),
-    .bist_addr(6'd0), .bist_din(64'd0), .cmp_en(1'b0), .cmp_data(64'd0),
+    .bist_addr(6'd0), .bist_din(64'd0), .cmp_en(1'b0), .cmp_bit(1'b0),
     .fail_clear(1'b0), .fail()
   );
 
