@@ -64,6 +64,7 @@ module frame_parser (
   reg         flush_q;
   reg         flush_head_q;
   reg         flush_blank_q;
+  reg         flush_close_q;
 
   // what the next beat of the frame will do
   reg         next_length_q;
@@ -150,7 +151,8 @@ module frame_parser (
     end
   end
 
-  wire [63:0] beat_out = is_head ? ((flush_q & flush_blank_q) ? 64'd0 : window) : body_data;
+  wire [63:0] beat_out = is_head ? ((flush_q & flush_blank_q) ? 64'd0 : window)
+                                  : ((flush_q & flush_close_q) ? 64'd0 : body_data);
   wire        done_by_length = is_head ? head_last_q : remain_last_q;
   wire [11:0] remain_body = remain_last_q ? 12'd0 : remain_q - 12'd8;
 
@@ -164,7 +166,11 @@ module frame_parser (
   wire head_pending = ~head_done & ~head_now;
   wire body_pending = (head_done | head_now) & ~tail_done & ~((head_now | body_now) & done_by_length) &
                       next_late_q & more_in & lanes_over;
-  wire flush_next = end_beat & (head_pending | body_pending);
+  // A frame that ends right after its head went out, with no lanes left for a
+  // body beat (a runt missing part of its CRC field, or a Length beyond the
+  // bytes received), still needs a last beat. It gets a blank one.
+  wire close_pending = head_done & ~tail_done & ~head_now & ~body_now & ~body_pending;
+  wire flush_next = end_beat & (head_pending | body_pending | close_pending);
   wire emit_last = flush_q | done_by_length | (end_beat & ~flush_next);
 
   // Length rules at the end beat. rest_q counts down the bytes the Length
@@ -199,6 +205,7 @@ module frame_parser (
       flush_q <= 1'b0;
       flush_head_q <= 1'b0;
       flush_blank_q <= 1'b0;
+      flush_close_q <= 1'b0;
       next_length_q <= 1'b0;
       next_head_q <= 1'b0;
       next_body_q <= 1'b0;
@@ -246,6 +253,7 @@ module frame_parser (
       if (end_beat) begin
         flush_head_q <= head_pending;
         flush_blank_q <= vlan ? (index < 8'd2) : (index < 8'd1);
+        flush_close_q <= close_pending;
       end
     end
   end
