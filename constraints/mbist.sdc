@@ -1,0 +1,91 @@
+# Teide-SGW MBIST mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 8.474 [get_ports core_clk]
+create_clock -name pcie_clk -period 8.0 [get_ports pcie_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.24 [get_clocks pcie_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk pcie_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# MBIST runs with the functional clocks and resets, scan held off.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off during memory test.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+set core_period [get_property [get_clocks core_clk] period]
+set pcie_period [get_property [get_clocks pcie_clk] period]
+set core_outside [at_mean_arrival core_clk]
+set pcie_outside [at_mean_arrival pcie_clk]
+
+# Ingress and verdict (core_clk)
+set ingress_inputs [get_ports {ing_tdata[*] ing_tkeep[*] ing_tuser[*] ing_tlast ing_tvalid}]
+set_input_delay {*}$core_outside -max 3.4 $ingress_inputs
+set_input_delay {*}$core_outside -min 0.0 $ingress_inputs
+
+set core_outputs [get_ports {ing_tready vd_valid vd_stream[*] vd_code[*]}]
+set_output_delay {*}$core_outside -max 3.2 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# Credit return and posted writes (pcie_clk)
+set pcie_inputs [get_ports {cr_valid cr_stream[*] cr_count[*] pw_ready}]
+set_input_delay {*}$pcie_outside -max 3.2 $pcie_inputs
+set_input_delay {*}$pcie_outside -min 0.0 $pcie_inputs
+
+set pcie_outputs [get_ports {cr_ready pw_data[*] pw_sop pw_eop pw_empty pw_valid}]
+set_output_delay {*}$pcie_outside -max 3.2 $pcie_outputs
+set_output_delay {*}$pcie_outside -min 0.0 $pcie_outputs
+
+# Test and MBIST pins, half a period of their clock
+set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] mbist_start}]
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_test_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
+
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] mbist_done mbist_fail[*]}]
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_test_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_test_outputs
+
+set pcie_test_inputs [get_ports {test_mode scan_en scan_in[7]}]
+set_input_delay {*}$pcie_outside -max [expr {0.5 * $pcie_period}] -add_delay $pcie_test_inputs
+set_input_delay {*}$pcie_outside -min 0.0 -add_delay $pcie_test_inputs
+
+set pcie_test_outputs [get_ports {scan_out[7]}]
+set_output_delay {*}$pcie_outside -max [expr {0.5 * $pcie_period}] $pcie_test_outputs
+set_output_delay {*}$pcie_outside -min 0.0 $pcie_test_outputs
+
+# Crossings
+# core_clk and pcie_clk are asynchronous, and every path between them ends in a
+# synchronizer or a Gray-coded pointer. Bound each to one pcie_clk period so that a
+# pointer's bits never skew by more than a cycle, and drop the meaningless hold check.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
+# Hold between asynchronous clocks has no meaning, see above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcie_clk]
+set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
+
+# Reset pins
+# Both resets are asynchronous to both clocks. They get the port budget of each
+# clock so that every path from them is timed, then a crossing's bound.
+set reset_inputs [get_ports {core_rst_n pcie_rst_n}]
+set_input_delay {*}$core_outside -max 3.2 $reset_inputs
+set_input_delay {*}$core_outside -min 0.0 $reset_inputs
+set_input_delay {*}$pcie_outside -max 3.2 -add_delay $reset_inputs
+set_input_delay {*}$pcie_outside -min 0.0 -add_delay $reset_inputs
+# The reset pins are asynchronous: bound them to one pcie_clk period from the pin,
+# like a crossing, so that the synchronizers' first stages see a clean edge.
+set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# An asynchronous pin has no hold relation to either clock.
+set_false_path -hold -from $reset_inputs

@@ -1,0 +1,71 @@
+# ORFS design configuration for teide_sgw, read by $(FLOW_HOME)/Makefile through flow/flow.mk
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = teide_sgw
+export DESIGN_NICKNAME = teide_sgw
+
+export TEIDE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TEIDE_FLOW := $(TEIDE_ROOT)/flow
+
+export VERILOG_FILES = $(FLOW_RTL)
+export SDC_FILE = $(TEIDE_ROOT)/constraints/func.sdc
+# The flow's copy of func.sdc leaves scan_en free (see there).
+export FLOW_SCAN_ENABLE_FREE = 1
+
+# Run
+export NUM_CORES = 8
+export OR_SEED = 42
+
+# SRAM macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners
+# Synthesis maps against the slow corner, where setup is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8474
+
+# Floorplan
+# flow/size_floorplan.tcl sizes the core from the synthesized netlist and
+# writes DIE_AREA and CORE_AREA to core_area.mk.
+export FLOORPLAN_START_UTILIZATION = 0.54
+export FLOORPLAN_ASPECT_RATIO = 1.5
+export FLOORPLAN_CORE_MARGIN = 9.6 11.34
+-include $(WORK_HOME)/core_area.mk
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(TEIDE_FLOW)/macro_place.tcl
+export IO_CONSTRAINTS = $(TEIDE_FLOW)/place_pins.tcl
+export TEIDE_PIN_ORDER = $(TEIDE_FLOW)/pin_order.txt
+export POST_FLOORPLAN_TCL = $(TEIDE_FLOW)/scan_replace.tcl
+export TAPCELL_TCL = $(TEIDE_FLOW)/rows.tcl
+export PDN_TCL = $(TEIDE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+# Timing-driven global placement is off: it has not been tried with the scan
+# pins that scan_replace leaves open until the chains are stitched.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TEIDE_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TEIDE_FLOW)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

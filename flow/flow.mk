@@ -1,0 +1,101 @@
+# OpenROAD-flow-scripts for teide_sgw, included by the project Makefile
+
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/teide_sgw/base
+FLOW_MODES = func shift mbist
+
+# The platform fixes MATCH_CELL_FOOTPRINT to 1, which keeps repair from
+# upsizing the weak fanout buffers it inserts. It is overridden here, on the
+# command line, because a design setting would be overwritten by the platform's.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_RTL="$(FLOW_RTL)" MATCH_CELL_FOOTPRINT=0
+
+.PHONY: synth floorplan place place-checks place-checks-bad detail-place place-congestion flow-all \
+	check-floorplan check-floorplan-bad floorplan-check flow-clean
+
+# Synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/config.mk constraints/func.sdc
+	$(ORFS) synth
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# Floorplan: the core is sized from the netlist, then macros, pins, scan
+# flops, rows and the power grid
+$(FLOW_WORK)/core_area.mk: $(FLOW_RESULTS)/1_synth.odb flow/size_floorplan.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/size_floorplan.tcl RUN_LOG_NAME_STEM=size_floorplan
+
+floorplan: $(FLOW_WORK)/core_area.mk
+	$(ORFS) floorplan
+
+# Placement for CI: global placement, scan stitching, port buffers, design
+# and setup repair, then the checks that stop a landing
+place: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+	$(MAKE) --no-print-directory place-checks
+
+place-checks:
+	@for mode in $(FLOW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_$$mode \
+	    CHECK_MODE=$$mode CHECK_ODB=3_4_place_resized.odb || exit 1; \
+	done
+
+# Each damaged input must make the landing checks fail with its own message
+PLACE_BAD_CASES = \
+	unmatched:CHECK_EXTRA_SDC=tests/cases/place_unmatched.sdc:"reading the SDC warned" \
+	unclocked:CHECK_DAMAGE=tests/cases/place_unclocked_flop.tcl:"unconstrained endpoint" \
+	off_grid:CHECK_DAMAGE=tests/cases/place_macro_off_grid.tcl:"off the placement grid" \
+	open_supply:CHECK_DAMAGE=tests/cases/place_open_supply.tcl:"is not on VDD"
+
+place-checks-bad:
+	@for case in $(PLACE_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; setting=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(FLOW_WORK)/place_checks_bad_$$name.log; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_bad_$$name \
+	      CHECK_MODE=func CHECK_ODB=3_4_place_resized.odb $${setting%%=*}=$(CURDIR)/$${setting#*=} > $$log 2>&1; then \
+	    echo "place checks passed the $$name case"; exit 1; \
+	  elif ! grep -q "FAIL.*$$expected" $$log; then \
+	    echo "place checks failed the $$name case without '$$expected' (see $$log)"; exit 1; \
+	  else \
+	    echo "place checks rejected the $$name case: $$(grep -m1 "FAIL.*$$expected" $$log)"; \
+	  fi; \
+	done
+
+# Detailed placement and its timing
+detail-place: place
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+
+# Congestion at a global route estimate, which takes half an hour at this size
+place-congestion:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_congestion.tcl RUN_LOG_NAME_STEM=place_congestion
+
+flow-all: detail-place
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=3_place.odb CHECK_LEGAL=1
+	$(MAKE) --no-print-directory place-congestion
+
+# Floorplan and scan targets, on the CI placement unless told otherwise
+CHECK_ODB ?= 3_4_place_resized.odb
+CHECK_LEGAL ?= 0
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL)
+
+floorplan-check: check-floorplan
+
+# The check must reject a pin order with two pins swapped, and for that reason
+check-floorplan-bad:
+	@log=$(FLOW_WORK)/check_floorplan_bad.log; \
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=0 TEIDE_PIN_ORDER=$(CURDIR)/tests/cases/pin_order_swapped.txt > $$log 2>&1; then \
+	  echo "check_floorplan passed tests/cases/pin_order_swapped.txt"; exit 1; \
+	elif ! grep -q "FAIL  north pin" $$log; then \
+	  echo "check_floorplan failed without finding the swapped pins (see $$log)"; exit 1; \
+	else \
+	  echo "check_floorplan rejected tests/cases/pin_order_swapped.txt: $$(grep -m1 'FAIL  north pin' $$log)"; \
+	fi
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/core_area.mk

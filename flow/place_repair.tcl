@@ -1,0 +1,30 @@
+# Setup repair after global placement
+# Hold waits for the clock tree. Cells are legalized by the detailed
+# placement step that follows.
+
+source [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+
+estimate_parasitics -placement
+timing_summary "before repair_timing"
+repair_timing_helper -setup
+estimate_parasitics -placement
+timing_summary "after repair_timing"
+
+# Rebuffer chains
+# repair_timing can string dozens of buffers in series on one path and then
+# give up on it (pw_ready to pw_sop_q went through 42 of them, 4 ns). Remove
+# every chain of four or more and repair once more.
+set chain_cells [rebuffer_chains 4]
+utl::info FLW 954 "[llength $chain_cells] cells in rebuffer chains of four or more."
+if {[llength $chain_cells]} {
+  remove_buffers {*}$chain_cells
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  estimate_parasitics -placement
+  timing_summary "after the second repair_timing"
+  utl::info FLW 955 "[llength [rebuffer_chains 4]] cells left in rebuffer chains of four or more."
+}
+
+# Supplies of the new buffers
+global_connect
