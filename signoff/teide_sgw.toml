@@ -32,3 +32,4 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
