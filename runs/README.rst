@@ -1,0 +1,58 @@
+Runs
+====
+
+Each run of the flow or of sign-off that decided something has a record in this
+folder. Figures are from the run's own reports. Setup slack is at the slow
+corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
+on placement parasitics, with ideal clocks. Overflow and DRC are not measured
+before global and detailed routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / pcie (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Logic cells
+     - Core area (um2)
+   * - `r1-synth-32 <r1-synth-32.rst>`_
+     - d3e488b
+     - global placement
+     - -0.74 / not read
+     - -928.5
+     - not run
+     - not run
+     - not run
+     - 60,016
+     - 4,896,681
+   * - `r2-place-16 <r2-place-16.rst>`_
+     - 4bea9cf
+     - placement repair
+     - -1.040 / -0.799
+     - -732.9
+     - not run
+     - not run
+     - not run
+     - 54,908
+     - 4,755,751
+   * - `r3-place-16b <r3-place-16b.rst>`_
+     - 685f28b
+     - placement repair
+     - -0.427 / -0.404
+     - -106.4
+     - not run
+     - not run
+     - not run
+     - 54,767
+     - 4,756,606
+
+Logic cells count every cell of the synthesized netlist except the buffers
+that ABC inserts, which the flow removes before placement. The layout picture
+placed.png is drawn from r3 by scripts/layout_picture.py. Records of runs of
+the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
+and `mutants-yosys <mutants-yosys.rst>`_.
