@@ -930,6 +930,12 @@ rows. Metal5 carries horizontal straps, 2 um wide, in VDD and VSS pairs at a
 vertical straps and the block's VDD and VSS pins. TopMetal2 belongs to the
 chip, and the block draws nothing on it.
 
+Three layers alone do not close the grid. The grid generator drops the via
+stacks from the Metal1 rails to Metal5 next to every Metal5 strap, which left
+rails unconnected, so 1 um Metal4 straps run halfway between the TopMetal1
+straps and pick those rails up. With them both supplies check as one piece
+(the landing checks of the placement).
+
 Each SRAM has its VDD!, VDDARRAY! and VSS! pins as upright Metal4 stripes. VSS!
 spans the whole macro, but VDD! spans only the 38.8 um next to the pin edge
 (47.0 um on the two-port macros) and VDDARRAY! the rest. The 30 um pitch puts a
@@ -991,7 +997,8 @@ Test
 Scan
 ~~~~
 
-Scan uses eight chains of kit scan flops (``sg13g2_sdfrbp_1``). Chains 0 to 6
+Scan uses eight chains of kit scan flops (``sg13g2_sdfrbpq_1``, the Q-only
+flop that the flow's scan replacement picks). Chains 0 to 6
 hold the core_clk flops and chain 7 the pcie_clk flops. No chain changes
 clock, and no lock-up latch is needed between the domains. The chain lengths
 come from the scan insertion and are recorded in runs/. Clock gates are open

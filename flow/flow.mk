@@ -5,12 +5,9 @@ FLOW_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/*.v))
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/teide_sgw/base
 FLOW_MODES = func shift mbist
 
-# The platform fixes MATCH_CELL_FOOTPRINT to 1, which keeps repair from
-# upsizing the weak fanout buffers it inserts. It is overridden here, on the
-# command line, because a design setting would be overwritten by the platform's.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	FLOW_RTL="$(FLOW_RTL)" MATCH_CELL_FOOTPRINT=0
+	FLOW_RTL="$(FLOW_RTL)"
 
 .PHONY: synth floorplan place place-checks place-checks-bad detail-place place-congestion flow-all \
 	check-floorplan check-floorplan-bad floorplan-check flow-clean

@@ -63,6 +63,7 @@ module buffer_manager (
   genvar level;
   genvar node;
   integer k;
+  integer slot;
 
   // Stored beat, one cycle behind the st_ port
   reg        beat_valid;
@@ -303,8 +304,13 @@ module buffer_manager (
       read_head <= 2'd0;
       read_count <= 3'd0;
     end else begin
-      if (lk_req_valid) begin
-        read_addr[9*read_tail +: 9] <= lk_req_addr;
+      // Constant slot selects only. Yosys writes a variable part-select
+      // store as a select with a negative start, and the simulator of the
+      // sign-off checks then drops its in-range bits.
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (lk_req_valid && (read_tail == slot[1:0])) begin
+          read_addr[9*slot +: 9] <= lk_req_addr;
+        end
       end
       if (read_go) begin
         read_head <= read_head + 2'd1;

@@ -44,6 +44,7 @@ module egress_reader (
   localparam CAPACITY = 3'd5;
 
   genvar e;
+  integer slot;
 
   // Released frames
   reg  [2:0]  alloc_ptr;
@@ -149,26 +150,44 @@ module egress_reader (
       lk_req_valid <= 1'b0;
       lk_req_addr <= 9'd0;
     end else begin
+      // Slot stores use constant selects. Yosys writes a variable
+      // part-select store as a select with a negative start, and the
+      // simulator of the sign-off checks then drops its in-range bits.
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (rel_valid && (alloc_ptr[1:0] == slot[1:0])) begin
+          frame_stream[6*slot +: 6] <= rel_stream;
+          frame_page[7*slot +: 7] <= rel_page;
+        end
+      end
       if (rel_valid) begin
-        frame_stream[6*alloc_ptr[1:0] +: 6] <= rel_stream;
-        frame_page[7*alloc_ptr[1:0] +: 7] <= rel_page;
         desc_ok[alloc_ptr[1:0]] <= 1'b0;
         alloc_ptr <= alloc_ptr + 3'd1;
       end
       rel_ready <= (alloc_ptr + {2'd0, rel_valid} - out_ptr_next) != 3'd4;
 
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (rsp_desc && (tag_now[1:0] == 2'd2) && (tag_now[3:2] == slot[1:0])) begin
+          frame_beats[8*slot +: 8] <= lk_rsp_data[7:0];
+        end
+      end
       if (rsp_desc && (tag_now[1:0] == 2'd2)) begin
-        frame_beats[8*tag_now[3:2] +: 8] <= lk_rsp_data[7:0];
         desc_ok[tag_now[3:2]] <= 1'b1;
       end
 
       lk_req_valid <= link_go | desc_go;
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (tag_tail == slot[1:0]) begin
+          if (link_go) begin
+            tag[5*slot +: 5] <= 5'b10000;
+          end else if (desc_go) begin
+            tag[5*slot +: 5] <= {1'b0, request_ptr[1:0], request_word};
+          end
+        end
+      end
       if (link_go) begin
         lk_req_addr <= {2'b00, read_page};
-        tag[5*tag_tail +: 5] <= 5'b10000;
       end else if (desc_go) begin
         lk_req_addr <= 9'd128 + {1'b0, request_page, 1'b0} + {2'b00, request_page} + {7'd0, request_word};
-        tag[5*tag_tail +: 5] <= {1'b0, request_ptr[1:0], request_word};
         request_word <= (request_word == 2'd2) ? 2'd0 : request_word + 2'd1;
         if (request_word == 2'd2) begin
           request_ptr <= request_ptr + 3'd1;

@@ -97,7 +97,9 @@ module sram_2p_256x32 (
   assign b_dout = b_dout_q;
 
   // The expected bits come from the far MBIST controllers one cycle early and
-  // are registered here, so the compares are local to the macro.
+  // are registered here, so the compares are local to the macro. Kept, because
+  // synthesis would otherwise merge the equal registers of all macros into one.
+  (* keep *)
   always @(posedge a_clk or negedge a_rst_n) begin
     if (!a_rst_n) begin
       a_cmp_en_q <= 1'b0;
@@ -108,6 +110,7 @@ module sram_2p_256x32 (
     end
   end
 
+  (* keep *)
   always @(posedge b_clk or negedge b_rst_n) begin
     if (!b_rst_n) begin
       b_cmp_en_q <= 1'b0;

@@ -56,7 +56,9 @@ module sram_512x32 (
   assign dout = dout_q;
 
   // The expected bit comes from the far MBIST controller one cycle early and
-  // is registered here, so the compare is local to the macro.
+  // is registered here, so the compare is local to the macro. Kept, because
+  // synthesis would otherwise merge the fourteen equal registers into one.
+  (* keep *)
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmp_en_q <= 1'b0;

@@ -4,8 +4,8 @@ Runs
 Each run of the flow or of sign-off that decided something has a record in this
 folder. Figures are from the run's own reports. Setup slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
-on placement parasitics, with ideal clocks. Overflow and DRC are not measured
-before global and detailed routing, which no run has reached yet.
+on placement parasitics unless the row says otherwise, with ideal clocks. DRC
+is not measured before detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,27 @@ before global and detailed routing, which no run has reached yet.
      - -106.4
      - not run
      - not run
+     - not run
+     - 54,767
+     - 4,756,606
+   * - `r4-ci-place <r4-ci-place.rst>`_
+     - 82da02b
+     - placement repair
+     - -0.331 / -0.334
+     - -69.2
+     - not run
+     - not run
+     - not run
+     - 54,859
+     - 4,758,316
+
+   * - `r5-congestion <r5-congestion.rst>`_
+     - 685f28b
+     - global-route estimate
+     - -0.051 / -0.019 (placement), -8.64 / -2.66 (global route)
+     - not read
+     - not run
+     - 15,268 (169 gcells in bank channels)
      - not run
      - 54,767
      - 4,756,606

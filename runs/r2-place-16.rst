@@ -25,12 +25,15 @@ registers it, so the compare is local (commit 685f28b).
 
 Every other path was a long string of ``sg13g2_buf_1`` fanout buffers, about
 0.45 ns each, on high-fanout enables (``u_e2e_checker.decide_q``,
-``u_config_unit.read_q``, ``u_egress_reader.queue_head``) and on pw_ready. The
-platform sets MATCH_CELL_FOOTPRINT to 1, and ORFS then runs
-``repair_timing -match_cell_footprint``, which can only swap a buffer for one
-of the same footprint, so none of these buffers could be upsized. The flow
-now overrides it on the make command line (flow/flow.mk), since a design
-setting is overwritten by the platform's.
+``u_config_unit.read_q``, ``u_egress_reader.queue_head``) and on pw_ready,
+where repair had strung up to 42 buffers (about 4 ns) on one side path. The
+flow's setup repair now removes chains of four or more repair buffers in
+series and repairs once more (flow/rebuffer_chains.tcl). On this run's
+database that alone moved pcie_clk from -0.970 to -0.149 ns and core_clk from
+-1.054 to -0.951 ns. r3 also ran with MATCH_CELL_FOOTPRINT at 0. Every
+``sg13g2_buf`` shares one footprint, so that setting cannot have blocked
+buffer upsizing, and it was taken out of the flow again; the three changes of
+r3 were not run one at a time.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,8 @@
-r3: placement with local MBIST compares and free buffer sizing
-==============================================================
+r3: placement with local MBIST compares and buffer chains removed
+=================================================================
 
-Commit 685f28b with MATCH_CELL_FOOTPRINT = 0 on the command line
+Commit 685f28b, with the flow's removal of repair-buffer chains and with
+MATCH_CELL_FOOTPRINT = 0 on the command line
 (``make place FLOW_WORK=build/flow16b MATCH_CELL_FOOTPRINT=0``), 8 threads,
 12 min 38 s. All landing checks passed.
 

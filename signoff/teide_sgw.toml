@@ -33,3 +33,11 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+
+# Scan chains are stitched in the placed database; the RTL has the ports,
+# with scan_out tied low. Held in functional mode for the comparisons.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
