@@ -72,6 +72,17 @@ is not measured before detailed routing, which no run has reached yet.
      - 54,767
      - 4,756,606
 
+   * - `r6-place <r6-place.rst>`_
+     - 0a87121
+     - placement repair
+     - -0.033 / -0.243
+     - -5.7
+     - not run
+     - not run
+     - not run
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 placed.png is drawn from r3 by scripts/layout_picture.py. Records of runs of
