@@ -85,6 +85,6 @@ is not measured before detailed routing, which no run has reached yet.
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-placed.png is drawn from r3 by scripts/layout_picture.py. Records of runs of
+placed.png is drawn from r6 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
 and `mutants-yosys <mutants-yosys.rst>`_.

@@ -11,6 +11,9 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Placed block](runs/placed.png)
 
+The placed block (run r6): SRAM macros in blue, standard-cell density in grey,
+signal pins in red on the north and south edges.
+
 The specification is in doc/: [plan](doc/plan.rst) (design, budgets,
 floorplan, clocking, power), [interface](doc/interface.rst) (ports, formats,
 registers, outcomes where requests meet), [units](doc/units.rst),
@@ -26,20 +29,21 @@ commit.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench, 63c4a38 | met on RTL |
-| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 63c4a38 | met on RTL |
-| Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 63c4a38 | met |
-| Mutants caught | not judged: the bench fails on the RTL as Yosys reads it | runs/mutants-yosys.rst | open (signoff/pending) |
-| Setup at slow corner, 5% OCV, 250/240 ps | WNS -0.427 ns core_clk, -0.404 ns pcie_clk after placement | r3, 685f28b | placement goal (-0.42/-0.40) met within 10 ps; not routed |
+| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench, 0a87121 | met on RTL |
+| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 0a87121 | met on RTL |
+| Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 22 of 30 over all modules; control draw passes | runs/mutants-yosys.rst, 0a87121 | open (signoff/pending) |
+| Setup at slow corner, 5% OCV, 250/240 ps | WNS -0.033 ns core_clk, -0.243 ns pcie_clk after placement repair | r6, 0a87121 | placement goal (-0.42/-0.40) met; not routed |
+| No overflow hotspot in the bank channels | global-route estimate: 15,268 overflow, 169 gcells in the bank channels | r5, 685f28b | not met |
 | Hold at slow and fast | not run | | open |
-| Outline 1.5:1, long edge north, 54% start | 2,690.88 x 1,803.06 um die, 54.03% | r3, check_floorplan | met |
-| Planned size about 31,000 cells | 54,767 logic cells at 16 entries (the nearest in 16 to 48) | r1, r2, r3 | over the plan, under the 62,000 limit |
+| Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 54% from the synthesized area | r6, check_floorplan on r4 | met |
+| Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
 | Scan: 8 chains by clock | 7 x 1,406 or 1,405 core_clk flops, 1 x 1,105 pcie_clk flops | check_floorplan on the placement | stitched; shift simulation not written |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | Static IR drop 2% at 1.25 x workload power | not run | | open |
 | Antenna, fill, decap, spare cells | not run | | open |
 | DRC and LVS clean | not run | | open |
-| Constraints (SDC by mode, port budgets, exceptions) | early sign-off: lock, sdc, constrained, exceptions pass | early on r3 | met before routing |
+| Constraints (SDC by mode, port budgets, exceptions) | early sign-off: lock, sdc, constrained, exceptions pass | early on r4 (CI) | met before routing |
 
 ## Layout of the repository
 
