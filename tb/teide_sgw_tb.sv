@@ -209,6 +209,7 @@ module teide_sgw_tb;
   tb_frame     send_queue [$];
   tb_frame     tx;
   int          tx_beat = 0;
+  int          tx_pause = 0;
   longint      tx_last_end = -100;
   int          drive_tail = -1;
   bit          random_keep = 1'b0;
@@ -705,6 +706,7 @@ module teide_sgw_tb;
       drive_tail = -1;
     end else begin
       tx_beat++;
+      tx_pause = tx.beat_gap;
     end
   endfunction
 
@@ -752,10 +754,17 @@ module teide_sgw_tb;
         tx = send_queue.pop_front();
         tx.first_cycle = -1;
         tx_beat = 0;
+        tx_pause = 0;
       end
     end
-    if (tx != null) drive_beat();
-    else drive_idle();
+    if (tx != null && tx_pause > 0) begin
+      tx_pause--;
+      drive_idle();
+    end else if (tx != null) begin
+      drive_beat();
+    end else begin
+      drive_idle();
+    end
   endfunction
 
   // MBIST port checks
@@ -1941,6 +1950,16 @@ module teide_sgw_tb;
     send_all(list);
     list.delete();
 
+    // A short frame that starts as the frame in front writes its state. Its
+    // own state read waits a cycle and returns in its fp_done cycle.
+    send_wait(wanting(mk(b, 100, 0, 1), CODE_PASS));
+    list.push_back(mk(a, 100, 0, 2));
+    f = wanting(mk(b, 30, 0, 1), CODE_PASS);
+    f.gap = 2;
+    list.push_back(f);
+    send_all(list);
+    list.delete();
+
     // random faults on three streams, every code decided by the reference
     for (int i = 0; i < 400; i++) begin
       int stream;
@@ -2209,7 +2228,8 @@ module teide_sgw_tb;
 
   // config: changes mid-traffic, each with a frame right behind
 
-  task automatic change(logic [127:0] records[$], tb_frame follow[$], int config_want = CODE_APPLIED);
+  task automatic change(logic [127:0] records[$], tb_frame follow[$], int config_want = CODE_APPLIED,
+                        int beat_gap = 0);
     tb_frame f;
     int background = 38;
     pw_mode = PW_HIGH;
@@ -2221,6 +2241,7 @@ module teide_sgw_tb;
     while (records.size() < 3) records.push_back(record(4, 0, {32'd0, host_config_id}));
     f = new_config(records);
     f.want = config_want;
+    f.beat_gap = beat_gap;
     send(f);
     foreach (follow[i]) begin
       follow[i].gap = 1;
@@ -2363,6 +2384,14 @@ module teide_sgw_tb;
     follow.push_back(wanting(f, CODE_PASS));
     follow.push_back(wanting(mk(g, 64, 0, 1), CODE_PASS));
     change(records, follow);
+
+    // idle cycles between the beats of a configuration frame
+    host_data_id[a] = rng.bits32();
+    records.delete();
+    records.push_back(record(1, a, {host_timeout[a], host_max_delta[a], host_data_id[a]}));
+    follow.delete();
+    follow.push_back(wanting(mk(a, 100, 0, 1), CODE_PASS));
+    change(records, follow, CODE_APPLIED, 1);
 
     pw_mode = PW_HIGH;
     wait_drain();
@@ -2820,6 +2849,9 @@ module teide_sgw_tb;
       send(mk(streams[i % 5], 1522, rng.chance(50), 1));
     end
     wait_sent();
+
+    // exact ring credit on a flowing stream
+    credit_probe(21);
   endtask
 
   // Main

@@ -125,6 +125,7 @@ package teide_sgw_tb_pkg;
     bit          config_frame;
     logic [7:0]  tuser;
     int          gap = 1;
+    int          beat_gap = 0;
     longint      not_before = -1;
 
     // generator's view, used by build()
