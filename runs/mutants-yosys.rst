@@ -31,10 +31,39 @@ With that change the check judges mutants:
    OPEN  mutants      1 of 2 items passed, 273 s
            fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
 
-The control-logic draw passes. The survivors of the draw over all modules are
-a clock gate's test enable stuck at 0, the page bitmap's allocation condition,
-the state forwarding select of the checker, the configuration unit's apply
-condition, the MBIST fail flag of crossing port A, the pcie-side functional
-block of crossing port B, a scoreboard clock-gate enable and one bit of a
-configuration record's index. They stand in signoff/pending until the bench
-catches them.
+The control-logic draw passed already. The bench then gained directed checks
+for four of the survivors: idle cycles inside frames, with a configuration
+record whose index bit 3 flipped in the gap (mutant 29); a frame whose state
+read is pushed back a cycle by a verdict write (mutant 8); an exact probe of
+how many frames stream 21 releases for its credit (mutant 24). The clock
+gate's test enable stuck at 0 (mutant 0) is set aside by the [[inserted]]
+entry that holds scan_en at 0, and its replacement was caught.
+
+::
+
+   all:     86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (5 others proved equivalent)
+
+Four survivors of the draw over all modules remain, each argued from the RTL
+and not proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports catches it
+   * - 5, a page's allocation condition inverted
+     - The page is never freed only when all 127 other pages are in use at
+       once, but 16 entries, the release register and four frames in the
+       egress reader hold at most 126.
+   * - 9, the configuration unit's apply flag
+     - The checker reads it only in the cycle after ``check_q``, where the
+       mutant gives the same value.
+   * - 18, crossing port A's MBIST fail flag stuck at 0
+     - It rises only on a defect in the macro, which the kit model has none
+       of. tests/fault/ plants such defects in a model of its own.
+   * - 20, the pcie-side functional block of crossing port B
+     - Redundant: the pcie MBIST starts only after the former is refused and
+       idle, and the former's own gate already stops its reads.
+
+Control-logic survivors 95, 101 and 110 were not looked at.

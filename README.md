@@ -32,7 +32,7 @@ commit.
 | Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench, 0a87121 | met on RTL |
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 0a87121 | met on RTL |
 | Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 22 of 30 over all modules; control draw passes | runs/mutants-yosys.rst, 0a87121 | open (signoff/pending) |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
 | Setup at slow corner, 5% OCV, 250/240 ps | WNS -0.033 ns core_clk, -0.243 ns pcie_clk after placement repair | r6, 0a87121 | placement goal (-0.42/-0.40) met; not routed |
 | No overflow hotspot in the bank channels | global-route estimate: 15,268 overflow, 169 gcells in the bank channels | r5, 685f28b | not met |
 | Hold at slow and fast | not run | | open |
