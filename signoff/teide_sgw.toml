@@ -2,10 +2,14 @@ include = "signoff/teide_sgw.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/teide_sgw/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/teide_sgw/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/teide_sgw/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/teide_sgw/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 # Macros of the kit
 [[macro]]
@@ -41,3 +45,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tlp_builder.commit_gray_q", "u_tlp_builder.commit_count[8]", "u_tlp_former.sent_gray_q", "u_tlp_former.sent_count[4]", "u_credit_crossing.write_gray", "u_credit_crossing.read_gray", "u_credit_crossing.core_warn_seen", "u_reset_control.request", "u_reset_control.ack", "u_core_mbist.refuse_q", "u_core_mbist.remote_start_q", "u_pcie_mbist.done_q", "u_pcie_mbist.fail_q", "u_tlp_former.former_idle_q"]
+reason = "Gray counts of pieces committed, frames sent and credit FIFO pointers, each stepping by one (synthesis shares the top bit of each binary count with its Gray code); single-bit reset handshake, MBIST start, refuse, done, fail and idle levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_crossing.entry"]
+reason = "credit FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_control.u_core_reset.u_sync.sync_meta"]
+modes = ["func", "mbist"]
+reason = "core reset pin, asserted and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["pcie_rst_n"]
+to = ["u_reset_control.u_pcie_pin.sync_meta", "u_reset_control.u_pcie_reset.u_sync.sync_meta"]
+modes = ["func", "mbist"]
+reason = "pcie reset pin, synchronized in its own domain and, for the joint reset, in the core domain"
