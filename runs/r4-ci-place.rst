@@ -26,3 +26,12 @@ The registers are now kept apart with a keep attribute on their process.
 
 Not measured: hold, global-route overflow, the congestion of the bank
 channels.
+
+A second clean-clone CI run, on commit b3f49a5 with the flow as committed,
+passed in 35 min 24 s (79 min of processor time). Its placement repeated r6
+exactly (-0.738 ns after the first repair, the same worst endpoints), all
+three modes passed their landing checks, all four damaged inputs and the
+swapped pin order were rejected, and the early check passed. Its mutant check
+was still open there; the bench's new checks (commit c8d1f2d) made it pass,
+26 of 30 and 17 of 20, in a sign-off run of lock, design, bench and mutants on
+the tree.
