@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/teide_sgw.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench signoff-function early model model-test unit signoff clean
+.PHONY: all ci bench signoff-function early model model-test unit signoff signoff-run signoff-scripts clean
 
 all: bench
 
@@ -27,6 +27,8 @@ unit:
 	bash tests/unit/run_all.sh
 
 -include flow/flow.mk
+-include tests/netsim/netsim.mk
+-include scripts/layout_checks.mk
 
 # sign-off's early check of constraints and taps on the CI placement
 early:
@@ -34,3 +36,19 @@ early:
 
 # everything CI runs on a landing
 ci: model-test unit signoff-function place place-checks-bad check-floorplan check-floorplan-bad early
+
+# Full sign-off: the layout from a clean build folder, the sign-off command in
+# every mode and corner, and the project's own scripts. It takes hours.
+signoff:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory -k signoff-run signoff-scripts
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG)
+
+SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
+	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad
+
+signoff-scripts:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=6_final.odb CHECK_LEGAL=1
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS)

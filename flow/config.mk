@@ -53,6 +53,7 @@ export TEIDE_PIN_ORDER = $(TEIDE_FLOW)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(TEIDE_FLOW)/scan_replace.tcl
 export TAPCELL_TCL = $(TEIDE_FLOW)/rows.tcl
 export PDN_TCL = $(TEIDE_FLOW)/pdn.tcl
+export MAKE_TRACKS = $(TEIDE_FLOW)/make_tracks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -63,9 +64,35 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TEIDE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TEIDE_FLOW)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
+# Hold is repaired at both corners with some margin, since the extracted
+# parasitics at sign-off read a little worse than the flow's estimates.
+export HOLD_SLACK_MARGIN = 0.08
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters stay at
+# 8 sinks. The tree is built without repair, and cts_repair.tcl reads the SDC
+# again once the tree exists, since the port budgets count from the mean
+# clock arrival.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TEIDE_FLOW)/cts_repair.tcl
+export TEIDE_SDC = $(TEIDE_ROOT)/constraints/func.sdc
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(TEIDE_FLOW)/grt_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Decap goes into the free sites before detailed routing, where it routes
+# clean, and plain fill takes what is left after routing.
+export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Finishing
+# Metal fill by the platform's rules, written into the database before the GDS
+export USE_FILL = 1
+export SKIP_REPORT_METRICS = 1

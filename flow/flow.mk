@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_RTL="$(FLOW_RTL)"
 
 .PHONY: synth floorplan place place-checks place-checks-bad detail-place place-congestion flow-all \
-	check-floorplan check-floorplan-bad floorplan-check flow-clean
+	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route finish gds layout
 
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/config.mk constraints/func.sdc
@@ -67,6 +67,26 @@ detail-place: place
 # Congestion at a global route estimate, which takes half an hour at this size
 place-congestion:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_congestion.tcl RUN_LOG_NAME_STEM=place_congestion
+
+# Clock tree, routing, fill and GDS, each from the database of the stage before
+cts:
+	$(ORFS) do-cts
+
+grt:
+	$(ORFS) do-5_1_grt
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish:
+	$(ORFS) do-finish
+
+gds:
+	$(ORFS) do-gds
+
+# The whole layout from a clean build folder
+layout: detail-place
+	$(MAKE) --no-print-directory cts grt route finish gds
 
 flow-all: detail-place
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=3_place.odb CHECK_LEGAL=1

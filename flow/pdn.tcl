@@ -8,6 +8,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
+# Spare gates and ties are kept from repair once their supplies are joined,
+# since global_connect passes over cells marked dont_touch. Spare flops stay
+# free, because the tree builder stops on a dont_touch flop.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Block grid

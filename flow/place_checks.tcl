@@ -59,11 +59,24 @@ utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
   -multiple_clock -no_clock -loops -generated_clocks
 set log [string trim [utl::redirectStringEnd]]
-set problems {}
+# Spare flops have their clock pins tied, so they are left out of the
+# unclocked list. A warning stays if anything else remains under it.
+set blocks {}
 foreach line [split $log \n] {
   set line [string trim $line]
   if {$line eq ""} continue
-  lappend problems $line
+  if {[string match Warning:* $line] || ![llength $blocks]} {
+    lappend blocks [list $line]
+  } else {
+    lset blocks end [concat [lindex $blocks end] [list $line]]
+  }
+}
+set problems {}
+foreach block_lines $blocks {
+  set items [lrange $block_lines 1 end]
+  set kept [lsearch -all -inline -not -glob $items spare_*]
+  if {[llength $items] && ![llength $kept]} continue
+  lappend problems [lindex $block_lines 0] {*}$kept
 }
 if {[llength $problems]} {
   set summary [lsearch -all -inline -glob $problems Warning:*]

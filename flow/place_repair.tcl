@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
+source [file join [file dirname [info script]] channel_buffers.tcl]
 
 estimate_parasitics -placement
 timing_summary "before repair_timing"

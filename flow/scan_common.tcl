@@ -38,6 +38,9 @@ proc scan_clock_root {iterm} {
 }
 
 proc scan_is_flop {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 

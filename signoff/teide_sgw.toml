@@ -11,6 +11,15 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
+# IR feed points
+# The chip's six TopMetal2 taps of each rail, at a quarter and three quarters
+# of the core height and at a sixth, a half and five sixths of its width, each
+# on the nearest TopMetal1 strap of its net. Written by scripts/power_sources.tcl
+# from the floorplan database.
+[power]
+sources.VDD = [["TopMetal1", 481.20, 457.38], ["TopMetal1", 1312.80, 457.38], ["TopMetal1", 2220.00, 457.38], ["TopMetal1", 481.20, 1349.46], ["TopMetal1", 1312.80, 1349.46], ["TopMetal1", 2220.00, 1349.46]]
+sources.VSS = [["TopMetal1", 476.80, 457.38], ["TopMetal1", 1384.00, 457.38], ["TopMetal1", 2215.60, 457.38], ["TopMetal1", 476.80, 1349.46], ["TopMetal1", 1384.00, 1349.46], ["TopMetal1", 2215.60, 1349.46]]
+
 # Macros of the kit
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
