@@ -12,6 +12,38 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 timing_summary "after the tree"
 
+# SRAM clocks
+# The tree builder balances the SRAMs' clock pins to the registers with a
+# string of delay buffers, but an SRAM read takes 6.8 ns of the 8.47 ns cycle
+# at the slow corner while its inputs have setup to spare. The delay buffers
+# that feed only an SRAM clock pin are removed, so the SRAMs are clocked ahead
+# of their capture registers.
+set sram_delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *_CLK [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
+      lappend sram_delay_buffers [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+utl::info FLW 956 "[llength $sram_delay_buffers] delay buffers in front of SRAM clock pins."
+if {[llength $sram_delay_buffers]} {
+  remove_buffers {*}$sram_delay_buffers
+  estimate_parasitics -placement
+  timing_summary "without the SRAM delay buffers"
+}
+
 repair_timing_helper
 estimate_parasitics -placement
 timing_summary "after repair"
