@@ -7,12 +7,12 @@ PYTHON ?= python3
 
 all: bench
 
-# function checks of sign-off (testbench, mutants) on the RTL
+# function checks of sign-off (testbench, mutants, coverage) on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 # reference model tests
 model-test:

@@ -79,3 +79,40 @@ from = ["pcie_rst_n"]
 to = ["u_reset_control.u_pcie_pin.sync_meta", "u_reset_control.u_pcie_reset.u_sync.sync_meta"]
 modes = ["func", "mbist"]
 reason = "pcie reset pin, synchronized in its own domain and, for the joint reset, in the core domain"
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "mbist_controller"
+text = ["default: begin"]
+reason = "the state register holds only the eleven codes the case lists, so codes 11 to 15 are never entered"
+
+[[coverage.exclude]]
+module = "sram_*"
+text = ["cmp_en_q && ("]
+reason = "a miss needs a faulty macro. The macro models return what March C- wrote, and no port input can change a word during the test."
+
+[[coverage.exclude]]
+module = "e2e_checker"
+text = ["if (keep_older & keep_newer) begin"]
+reason = "a first beat reaches the checker one cycle after it is accepted, at least three cycles after the last beat of the frame before. That is the cycle in which the older frame is decided, so both slots are never held without a decision."
+
+[[coverage.exclude]]
+module = "e2e_checker"
+text = ["end else if (fault_now) begin"]
+reason = "sticky fault for the unit bench. The ing_tready pacing keeps at most two frames in the checker, and every parser result and decision has its frame."
+
+[[coverage.exclude]]
+module = "buffer_manager"
+text = ["(frame_end & stored_valid[stored_tail])"]
+reason = "sticky error for a third frame or verdict waiting for a descriptor, or for a page taken from an empty pool. Admission reserves six pages, and a descriptor is written within a few cycles of its verdict, before a third frame can end."
+
+[[coverage.exclude]]
+module = "packet_buffer"
+text = ["end else if (|overflow_now) begin"]
+reason = "ingress writes step one bank a cycle and meet one bank twice only at a page or frame boundary, and the egress reader holds back a third read of one bank in a row, so a bank write buffer never takes a third beat"
+
+[[coverage.exclude]]
+module = "tlp_builder"
+text = ["queue_data1 <= fixing ? 64'd0 : eg_data", "queue_data2 <= fixing ? 64'd0 : eg_data"]
+reason = "while an ABORTED slot is finished no egress beat is taken and every cycle that queues a zero word also writes the oldest one out, so zero words only enter the first queue entry"

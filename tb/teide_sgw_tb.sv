@@ -375,6 +375,8 @@ module teide_sgw_tb;
     mask = '0;
     if (f.config_frame) begin
       mask[(e2e == CODE_PASS && f.records_ok) ? CODE_APPLIED : CODE_REJECTED] = 1;
+      // ring records that find the queue full reject the frame
+      if (f.queue_may_fill) mask[CODE_REJECTED] = 1;
     end else if (!ref_enable[f.stream]) begin
       mask[CODE_UNCONFIGURED] = 1;
     end else begin
@@ -1906,6 +1908,11 @@ module teide_sgw_tb;
     records.delete();
     for (int i = 0; i < 9; i++) records.push_back(record(4, 0, {32'd0, host_config_id}));
     list.push_back(wanting(new_config(records), CODE_REJECTED));
+    // twenty records, well past the limit of eight
+    records.delete();
+    for (int i = 0; i < 20; i++) records.push_back(record(3, u, {55'd0, 1'b1, 8'd20}));
+    list.push_back(wanting(new_config(records), CODE_REJECTED));
+    list.push_back(wanting(mk(u, 64, 0, 1), CODE_UNCONFIGURED));
     records.delete();
     records.push_back(record(4, 0, {32'd0, host_config_id}));
     f = new_config(records);
@@ -2393,7 +2400,62 @@ module teide_sgw_tb;
     follow.push_back(wanting(mk(a, 100, 0, 1), CODE_PASS));
     change(records, follow, CODE_APPLIED, 1);
 
+    queue_full_probe();
     pw_mode = PW_HIGH;
+    wait_drain();
+  endtask
+
+  // Two frames of eight ring records back to back while the builder is busy
+  // with a backlog of empty frames, which slows the queue's drain. The second
+  // frame may then find the queue full and be rejected, and the slots of two
+  // of its streams show whether its records took effect.
+  task automatic queue_full_probe();
+    int d = 40;
+    int idle[$] = '{41, 42, 43, 44, 45, 46, 47, 48};
+    logic [127:0] records[$];
+    tb_frame first;
+    tb_frame second;
+    int applied;
+    int rejected;
+    plan_stream(d, 6, 255, 10);
+    foreach (idle[i]) plan_stream(idle[i], 3, 20, 10);
+    configure('{d});
+    applied = 0;
+    rejected = 0;
+    for (int round = 0; round < 3; round++) begin
+      pw_mode = PW_HIGH;
+      wait_drain();
+      pw_mode = PW_LOW;
+      for (int i = 0; i < 40; i++) send(mk(d, 26, 0, 1));
+      records.delete();
+      foreach (idle[i]) records.push_back(record(2, idle[i], ring_value(idle[i], rng.range(0, 255))));
+      first = wanting(new_config(records), CODE_APPLIED);
+      records.delete();
+      foreach (idle[i]) records.push_back(record(2, idle[i], ring_value(idle[i], rng.range(0, 255))));
+      second = new_config(records);
+      second.queue_may_fill = 1;
+      send(first);
+      send(second);
+      while (first.first_cycle < 0) @(posedge core_clk);
+      cycles(10 * round);
+      pw_mode = PW_HIGH;
+      wait_verdict(second);
+      if (second.code == CODE_APPLIED) applied++;
+      else rejected++;
+    end
+    $display("queue probe: second frame applied %0d times, rejected %0d times", applied, rejected);
+
+    // frames on the first and last ring written
+    pw_mode = PW_HIGH;
+    wait_drain();
+    configure('{idle[0], idle[7]}, 0);
+    queue_credit(idle[0], 8);
+    queue_credit(idle[7], 8);
+    cycles(100);
+    for (int i = 0; i < 3; i++) begin
+      send(mk(idle[0], 100, 0, 1));
+      send(mk(idle[7], 100, 0, 1));
+    end
     wait_drain();
   endtask
 
@@ -2612,6 +2674,48 @@ module teide_sgw_tb;
     traffic_on = 1;
   endtask
 
+  // In test_mode the reset pins clear the domains straight away, with no
+  // synchronizer cycles. The pins are held until test_mode is low again and
+  // then released as a joint reset.
+  task automatic test_mode_reset(int streams[$]);
+    traffic_on = 0;
+    pw_mode = PW_HIGH;
+    wait_drain();
+    cycles(20);
+    core_reset_kind = JOINT;
+    pcie_reset_kind = JOINT;
+    test_mode <= 1'b1;
+    cycles(4);
+
+    // pcie pin first, since a core reset also drops cr_ready
+    @(posedge pcie_clk);
+    if (!cr_ready) fail("cr_ready low in test_mode before any reset pin fell");
+    #(pcie_period / 4.0);
+    pcie_rst_n <= 1'b0;
+    #1.0;
+    if (cr_ready) fail("cr_ready still high 1 ns after pcie_rst_n fell in test_mode");
+    @(posedge core_clk);
+    if (!ing_tready) fail("ing_tready low in test_mode before core_rst_n fell");
+    #(core_period / 4.0);
+    core_rst_n <= 1'b0;
+    #1.0;
+    if (ing_tready) fail("ing_tready still high 1 ns after core_rst_n fell in test_mode");
+    cycles(12);
+    test_mode <= 1'b0;
+    fork
+      repeat (12) @(posedge core_clk);
+      repeat (12) @(posedge pcie_clk);
+    join
+    core_rst_n <= 1'b1;
+    pcie_rst_n <= 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    recover_joint(streams, core_rise + 3);
+    traffic_on = 1;
+    cycles(2000);
+    traffic_on = 0;
+  endtask
+
   task automatic test_reset_joint();
     int streams[$] = '{0, 14, 21, 33, 42, 50, 63};
     traffic_setup(streams, 5);
@@ -2622,7 +2726,7 @@ module teide_sgw_tb;
       joint_reset(streams, i % 6);
       pw_mode = PW_RANDOM;
     end
-    traffic_on = 0;
+    test_mode_reset(streams);
   endtask
 
   // mbist: MBIST in mid-traffic, then a joint reset and traffic again

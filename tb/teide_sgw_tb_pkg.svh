@@ -156,6 +156,7 @@ package teide_sgw_tb_pkg;
     int          want = -1;
     bit          must_admit;
     bit          must_no_room;
+    bit          queue_may_fill;
 
     // ingress and verdict tracking
     longint      first_cycle = -1;
