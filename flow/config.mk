@@ -84,7 +84,9 @@ export TEIDE_SDC = $(TEIDE_ROOT)/constraints/func.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(TEIDE_FLOW)/grt_layers.tcl
+# Global routing goes on with overflow left, so that a run always reaches the
+# end; the congestion report of each run is read before its results are used.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap goes into the free sites before detailed routing, where it routes

@@ -14,7 +14,11 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Channel sizes
-set strip 40.0
+# A bank channel carries about 390 nets out to the spine and the local wiring
+# of its registers (r7), so it is sized for that. The strips only separate the
+# pinless edges and are blocked for placement.
+set strip 20.0
+set bank_channel 150.0
 set channel 70.0
 set north_band 100.0
 
@@ -111,7 +115,7 @@ foreach {column x} [list 0 $west_x 1 $east_x] {
     set lower [dict get $banks [expr {4 * $column + 2 * $pair}]]
     set upper [dict get $banks [expr {4 * $column + 2 * $pair + 1}]]
     place_sram $lower $x $y MX
-    set y [snap_up [expr {$y + $bank_height + $channel}] $core_y0 $row_height]
+    set y [snap_up [expr {$y + $bank_height + $bank_channel}] $core_y0 $row_height]
     place_sram $upper $x $y R0
     set y [snap_up [expr {$y + $bank_height + $strip}] $core_y0 $row_height]
   }
