@@ -5,7 +5,7 @@ Each run of the flow or of sign-off that decided something has a record in this
 folder. Figures are from the run's own reports. Setup slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and the specification's uncertainty,
 on placement parasitics unless the row says otherwise, with ideal clocks. DRC
-is not measured before detailed routing, which no run has reached yet.
+is not measured before detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +79,17 @@ is not measured before detailed routing, which no run has reached yet.
      - -5.7
      - not run
      - not run
+     - not run
+     - 55,761
+     - 4,770,130
+
+   * - `r7-channels <r7-channels.rst>`_
+     - 50ebfc8, 75b5f1f
+     - global routing (stopped)
+     - -0.726 / -0.028 (tree, placement parasitics)
+     - not read
+     - 0.080 (slow and fast, estimate)
+     - 23,785 (over the banks from full 73 um channels)
      - not run
      - 55,761
      - 4,770,130
