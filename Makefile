@@ -29,6 +29,7 @@ unit:
 -include flow/flow.mk
 -include tests/netsim/netsim.mk
 -include scripts/layout_checks.mk
+-include scripts/fill.mk
 
 # sign-off's early check of constraints and taps on the CI placement
 early:
@@ -47,7 +48,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
-	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad
+	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad
 
 signoff-scripts:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=6_final.odb CHECK_LEGAL=1

@@ -78,11 +78,17 @@ grt:
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Metal fill by the platform's rules less TopMetal2 (scripts/fill.mk); the
+# platform sets FILL_CONFIG over the design's, so it goes on the command line
 finish:
-	$(ORFS) do-finish
+	$(MAKE) --no-print-directory fill-rules
+	$(ORFS) FILL_CONFIG=$(FLOW_WORK)/fill.json do-finish
 
+# The GDS of the routed, metal-filled database, then Activ and GatPoly fill
+# into 6_filled.gds, the GDS that sign-off reads
 gds:
-	$(ORFS) do-gds
+	$(ORFS) FILL_CONFIG=$(FLOW_WORK)/fill.json do-gds
+	$(MAKE) --no-print-directory fill-gds
 
 # The whole layout from a clean build folder
 layout: detail-place

@@ -2,7 +2,7 @@
 
 LAYOUT_WORK ?= build/layout_checks
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TM2_GDS ?= build/flow/results/ihp-sg13g2/teide_sgw/base/6_final.gds
+TM2_GDS ?= build/flow/results/ihp-sg13g2/teide_sgw/base/6_filled.gds
 TM2_TOP ?= teide_sgw
 LAYOUT_ODB ?= build/flow/results/ihp-sg13g2/teide_sgw/base/6_final.odb
 LAYOUT_DAMAGE ?=

@@ -9,7 +9,7 @@ final = "6_final"
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
-gds = "$results/$final.gds"
+gds = "$results/6_filled.gds"
 
 # IR feed points
 # The chip's six TopMetal2 taps of each rail, at a quarter and three quarters
