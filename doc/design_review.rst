@@ -112,16 +112,19 @@ Findings
      - medium
      - The two are stacked over the east column facing a 70 um channel, with
        the ring table under the stack.
-     - placement run (north band congestion), scripts/check_floorplan.py
+     - placement run (north band congestion), scripts/check_floorplan.tcl
    * - R10
      - The middle banks of each column meet at their non-pin edges and the
        south bank is flush with the edge, so points on that seam and along the
        south edge are 191 um from any row. The platform's 40 um halo would
        also fill the channels.
      - medium
-     - Strips of rows 40 um high under the south banks and between the pairs,
-       halos of 2 to 5 um, spare groups every 160 um along the rows.
-     - spare-cell reach script of the next stage, on the final layout
+     - Strips of rows 20 um high under the south banks and between the pairs,
+       halos of 2 to 5 um, spare groups on a 180 um grid, each in the row
+       piece nearest its grid point (strips and channels in the columns).
+       The strips are blocked for placement except around those groups.
+     - scripts/check_decap_spares.tcl (farthest point of the core from a
+       spare group) on the final layout of the sign-off run
    * - R11
      - The north order must follow the host-interface block's port list,
        which is not among the project's documents, so the LEF built on it may
@@ -129,7 +132,7 @@ Findings
      - medium
      - The order is kept in flow/pin_order.txt, marked provisional in the
        plan and the integration notes, and chip integration confirms it.
-     - scripts/check_floorplan.py (placed pins against the file). The
+     - scripts/check_floorplan.tcl (placed pins against the file). The
        confirmation is open.
    * - R12
      - All fourteen macros under MBIST at once draw about 100 mW of SRAM power

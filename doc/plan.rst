@@ -800,65 +800,74 @@ is (1.62 + 0.63) / 0.54 = 4.17 mm2, and with width 1.5 times height it is about
 synthesized netlist, and the outline is frozen with the RTL. If synthesis gives
 0.77 mm2 of cells, as it would with about 9,000 scan flops, the core grows to
 4.43 mm2, about 2,579 by 1,719 um. The macro columns and channels keep their
-sizes, and the spine and the north band take up the difference.
+sizes, and the spine and the north band take up the difference. The first
+synthesis gave a core of 2,673.60 by 1,784.16 um (die 2,692.80 by 1,806.84 um,
+54% utilization), and that outline is the one used below.
 
 Macro placement
 ~~~~~~~~~~~~~~~
+
+The positions are those that ``flow/macro_place.tcl`` printed (FLW-0910) in
+run r8, less the core origin at (9.60, 11.34) um.
 
 .. list-table::
    :header-rows: 1
 
    * - Macros
-     - Place (core coordinates, um)
+     - Place (core coordinates, um, lower left)
      - Orientation
    * - banks 0 to 3
-     - west column, flush west, y about 40, 301, 533 and 794
+     - west column, x = 0, y = 22.68, 366.66, 578.34 and 922.32
      - MX, R0, MX, R0
    * - banks 4 to 7
-     - east column, flush east, same heights
+     - east column, x = 1,888.80, same heights
      - MX, R0, MX, R0
    * - stream configuration, stream state
-     - flush west above bank 3, y = 1,025 and 1,160
+     - x = 0, y = 1,134.00 and 1,270.08
      - MX, R0
    * - ring table
-     - flush east above bank 7, y = 1,025
+     - x = 1,888.80, y = 1,202.04
      - MX
    * - link table
-     - centred at the top of the spine, y = 1,025
+     - x = 1,128.00, y = 1,134.00
      - R0
    * - crossing, low and high
-     - flush east, y = 1,224 and 1,431, 100 um under the north edge
+     - x = 1,970.40, y = 1,338.12 and 1,546.02, 100 um under the north edge
      - MX, R0
 
-The banks fill the south 59% of the core in two columns of 784.48 um. In each
-column they pair up with their pin edges facing a horizontal channel of 70 um
-(MX below, R0 above), where the capture registers, write buffers and MBIST
-compares sit. A strip of rows 40 um high runs under the southmost bank and
-between the two pairs, whose non-pin edges would otherwise meet. One column
-stacks 40 + 191.34 + 70 + 191.34 + 40 + 191.34 + 70 + 191.34 = 985 um, 59% of
-the height. Between the columns a spine 2,502 - 2 x 784.48 = 933 um wide runs
-the full height of the columns. It holds the buffer manager, scoreboard, egress
+The banks fill the south 62% of the core in two columns of 784.48 um. In each
+column they pair up with their pin edges facing a horizontal channel of
+152.64 um (MX below, R0 above), where the capture registers, write buffers,
+channel buffers and MBIST compares sit. A strip 20 um high (rounded up to whole
+rows) runs under the southmost bank and between the two pairs, whose non-pin
+edges would otherwise meet. The strips are blocked for placement except around
+the spare-cell groups in them. One column stacks 22.68 + 191.34 + 152.64 +
+191.34 + 20.34 + 191.34 + 152.64 + 191.34 = 1,113.66 um, 62% of the height.
+Between the columns a spine 1,888.80 - 784.48 = 1,104.32 um wide runs the
+full height of the columns. It holds the buffer manager, scoreboard, egress
 reader and recheck, with the core MBIST controller at its south end beside the
 test pins.
 
-The north band above the columns is 683 um high. In the northwest the ingress
-port, parser, CRC and checker sit under their pins, with the configuration and
-state SRAMs paired on a 70 um channel below them. In the northeast the two
-crossing SRAMs sit one above the other over the east column (MX below, R0
-above), facing a 70 um channel that holds the builder's write side and the TLP
-former, and a 100 um channel along the north edge above them holds the ``pw_``
-and ``cr_`` port registers. The pcie domain stays small and local. The stack
-takes 100 + 136.97 + 70 + 136.97 = 444 um of the band. Side by side the two
-would cover 1,406 um of the width and leave 310 um of spine. The ring table
-sits under the stack beside the builder, and the link table at the top of the
-spine beside the scoreboard, with its pins facing south.
+The channels were first planned at 70 um from a count of 174 nets along each
+one (see Channel tracks). Global routing of r7 on 73 um channels overflowed
+over the banks beside them, and they were widened to 150 um, with the strips
+narrowed from 40 to 20 um to give part of the height back.
+
+The north band above the columns is 670.50 um high. In the northwest the
+ingress port, parser, CRC and checker sit under their pins, with the
+configuration and state SRAMs paired on a 70 um channel below them. In the
+northeast the two crossing SRAMs sit one above the other over the east column
+(MX below, R0 above), facing a 70 um channel that holds the builder's write
+side and the TLP former, and a 100 um channel along the north edge above them
+holds the ``pw_`` and ``cr_`` port registers. The pcie domain stays small and
+local. The ring table sits under the stack beside the builder, and the link
+table at the top of the spine beside the scoreboard, with its pins facing
+south.
 
 The SRAMs block Metal1 to Metal4, and vertical routes go through the spine or
-beside a macro. The link table leaves passages of about 258 um on each side,
-and no channel narrows along its length. The floorplan script snaps every macro
-to the row and site grid. Halos are 2 um at the pin
-edges and 5 um at the sides, instead of the platform's 40 um, which would take
-most of each channel.
+beside a macro. The floorplan script snaps every macro to the row and site
+grid. Halos are 2 um at the pin edges and 5 um at the sides, instead of the
+platform's 40 um, which would take most of each channel.
 
 Pins
 ~~~~
@@ -879,10 +888,13 @@ Each bank channel serves two banks. The write buffers sit in the channel, so
 one write bus serves both banks, and the two banks' captured read words are
 merged there, since the egress reads one bank per cycle.
 
+The plan first counted the nets that run along one bank channel from the
+ports of the bank pair:
+
 .. list-table::
    :header-rows: 1
 
-   * - Nets along one bank channel
+   * - Nets along one bank channel, from the bank pair's ports
      - Count
    * - write data, shared
      - 64
@@ -898,28 +910,40 @@ merged there, since the egress reads one bank per cycle.
    * - total
      - 174
 
-A 70 um channel has 145 horizontal tracks on each of Metal3 and Metal5 at the
-platform's 0.48 um track pitch, 290 in all. The Metal5 power straps take about
-8% of theirs, which leaves about 278. The 174 nets run the full 784 um of the
-channel, since the pins spread along the whole macro edge, and would take 63%
-of those tracks, a little over half. Metal3 also carries the local wiring of
-the channel's cells. Metal5 over the two banks beside the channel adds
-almost 400 tracks each, less the straps over the macros. Long runs can pass
-over a bank and drop into the channel near their pins, and the channel's own
-tracks keep room to spare.
+and sized the channels at 70 um, about 145 horizontal tracks on each of Metal3
+and Metal5, on the assumption that long runs could pass over the banks on
+Metal5. That was wrong on both counts. The synthesized netlist spreads each
+unit's logic over its channel, so the channel carries far more than its
+ports: on the r7 tree database, 391 nets crossed the spine end of the channel
+under bank 1 and 1,990 nets had every pin inside it. And a route over a bank
+has Metal5 only, with no vertical layer to reach it, so the router overflowed
+there (23,785 overflow in r7, runs/r7-channels.rst).
+
+The bank channels are now 152.64 um (``bank_channel`` of 150 um in
+``flow/macro_place.tcl``, rounded up to whole rows): 363 horizontal tracks on
+each of Metal3 and Metal5 at the 0.42 um pitch, 726 in all, less about 8% under
+the Metal5 straps, for the 391 nets through the mouth and the local wiring of
+the channel's cells. Nets that reach two channels of one column get a buffer at
+the spine end of each channel (``flow/channel_buffers.tcl``), so that they run
+in the spine and not over the bank between. The SRAM capture flops are placed
+beside their pins (``flow/capture_place.tcl``), since a capture flop left to
+the placer went to its loads in the spine and its SRAM output net crossed the
+channel and the macros (r8, runs/r8-capture.rst).
 
 Spare cells
 ~~~~~~~~~~~
 
 Spare cells are 2% of the instances, a mix of gates and scan flops with their
-inputs tied, in groups placed before global placement. In the bank columns the
-rows are in the strips and channels, whose centres are 35 + 191.34 + 20 = 246 um
-apart. A point over a bank can then be 123 um from the nearest row. Along those
-rows the groups must then be at most 2 x sqrt(150^2 - 123^2) = 171 um apart, and
-we use 160 um (worst distance sqrt(80^2 + 123^2) = 147 um). In the spine and the
-north band a square grid of 200 um keeps each point within 141 um. That makes
-about 125 groups of five cells, an estimate until synthesis gives the instance
-count. The spare-cell reach script measures the distance on the final layout.
+inputs tied, in groups placed FIRM at the floorplan, before global placement
+(``flow/spares.tcl``). A square grid of cells 180 um on a side keeps every
+point of a cell within 127 um of its centre, and each group goes to the row
+piece nearest its grid point, so that a group over a bank moves to the strip
+or channel beside it. On the r8 core that grid is 15 by 10, 150 groups of 12
+gates and scan flops and their five ties (``sg13g2_tielo`` and
+``sg13g2_tiehi``, each driving at most seven inputs), 1,800 spare cells and
+2,550 instances with the ties. The spare-cell script
+(``scripts/check_decap_spares.tcl``) measures the count and the farthest point
+of the core from a group on the final layout.
 
 Power grid
 ----------

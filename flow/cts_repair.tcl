@@ -6,6 +6,21 @@
 source [file join $::env(TEIDE_ROOT) flow timing_summary.tcl]
 source [file join $::env(TEIDE_ROOT) flow rebuffer_chains.tcl]
 
+# Clock nets without non-default rules
+# The tree builder gives its nets double width and spacing. Where global
+# routing keeps overflow, the router then drops those rules one net at a time
+# (GRT-0273) and starts its 30 extra iterations again for each, which in r8
+# ran a second round of 25 minutes with no end in sight. At 118 MHz the tree
+# needs no wide wires, so the rules are taken off here.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 957 "Non-default rules taken off $ndr_nets clock nets."
+
 set ::clock_tree_built 1
 read_sdc $::env(TEIDE_SDC)
 set_propagated_clock [all_clocks]
@@ -13,31 +28,61 @@ estimate_parasitics -placement
 timing_summary "after the tree"
 
 # SRAM clocks
-# The tree builder balances the SRAMs' clock pins to the registers with a
-# string of delay buffers, but an SRAM read takes 6.8 ns of the 8.47 ns cycle
-# at the slow corner while its inputs have setup to spare. The delay buffers
-# that feed only an SRAM clock pin are removed, so the SRAMs are clocked ahead
-# of their capture registers.
+# The tree builder balances the SRAMs' clock pins to the registers with
+# strings of delay buffers, but an SRAM read takes 6.8 ns of the 8.47 ns cycle
+# at the slow corner while its inputs have setup to spare. Every delay buffer
+# whose fan-out reaches SRAM clock pins only is removed, so the SRAMs are
+# clocked ahead of their capture registers. In r8, removing only those that
+# fed one SRAM pin directly left bank 3 clocked 0.71 ns after its capture
+# flops, behind a shared string of nine.
+proc sram_clock_only {net} {
+  global sram_clock_memo
+  set name [$net getName]
+  if {[info exists sram_clock_memo($name)]} {
+    return $sram_clock_memo($name)
+  }
+  set sram_clock_memo($name) 0
+  set only 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK" || [string match *_CLK [$mterm getName]]} continue
+      set only 0
+      break
+    }
+    if {![string match delaybuf_* [$inst getName]] && ![string match clkbuf_* [$inst getName]]} {
+      set only 0
+      break
+    }
+    set out ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set out [$term getNet]
+      }
+    }
+    if {$out eq "" || $out eq "NULL" || ![sram_clock_only $out]} {
+      set only 0
+      break
+    }
+  }
+  set sram_clock_memo($name) [expr {$only && $loads > 0}]
+  return $sram_clock_memo($name)
+}
+
 set sram_delay_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match delaybuf_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *_CLK [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-      set driver ""
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [$term getInst]
-        }
-      }
-      if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-      lappend sram_delay_buffers [$driver getName]
-      set net [[$driver findITerm A] getNet]
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sram_clock_only [$iterm getNet]]} {
+      lappend sram_delay_buffers [$inst getName]
     }
   }
 }
-utl::info FLW 956 "[llength $sram_delay_buffers] delay buffers in front of SRAM clock pins."
+utl::info FLW 956 "[llength $sram_delay_buffers] delay buffers that clock SRAMs only."
 if {[llength $sram_delay_buffers]} {
   remove_buffers {*}$sram_delay_buffers
   estimate_parasitics -placement

@@ -108,17 +108,25 @@ check-floorplan:
 
 floorplan-check: check-floorplan
 
-# The check must reject a pin order with two pins swapped, and for that reason
+# The check must reject a pin order with two pins swapped, and a capture flop
+# moved away from its SRAM pin, each for its own reason
+FLOORPLAN_BAD_CASES = \
+	pin_order:TEIDE_PIN_ORDER=tests/cases/pin_order_swapped.txt:"FAIL  north pin" \
+	capture_far:CHECK_DAMAGE=tests/cases/floorplan_capture_far.tcl:"FAIL  capture flop within"
+
 check-floorplan-bad:
-	@log=$(FLOW_WORK)/check_floorplan_bad.log; \
-	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
-	    CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=0 TEIDE_PIN_ORDER=$(CURDIR)/tests/cases/pin_order_swapped.txt > $$log 2>&1; then \
-	  echo "check_floorplan passed tests/cases/pin_order_swapped.txt"; exit 1; \
-	elif ! grep -q "FAIL  north pin" $$log; then \
-	  echo "check_floorplan failed without finding the swapped pins (see $$log)"; exit 1; \
-	else \
-	  echo "check_floorplan rejected tests/cases/pin_order_swapped.txt: $$(grep -m1 'FAIL  north pin' $$log)"; \
-	fi
+	@for case in $(FLOORPLAN_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; setting=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(FLOW_WORK)/check_floorplan_bad_$$name.log; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad_$$name \
+	      CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=0 $${setting%%=*}=$(CURDIR)/$${setting#*=} > $$log 2>&1; then \
+	    echo "check_floorplan passed the $$name case"; exit 1; \
+	  elif ! grep -q "$$expected" $$log; then \
+	    echo "check_floorplan failed the $$name case without '$$expected' (see $$log)"; exit 1; \
+	  else \
+	    echo "check_floorplan rejected the $$name case: $$(grep -m1 "$$expected" $$log)"; \
+	  fi; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/core_area.mk

@@ -40,6 +40,7 @@ dict for {x0 column} $columns {
 }
 
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] capture_place.tcl]
 
 # The strips keep room for the spare groups placed in them, since the
 # legalizer counts a cell under a blockage as out of its row.

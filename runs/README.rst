@@ -94,6 +94,17 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r8-capture <r8-capture.rst>`_
+     - a0c1ea0
+     - global routing (stopped)
+     - -0.567 / 0.000 (tree, placement parasitics)
+     - not read
+     - 0.080 margin at slow and fast (estimate), 3,549 hold buffers
+     - 1,245 at iteration 15 (115 in bank channels, 1,124 over the north macros)
+     - not run
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 placed.png is drawn from r6 by scripts/layout_picture.py. Records of runs of

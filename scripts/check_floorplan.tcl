@@ -19,9 +19,13 @@ set start_utilization 0.54
 set utilization_tolerance 0.005
 set aspect_ratio 1.5
 set aspect_tolerance 0.01
-set bank_fraction 0.62
+# The bank columns stack 22.68 + 4 x 191.34 + 2 x 152.64 + 20.34 = 1,113.66 um
+# of the 1,784.16 um core (62.4%, doc/plan.rst, Macro placement), with the
+# 150 um bank channels that global routing of r7 called for
+set bank_fraction 0.63
 set pin_halo_max 5.78
 set channel_min 60.0
+set capture_reach_max 40.0
 set top_signal_layer Metal5
 set bottom_signal_layer Metal2
 set supply_pin_layer TopMetal1
@@ -47,6 +51,10 @@ set placed $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 read_db $placed
 set block [ord::get_db_block]
 puts "Checking [file tail $placed]"
+if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
+  puts "Damaged by $::env(CHECK_DAMAGE)"
+  source $::env(CHECK_DAMAGE)
+}
 
 proc um {value} {
   upvar #0 dbu dbu
@@ -290,6 +298,64 @@ foreach bterm [$block getBTerms] {
   }
 }
 check [expr {[llength $high_pins] == 0}] "signal pins at or below $top_signal_layer"
+
+# SRAM capture flops: each SRAM output pin reaches a flop, through buffers
+# only, within capture_reach_max of the pin (Manhattan, pin centre to flop
+# centre)
+set capture_pins 0
+set capture_far {}
+set capture_missing {}
+set capture_worst 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    incr capture_pins
+    set pbox [$iterm getBBox]
+    set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+    set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+    set pending [list [$iterm getNet]]
+    set best ""
+    set guard 0
+    while {[llength $pending] && [incr guard] < 64} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set load [$term getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+          set box [$load getBBox]
+          set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+          }
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend pending [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+      lappend capture_missing $name
+    } else {
+      set capture_worst [expr {max($capture_worst, $best)}]
+      if {$best > $capture_reach_max} {
+        lappend capture_far [format "%s %.1f um" $name $best]
+      }
+    }
+  }
+}
+check [expr {$capture_pins > 0 && [llength $capture_missing] == 0}] \
+  "capture flop behind each of $capture_pins SRAM output pins[expr {[llength $capture_missing] ? ", none for [lrange $capture_missing 0 2]" : ""}]"
+check [expr {[llength $capture_far] == 0}] \
+  [format "capture flop within %.0f um of its SRAM pin, worst %.1f um%s" $capture_reach_max $capture_worst \
+    [expr {[llength $capture_far] ? ", [llength $capture_far] farther: [lrange $capture_far 0 2]" : ""}]]
 
 # Scan chains, traced from each scan_in through the netlist
 proc chain_loads {net} {
