@@ -44,8 +44,10 @@ signoff:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory -k signoff-run signoff-scripts
 
+# The full run writes its figures to runs/signoff.csv, which the next run's
+# record check compares with; commit the file after a run that moved them.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record
 
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
 	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad

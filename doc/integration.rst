@@ -9,7 +9,9 @@ in "Teide-SGW design plan".
 Views
 -----
 
-The Makefile builds the views from a clean checkout and the installed tools.
+``make signoff`` builds the layout views from a clean checkout and the
+installed tools. The LEF abstract and the Liberty timing model are not written
+yet; they are listed here as what the block will deliver.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,7 @@ The Makefile builds the views from a clean checkout and the installed tools.
      - Content
    * - GDS
      - the filled layout, SRAM macros included
+       (build/flow/results/ihp-sg13g2/teide_sgw/base/6_filled.gds)
    * - LEF
      - abstract with the north pins in order, the south test pins, the
        TopMetal1 supply pins and the routing blockage up to TopMetal1
@@ -31,8 +34,9 @@ The Makefile builds the views from a clean checkout and the installed tools.
      - one file per mode: constraints/func.sdc, constraints/shift.sdc and
        constraints/mbist.sdc
 
-The block size is in the LEF. The core is about 2.50 by 1.67 mm, recomputed
-from the synthesized netlist and frozen with the RTL.
+The core is 2,673.60 by 1,784.16 um and the die 2,692.80 by 1,806.84 um, as
+``flow/size_floorplan.tcl`` computed them from the synthesized netlist of the
+frozen RTL.
 
 Pins
 ----
