@@ -54,7 +54,10 @@ Global routing
 --------------
 
 The router ended its 30 extra iterations in 8 min 46 s and did not start
-another round::
+another round. The flow's repair that follows (repair_design, 197 buffers)
+ends in an incremental global route, which had not ended after 70 minutes and
+was stopped; the flow now skips that repair (``SKIP_INCREMENTAL_REPAIR``).
+The first route's report::
 
    [INFO GRT-0096] Final congestion report:
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
