@@ -88,10 +88,8 @@ export MAX_ROUTING_LAYER = Metal5
 # end; the congestion report of each run is read before its results are used.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# The flow's repair after global routing ends in an incremental global route,
-# which with overflow left did not end in 40 minutes (r10) nor in 70 (r9).
-# Timing is repaired after the tree (cts_repair.tcl), so that step is skipped.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing is the project's own step (flow/global_route.tcl, make grt),
+# without the flow's incremental routes, which stop on the overflow left.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Decap goes into the free sites before detailed routing, where it routes
 # clean, and plain fill takes what is left after routing.
