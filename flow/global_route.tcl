@@ -3,8 +3,8 @@
 # after power recovery) that are not given -allow_congestion: with overflow
 # left they stop the run (GRT-0116, r10) or did not end in 70 minutes (r9).
 # This step keeps only what the block needs: pin access, the global route with
-# GLOBAL_ROUTE_ARGS, antenna repair and the guides. Timing is repaired after
-# the tree (cts_repair.tcl), and detailed routing repairs antennas again.
+# GLOBAL_ROUTE_ARGS and the guides. Timing is repaired after the tree
+# (cts_repair.tcl), and detailed routing repairs antennas.
 # Run with: make grt
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,11 +19,10 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt 
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
 
-# Antenna repair reroutes the nets that get diodes. Where that route stops on
-# the overflow left, the step goes on and detailed routing repairs them.
-if {[catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]} {
-  utl::warn FLW 980 "Antenna repair after global routing stopped: $message"
-}
+# Antennas are left to detailed routing, which repairs them on its own
+# wires. Here the repair put in 279 diodes and its reroute of 1,046 nets, an
+# incremental route over the overflow left, had not ended after 15 minutes
+# (r10). check_antennas still reports what the global route would break.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
