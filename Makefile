@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/teide_sgw.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench signoff-function early model model-test unit signoff signoff-run signoff-scripts clean
+.PHONY: all ci bench signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final clean
 
 all: bench
 
@@ -52,6 +52,9 @@ signoff-run:
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
 	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad
 
+# Every script runs even when one fails (r10 stopped at the first)
 signoff-scripts:
+	$(MAKE) --no-print-directory -k check-floorplan-final $(SIGNOFF_SCRIPTS)
+
+check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=6_final.odb CHECK_LEGAL=1
-	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS)

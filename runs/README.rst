@@ -105,8 +105,41 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r9-capture-grt <r9-capture-grt.rst>`_
+     - working tree before e1cdd34
+     - global routing
+     - -0.091 / 0.001 (tree, placement parasitics)
+     - not read
+     - 0.080 margin (estimate), 1,851 hold buffers
+     - 1,855 (105 in bank channels)
+     - not run
+     - 55,761
+     - 4,770,130
+
+   * - `r10-signoff <r10-signoff.rst>`_
+     - e1cdd34 to 42618ea
+     - filled GDS, sign-off in four groups
+     - -8.751 at slow, sign-off (extracted); -0.102 / -0.282 placed
+     - 2,635 at slow, sign-off; -10.60 placed
+     - -0.307 at fast, sign-off; 1,901 hold buffers
+     - 1,579 (77 in bank channels)
+     - 5,807 after detailed routing; 407 antenna nets
+     - 55,761
+     - 4,770,130
+
+   * - `r11-strip-holes <r11-strip-holes.rst>`_
+     - e1cdd34 with a trial change
+     - global routing
+     - -0.056 / -0.003 (tree, placement parasitics)
+     - not read
+     - 1,515 hold buffers
+     - 3,232 (123 in bank channels)
+     - not run
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-placed.png is drawn from r6 by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from r10 after global routing by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
 and `mutants-yosys <mutants-yosys.rst>`_.

@@ -383,7 +383,7 @@ proc next_link {net} {
       set inst [$term getInst]
       if {[scan_is_flop $inst] && [[$term getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
           lappend pending $out

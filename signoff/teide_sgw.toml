@@ -55,6 +55,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Ports that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ing_tuser[6]"]
+reason = "Teide-SGW interface, Ports: ing_tuser is read on the first beat as [5:0] stream index and [7] configuration frame; [6] is ignored"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

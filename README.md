@@ -9,10 +9,11 @@ returns ring credit, and writes it into a ring of 2 KB slots in host memory as
 PCIe posted writes. It is built flat in IHP SG13G2 with 14 SRAM macros,
 core_clk at 118 MHz and pcie_clk at 125 MHz.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The placed block (run r6): SRAM macros in blue, standard-cell density in grey,
-signal pins in red on the north and south edges.
+The block after global routing in run r10 (before decap and fill): SRAM
+macros in blue, standard-cell density in grey, signal pins in red on the
+north and south edges.
 
 The specification is in doc/: [plan](doc/plan.rst) (design, budgets,
 floorplan, clocking, power), [interface](doc/interface.rst) (ports, formats,
@@ -22,10 +23,12 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 
 ## Status
 
-The design is **not signed off**. It is built at full size (every unit, all 14
-SRAM macros) and placed on its floorplan; clock tree, routing, fill and the
-full sign-off run have not been done yet. Figures name their run (runs/) and
-commit.
+The design is **not signed off**. It is built at full size (every unit, all 14 SRAM macros) and was taken once through the whole flow to a filled GDS in run r10, and `signoff run` was run on that layout in four groups side by side (timing, layout, decks, logic). The layout is far from clean: global routing kept overflow over the north SRAMs, detailed routing was cut to four iterations (5,807 violations left), antennas were not repaired, and timing misses by up to 8.75 ns. Every check that failed stands in signoff/pending. Figures name their run (runs/)
+and commit.
+
+**RTL freeze**: the RTL is frozen at commit 0a87121, the last commit that
+changed rtl/. From there on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -33,43 +36,81 @@ commit.
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 0a87121 | met on RTL |
 | Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
-| Setup at slow corner, 5% OCV, 250/240 ps | WNS -0.033 ns core_clk, -0.243 ns pcie_clk after placement repair | r6, 0a87121 | placement goal (-0.42/-0.40) met; not routed |
-| No overflow hotspot in the bank channels | global-route estimate: 15,268 overflow, 169 gcells in the bank channels | r5, 685f28b | not met |
-| Hold at slow and fast | not run | | open |
-| Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 54% from the synthesized area | r6, check_floorplan on r4 | met |
+| Coverage of lines and branches at least 90% | 99.78% of lines, 99.75% of branches | CI sign-off function run, e1cdd34 | met |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.102 ns core_clk, -0.282 ns pcie_clk after detailed placement (TNS -10.60 ns) | r10, e1cdd34 | met |
+| No overflow hotspot in the bank channels | global route: 1,579 overflow, 77 of it in the bank channels (70 west, 7 east, at the mouth of the upper west channel), 1,386 over the north SRAMs | r10, e1cdd34 | not met |
+| Setup and hold at slow and fast, every mode, extracted | setup -8.751 ns at slow (3,481 endpoints), -1.084 ns at typ; hold -0.307 ns (206 endpoints at fast); recovery -6.894 ns in shift on the reset pins; clock slew 837 ps on 30 pins; 744 slew and 307 capacitance misses | r10 sign-off, e1cdd34 to 976b638 | not met (signoff/pending) |
+| Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area | CI placement, check_floorplan, e1cdd34 | met |
 | Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
-| Scan: 8 chains by clock | 7 x 1,406 or 1,405 core_clk flops, 1 x 1,105 pcie_clk flops | check_floorplan on the placement | stitched; shift simulation not written |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails | r10 tree netlist, scan shift simulation | met on the tree netlist |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
-| Static IR drop 2% at 1.25 x workload power | not run | | open |
-| Antenna, fill, decap, spare cells | not run | | open |
-| DRC and LVS clean | not run | | open |
-| Constraints (SDC by mode, port budgets, exceptions) | early sign-off: lock, sdc, constrained, exceptions pass | early on r4 (CI) | met before routing |
+| SRAM outputs captured beside their pins | 864 capture flops, the farthest 19.1 um from its pin | CI placement, check_floorplan, e1cdd34 | met at placement |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.20% on VSS at the workload's power (limit 1.6%, the 2% at 1.25 times) | r10 sign-off | met |
+| Antenna, DRC and LVS clean | 407 antenna nets; the router left 5,807 violations (4,011 shorts); the kit's DRC deck and LVS had not ended when this was written | r10 sign-off | not met (signoff/pending) |
+| Decap in half the free sites, spares 2% within 150 um | decap in 85.0% of the free sites; 1,800 spare cells, 2.26% of 79,665 instances, 150 groups, farthest core point 141.32 um from a spare | r10, check_decap_spares | met |
+| Metal and active fill, no TopMetal2 (TM2.bR) | metal fill by the platform's rules less TopMetal2, Activ and GatPoly targets met by fill_active; TM2.bR PASS (no TopMetal2 drawn) | r10, fill_active, check_tm2 | met by own checks; the sign-off deck's density result: see DRC row |
+| No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r10, reset simulation | met |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r10 tree netlist, MBIST simulation | met on the tree netlist |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc, constrained and exceptions pass on the routed layout, and in the early check in CI | r10 sign-off, CI | met |
+
+Every miss of the sign-off command stands in signoff/pending with its figure
+and cause.
+
+Open, in the order the r10 record (runs/r10-signoff.rst) gives them: global
+overflow over the configuration and state SRAMs, the ring-table strip and
+the mouth of the upper west bank channel; detailed routing and antenna repair
+at their full iterations once that is gone; a reset buffer tree that holds
+recovery in shift mode; hold at the ingress ports; `make signoff` as one run
+from a clean clone (r10 was resumed at global routing and its sign-off ran
+in four groups); the results of the DRC deck and LVS, and of the scan and
+MBIST simulations on the final netlist, which had not ended when this was
+written; the LEF and Liberty views.
+
+## Own checks
+
+These scripts measure what the sign-off command does not. Each is seen to fail
+on a bad input of tests/cases/ (the `-bad` target beside it).
+
+| Make target | Script | What it measures |
+|---|---|---|
+| `check-floorplan` | scripts/check_floorplan.tcl | outline, utilization, macro places and halos, bank columns, pin sides and the north order, supply pins, signal layers, scan chains, SRAM capture flops within 40 um of their pins |
+| `place-checks` | flow/place_checks.tcl | unconstrained endpoints, SDC warnings, macros on the grid, supplies connected, in each mode |
+| `scan-sim` | tests/netsim/scan_sim.sh | a pattern shifted whole through each chain of the final netlist at 40 ns, length against the chain's flop count |
+| `reset-sim` | tests/netsim/reset_sim.sh | four-state Icarus run: no control output unknown after reset |
+| `mbist-sim` | tests/netsim/mbist_sim.sh | MBIST from start to done on the final netlist, all 14 macros passing |
+| `check-decap-spares` | scripts/check_decap_spares.tcl | decap in the sites left free, spare cells at 2% of instances, farthest point of the core from a group |
+| `check-tm2` | scripts/check_tm2.py | TopMetal2 shapes and the TM2.bR spacing on the final GDS |
+| `fill-gds` | scripts/fill_active.py | Activ and GatPoly fill into 6_filled.gds, failing when a density target is missed |
+
+Not written, with the reason: the script that joins flat timing across a
+hierarchy, since the block is flat; and the clock-path slew script, since no
+SDC of the project limits slew on clock paths.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
 | rtl/ | Verilog RTL, one module per file; `teide_sgw` is the top |
-| tb/ | self-checking top-level testbench (eleven runs) |
+| tb/ | self-checking top-level testbench |
 | model/ | Python reference model and the Murphi models |
 | constraints/ | SDC by mode: func, shift, mbist |
-| flow/ | OpenROAD-flow-scripts configuration and the floorplan, pin, power-grid, scan and repair hooks |
-| scripts/ | own checks that sign-off does not make |
-| signoff/ | sign-off configuration and the locked limits |
-| tests/ | unit benches, fault simulations, model tests; inputs in tests/cases/ |
+| flow/ | OpenROAD-flow-scripts configuration and the floorplan, pin, power-grid, scan, capture-flop, spare, repair and decap hooks |
+| scripts/ | own checks that sign-off does not make, fill, layout picture, IR feed points |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
+| tests/ | unit benches, fault simulations, netlist simulations, model tests; inputs in tests/cases/ |
 | runs/ | table of runs, run records, layout picture and report excerpts |
 
 ## Running
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (`.ci/run` calls it) |
+| `make ci` | everything CI runs (`.ci/run` calls it): model tests, unit benches, sign-off function checks with mutants and coverage, the flow through placement with its checks and their bad cases, early sign-off |
+| `make signoff` | the layout from a clean build folder to the filled GDS, `signoff run` in every mode and corner, and the own checks above. It takes hours. |
 | `make bench` | the testbench on the RTL through sign-off |
 | `make model-test` | pytest on the reference model |
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
-| `make flow-all` | the flow through detailed placement and the floorplan check |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 
 ## Tools
@@ -78,6 +119,7 @@ The project needs these installed tools, used where they lie:
 
 - `signoff` (1.6d), the project's sign-off. Only SIGNOFF PASS signs off.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform, OpenROAD,
-  Yosys 0.69, the IHP SG13G2 kit in `$PDK_ROOT` (standard cells and SRAM macros).
+  Yosys 0.69, KLayout, the IHP SG13G2 kit in `$PDK_ROOT` (standard cells and
+  SRAM macros).
 - Verilator 5.046 and Icarus Verilog 13 for simulation.
 - rumur (Debian package) for `make model`, Python 3 with pytest.
