@@ -228,10 +228,16 @@ was not run (no runs/signoff.csv yet). The structure check first failed on
    * - antenna
      - FAIL
      - 407 nets (worst ratio 314 at u_state_sram A_DIN[25])
-   * - routing, drc, lvs
+   * - routing
+     - FAIL, 4 of 16 (1,514 s)
+     - 1,061 shorts between nets; rule misses in the router's list: Metal2
+       1,600 shorts and 1,100 spacing, Metal4 1,859 shorts and 390 spacing,
+       Metal3 372 shorts, Metal5 123 shorts, most of them a signal against
+       the VDD or VSS straps
+   * - drc, lvs
      - not ended when this record was written
-     - the router left 5,807 violations (4,011 shorts), so all three are
-       expected to fail; they stand in signoff/pending
+     - with the shorts above both are expected to fail; they stand in
+       signoff/pending
    * - record
      - not run
      - no runs/signoff.csv
@@ -257,8 +263,11 @@ hand on the same database:
    TM2.bR PASS
    RESET PASS
 
-The scan shift and MBIST simulations on the final netlist had not ended when
-this record was written; on the tree netlist both passed (above). Each bad
+On the final netlist (6_final.v) the scan shift simulation passed every
+chain whole (1,410, six of 1,409 and 1,107 flops, SCAN PASS) and rejected the
+broken chain 3 (1,408 shifts for 1,409 flops). The MBIST simulation on the
+final netlist had not ended when this record was written; on the tree netlist
+it passed (above). Each bad
 case was rejected: check_decap_spares on its damaged database,
 check_tm2 on the 4 um pair, fill_active on the empty block, reset-sim on the
 RTL without the reset of ``ing_tready``.

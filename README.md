@@ -42,11 +42,11 @@ review or a failing test, named in its commit message.
 | Setup and hold at slow and fast, every mode, extracted | setup -8.751 ns at slow (3,481 endpoints), -1.084 ns at typ; hold -0.307 ns (206 endpoints at fast); recovery -6.894 ns in shift on the reset pins; clock slew 837 ps on 30 pins; 744 slew and 307 capacitance misses | r10 sign-off, e1cdd34 to 976b638 | not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area | CI placement, check_floorplan, e1cdd34 | met |
 | Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails | r10 tree netlist, scan shift simulation | met on the tree netlist |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails | r10 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 19.1 um from its pin | CI placement, check_floorplan, e1cdd34 | met at placement |
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.20% on VSS at the workload's power (limit 1.6%, the 2% at 1.25 times) | r10 sign-off | met |
-| Antenna, DRC and LVS clean | 407 antenna nets; the router left 5,807 violations (4,011 shorts); the kit's DRC deck and LVS had not ended when this was written | r10 sign-off | not met (signoff/pending) |
+| Antenna, DRC and LVS clean | 407 antenna nets; routing check 4 of 16, 1,061 shorts between nets and thousands of signal-to-strap shorts and spacing misses; the kit's DRC deck and LVS had not ended when this was written | r10 sign-off | not met (signoff/pending) |
 | Decap in half the free sites, spares 2% within 150 um | decap in 85.0% of the free sites; 1,800 spare cells, 2.26% of 79,665 instances, 150 groups, farthest core point 141.32 um from a spare | r10, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | metal fill by the platform's rules less TopMetal2, Activ and GatPoly targets met by fill_active; TM2.bR PASS (no TopMetal2 drawn) | r10, fill_active, check_tm2 | met by own checks; the sign-off deck's density result: see DRC row |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r10, reset simulation | met |
@@ -62,9 +62,8 @@ the mouth of the upper west bank channel; detailed routing and antenna repair
 at their full iterations once that is gone; a reset buffer tree that holds
 recovery in shift mode; hold at the ingress ports; `make signoff` as one run
 from a clean clone (r10 was resumed at global routing and its sign-off ran
-in four groups); the results of the DRC deck and LVS, and of the scan and
-MBIST simulations on the final netlist, which had not ended when this was
-written; the LEF and Liberty views.
+in four groups); the results of the DRC deck and LVS, and of the MBIST
+simulation on the final netlist, which had not ended when this was written; the LEF and Liberty views.
 
 ## Own checks
 
