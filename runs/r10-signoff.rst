@@ -234,9 +234,13 @@ was not run (no runs/signoff.csv yet). The structure check first failed on
        1,600 shorts and 1,100 spacing, Metal4 1,859 shorts and 390 spacing,
        Metal3 372 shorts, Metal5 123 shorts, most of them a signal against
        the VDD or VSS straps
-   * - drc, lvs
+   * - lvs
+     - FAIL, 12 of 13 (1,115 s)
+     - 204 shorts in the extracted layout, VDD to VSS among them through
+       shorted signal wires
+   * - drc
      - not ended when this record was written
-     - with the shorts above both are expected to fail; they stand in
+     - with the shorts above it is expected to fail; it stands in
        signoff/pending
    * - record
      - not run
@@ -266,8 +270,8 @@ hand on the same database:
 On the final netlist (6_final.v) the scan shift simulation passed every
 chain whole (1,410, six of 1,409 and 1,107 flops, SCAN PASS) and rejected the
 broken chain 3 (1,408 shifts for 1,409 flops). The MBIST simulation on the
-final netlist had not ended when this record was written; on the tree netlist
-it passed (above). Each bad
+final netlist passed: all 14 macros in 20,391 core_clk cycles, mbist_fail
+0000000000000000, MBIST PASS. Each bad
 case was rejected: check_decap_spares on its damaged database,
 check_tm2 on the 4 um pair, fill_active on the empty block, reset-sim on the
 RTL without the reset of ``ing_tready``.

@@ -46,11 +46,11 @@ review or a failing test, named in its commit message.
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 19.1 um from its pin | CI placement, check_floorplan, e1cdd34 | met at placement |
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.20% on VSS at the workload's power (limit 1.6%, the 2% at 1.25 times) | r10 sign-off | met |
-| Antenna, DRC and LVS clean | 407 antenna nets; routing check 4 of 16, 1,061 shorts between nets and thousands of signal-to-strap shorts and spacing misses; the kit's DRC deck and LVS had not ended when this was written | r10 sign-off | not met (signoff/pending) |
+| Antenna, DRC and LVS clean | 407 antenna nets; routing check 4 of 16, 1,061 shorts between nets and thousands of signal-to-strap shorts and spacing misses; LVS 12 of 13, 204 shorts; the kit's DRC deck had not ended when this was written | r10 sign-off | not met (signoff/pending) |
 | Decap in half the free sites, spares 2% within 150 um | decap in 85.0% of the free sites; 1,800 spare cells, 2.26% of 79,665 instances, 150 groups, farthest core point 141.32 um from a spare | r10, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | metal fill by the platform's rules less TopMetal2, Activ and GatPoly targets met by fill_active; TM2.bR PASS (no TopMetal2 drawn) | r10, fill_active, check_tm2 | met by own checks; the sign-off deck's density result: see DRC row |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r10, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r10 tree netlist, MBIST simulation | met on the tree netlist |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r10 final netlist (bad case on the tree netlist), MBIST simulation | met |
 | Constraints (SDC by mode, port budgets, exceptions) | sdc, constrained and exceptions pass on the routed layout, and in the early check in CI | r10 sign-off, CI | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
@@ -62,8 +62,8 @@ the mouth of the upper west bank channel; detailed routing and antenna repair
 at their full iterations once that is gone; a reset buffer tree that holds
 recovery in shift mode; hold at the ingress ports; `make signoff` as one run
 from a clean clone (r10 was resumed at global routing and its sign-off ran
-in four groups); the results of the DRC deck and LVS, and of the MBIST
-simulation on the final netlist, which had not ended when this was written; the LEF and Liberty views.
+in four groups); the result of the DRC deck, which had not ended when this was
+written; the LEF and Liberty views.
 
 ## Own checks
 
