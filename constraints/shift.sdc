@@ -86,8 +86,13 @@ set_input_delay {*}$core_outside -max 3.2 $reset_inputs
 set_input_delay {*}$core_outside -min 0.0 $reset_inputs
 set_input_delay {*}$pcie_outside -max 3.2 -add_delay $reset_inputs
 set_input_delay {*}$pcie_outside -min 0.0 -add_delay $reset_inputs
-# The reset pins are asynchronous: bound them to one pcie_clk period from the pin,
-# like a crossing, so that the synchronizers' first stages see a clean edge.
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+# In shift mode test_mode passes each reset pin past its synchronizer straight
+# to every reset pin of its domain (8,640 on core_clk), so the bound of func
+# mode (one pcie_clk period, for the synchronizers' first stages) would ask a
+# tree of that size to settle in about a nanosecond (r10: -6.894 ns). The tester
+# changes a reset pin at most once per 40 ns shift cycle, so the pins are bound
+# to one shift period, which also replaces the crossings' 8 ns bound below for
+# paths from these pins.
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs
