@@ -90,14 +90,15 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Global routing is the project's own step (flow/global_route.tcl, make grt),
 # without the flow's incremental routes, which stop on the overflow left.
-# Detailed routing is bounded so that a run with global overflow left reaches
-# the GDS and sign-off: three router iterations and no antenna round after
-# them (each round reruns the router). In r10 the first iteration alone took
-# 23 minutes and left 47,961 violations over the overflowing gcells. What is
-# left stands in the DRC and antenna reports. Raise both once global routing
-# has no overflow.
-export DETAILED_ROUTE_END_ITERATION = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT =
+# Detailed routing is bounded so that a run reaches the GDS and sign-off in a
+# working day: eleven router iterations (0 to 10) and one antenna round, which
+# reruns the router. In r10, over a global route with 1,579 overflow left, the
+# first iteration alone took 23 minutes and four left 5,807 violations; with
+# the state table facing the checker (r13 trial) the placement's global route
+# had 21 overflow left instead of 815. What is left stands in the DRC and
+# antenna reports.
+export DETAILED_ROUTE_END_ITERATION = 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Decap goes into the free sites before detailed routing, where it routes
 # clean, and plain fill takes what is left after routing.
 export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl

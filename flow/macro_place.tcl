@@ -122,14 +122,19 @@ foreach {column x} [list 0 $west_x 1 $east_x] {
 }
 set bank_top [expr {$y - $strip}]
 
-# Config and state under the ingress logic, flush west, paired on a channel
+# Config and state under the checker logic, flush west, both with their pins
+# up: the configuration table's into a channel that opens to the spine, the
+# state table's straight at the checker north of it. Paired pin to pin on one
+# channel (r10), the checker's nets to the state table crossed over it and
+# came back into the channel from the spine (global route of the r10
+# placement: 436 overflow over the two; r13 trial: 3).
 set config [dict get $tables config]
 set state [dict get $tables state]
 lassign [macro_size $config] table_width table_height
 set y [snap_up [expr {$bank_top + $strip}] $core_y0 $row_height]
 place_sram $config $west_x $y MX
 set y [snap_up [expr {$y + $table_height + $channel}] $core_y0 $row_height]
-place_sram $state $west_x $y R0
+place_sram $state $west_x $y MX
 
 # Crossing SRAMs stacked at the northeast, under the band of pcie port registers
 set low [dict get $crossing low]
