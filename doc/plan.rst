@@ -855,7 +855,13 @@ narrowed from 40 to 20 um to give part of the height back.
 
 The north band above the columns is 670.50 um high. In the northwest the
 ingress port, parser, CRC and checker sit under their pins, with the
-configuration and state SRAMs paired on a 70 um channel below them. In the
+configuration and state SRAMs stacked below them, flush west, both with their
+pins up: the state table's face the checker directly, and the configuration
+table's face a 70 um channel under the state table that opens to the spine.
+Until r12 the two were paired pin to pin on that channel, and the checker's
+nets to the state table crossed over it and came back into the channel from
+the spine: the global route of the r10 placement had 436 overflow over the two
+tables, the r13 trial with the state table turned had 3 (runs/r13-state-flip.rst). In the
 northeast the two crossing SRAMs sit one above the other over the east column
 (MX below, R0 above), facing a 70 um channel that holds the builder's write
 side and the TLP former, and a 100 um channel along the north edge above them

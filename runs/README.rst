@@ -138,6 +138,17 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r13-state-flip <r13-state-flip.rst>`_
+     - e1cdd34 with trial changes; A kept as 4a30ce7
+     - global-route estimate of the placement
+     - A: -0.835 / -0.750; B: -0.060 / -0.543; r10 placement: -0.102 / -0.282
+     - A: -335.84; B: -8.40
+     - not run
+     - A: 21 (15 gcells in bank channels); B: 186; r10 placement: 815
+     - not run
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 routed.png is drawn from r10 after global routing by scripts/layout_picture.py. Records of runs of
