@@ -50,7 +50,8 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record
 
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
-	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad
+	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad \
+	views check-views check-views-bad
 
 # Every script runs even when one fails (r10 stopped at the first)
 signoff-scripts:

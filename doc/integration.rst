@@ -10,8 +10,8 @@ Views
 -----
 
 ``make signoff`` builds the layout views from a clean checkout and the
-installed tools. The LEF abstract and the Liberty timing model are not written
-yet; they are listed here as what the block will deliver.
+installed tools. ``make views`` writes the LEF abstract and the Liberty timing
+models from the final database (see Abstract views below).
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,10 @@ yet; they are listed here as what the block will deliver.
    * - LEF
      - abstract with the north pins in order, the south test pins, the
        TopMetal1 supply pins and the routing blockage up to TopMetal1
+       (build/flow/views/teide_sgw.lef)
    * - Liberty
-     - timing model of the block at the slow and fast corners, functional mode
+     - timing model of the block at the slow, typical and fast corners,
+       functional mode (build/flow/views/teide_sgw_CORNER.lib)
    * - netlist
      - final Verilog netlist with kit cells and macros
    * - SPEF
@@ -37,6 +39,85 @@ yet; they are listed here as what the block will deliver.
 The core is 2,673.60 by 1,784.16 um and the die 2,692.80 by 1,806.84 um, as
 ``flow/size_floorplan.tcl`` computed them from the synthesized netlist of the
 frozen RTL.
+
+Abstract views
+--------------
+
+``make views`` runs flow/views.tcl in the flow's environment, one openroad
+session per corner, on 6_final.odb of the results folder, and writes into
+build/flow/views/:
+
+- ``teide_sgw.lef``: ``write_abstract_lef -bloat_occupied_layers``. Macro
+  ``teide_sgw``, CLASS BLOCK, 2,692.80 by 1,806.84 um (the die), 219 signal
+  pins on Metal2 at the north and south edges and VDD and VSS as their
+  TopMetal1 straps; one obstruction over the whole block on Metal1 to
+  TopMetal1, so only TopMetal2 passes over it. No antenna figures.
+- ``teide_sgw_slow_1p08V_125C.lib``, ``teide_sgw_typ_1p20V_25C.lib`` and
+  ``teide_sgw_fast_1p32V_m40C.lib``: ``write_timing_model``, cell
+  ``teide_sgw``, library ``teide_sgw_CORNER``. Each session loads one corner
+  only, the kit's standard cells at that corner and the SRAM Liberty of the
+  same corner (the SRAMs' cold corner is fast_1p32V_m55C). With several
+  corners loaded every view would get the slow clock-to-output.
+- ``teide_sgw_func_views.sdc``: the constraints the models were timed with.
+
+Constraints: constraints/func.sdc, as sign-off reads it (``scan_en`` held at
+0), with one change: the driving cell ``sg13g2_buf_4`` is set on
+``[all_inputs -no_clocks]`` instead of ``[all_inputs]``, because
+write_timing_model counts a clock port's driving cell into every arc (with
+it, the typical model's clock-to-output came out 0.16 ns longer and its hold
+0.19 ns larger). Clocks are propagated. The script stops if that line of func.sdc is not found once.
+
+Parasitics: 6_final.spef, read at every corner. The flow writes one SPEF,
+extracted by OpenRCX with the platform's rules, which hold a single nominal
+model, so no corner has its own extraction. Sign-off scales the same
+extraction's capacitance by 1.12 at slow and 0.88 at fast; the views do not,
+so their wire delays are a little shorter than sign-off's at slow and a
+little longer at fast. Drivers left unannotated drive
+nothing (clock-tree dummy loads, spare cells, the unread ``ing_tuser[6]``).
+
+What the models hold: setup and hold at each data input against its clock
+(``ing_``, ``cr_``, ``pw_ready``), clock-to-output tables over load at each
+data output (``vd_``, ``ing_tready``, ``cr_ready``, ``pw_``), setup arcs of the
+reset pins, and the clock-tree latency of each clock port as minimum and
+maximum clock-tree path arcs (core_clk 1.05 to 2.65 ns at typical, pcie_clk
+0.25 to 1.03 ns). Mean clock-to-output of the data outputs at 1 fF: 2.05 ns
+slow, 1.37 ns typical, 0.99 ns fast.
+
+What they leave out:
+
+- paths inside the block. A top timed with this Liberty sees only the port
+  arcs; the block's own setup, hold and recovery misses (signoff/pending)
+  and its clock crossings are not in it.
+- characterization. The Liberty is a timing model of this one layout, taken
+  by STA, not a characterization: input constraints are single values at
+  the input slew that func.sdc's driving cell gives, clock-to-output varies
+  with load only, and there is no power, leakage or noise data. VDD and VSS
+  are written as plain input pins, without pg_pin groups.
+- derates and clock uncertainty. write_timing_model sets func.sdc's 5%
+  derates and its uncertainty aside (a model written with a 2.0 late derate
+  and 1 ns of setup uncertainty came out the same byte for byte); the top
+  applies its own.
+- the clocks' drivers. The clock ports have no driving cell in these
+  models, so the chip's clock source delay is the top's to add.
+- the test modes. ``test_mode``, ``scan_en`` and ``mbist_start`` are held at
+  0 and have no arcs; the scan and MBIST outputs carry functional-mode arcs
+  only. Shift and MBIST timing stay with constraints/shift.sdc and
+  constraints/mbist.sdc on the flat layout.
+
+``make check-views`` (scripts/check_views.py) reads the LEF and each Liberty
+against 6_final.def: size against the die, every port present with the same
+direction, every data and reset port with its arcs to its clock, each model
+at the corner its name claims, and clock-to-output falling from slow to
+fast. ``make check-views-bad`` shows it failing on damaged copies (a LEF pin
+removed, a wrong size, a flipped direction, an input's arcs moved to the
+other clock, a truncated Liberty).
+
+The run: ``make views`` and ``make check-views`` at the commit that added
+them (branch ``views``), on the final database of run r10 (commit 976b638,
+whose ports are those of this commit), three sessions of about 50 s each
+with 2 threads: VIEWS PASS. That layout is not signed off (README, Status,
+and signoff/pending): the views describe it as it is and must be written
+again from the layout that is.
 
 Pins
 ----

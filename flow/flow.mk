@@ -10,7 +10,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_RTL="$(FLOW_RTL)"
 
 .PHONY: synth floorplan place place-checks place-checks-bad detail-place place-congestion flow-all \
-	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route finish gds layout
+	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route finish gds layout \
+	views check-views check-views-bad
 
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/config.mk constraints/func.sdc
@@ -125,6 +126,51 @@ check-floorplan-bad:
 	    echo "check_floorplan failed the $$name case without '$$expected' (see $$log)"; exit 1; \
 	  else \
 	    echo "check_floorplan rejected the $$name case: $$(grep -m1 "$$expected" $$log)"; \
+	  fi; \
+	done
+
+# Abstract views for chip integration, from the final database: the LEF
+# abstract and a Liberty timing model per corner, each corner in a session of
+# its own (doc/integration.rst, Views)
+VIEWS_DIR = $(FLOW_WORK)/views
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+views:
+	@lef=1; for corner in $(VIEWS_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$$lef || exit 1; \
+	  lef=0; \
+	done
+
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --corners $(VIEWS_CORNERS)
+
+check-views:
+	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+
+# Each damaged copy of the views must fail the check with its own message:
+# name:file:sed expression:expected
+VIEWS_BAD_CASES = \
+	lef_pin:teide_sgw.lef:'/^  PIN cr_ready$$/,/^  END cr_ready$$/d':"FAIL  ports missing from the LEF (1): cr_ready" \
+	lef_size:teide_sgw.lef:'s/^  SIZE [0-9.]* BY/  SIZE 2700 BY/':"FAIL  LEF size 2700.000 x 1806.840 um differs from the die" \
+	lib_dir:teide_sgw_typ_1p20V_25C.lib:'/pin("vd_valid")/,/direction/s/output;/input;/':"FAIL  typ_1p20V_25C: Liberty pin direction differs (1): vd_valid" \
+	lib_arc:teide_sgw_fast_1p32V_m40C.lib:'/pin("ing_tvalid")/,/^    }/{/related_pin/s/core_clk/pcie_clk/}':"FAIL  fast_1p32V_m40C: ports without a timing arc to their clock (2): ing_tvalid" \
+	lib_cut:teide_sgw_slow_1p08V_125C.lib:'/bus("pw_data")/,$$d':"FAIL  slow_1p08V_125C: Liberty .* does not parse"
+
+check-views-bad:
+	@for case in $(VIEWS_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; rest=$${rest#*:}; \
+	  expression=$${rest%%:*}; expected=$${rest#*:}; \
+	  dir=$(FLOW_WORK)/views_bad/$$name; log=$(FLOW_WORK)/views_bad/$$name.log; \
+	  rm -rf $$dir; mkdir -p $$dir; cp $(VIEWS_DIR)/* $$dir/ || exit 1; \
+	  sed -i "$$expression" $$dir/$$file; \
+	  if cmp -s $(VIEWS_DIR)/$$file $$dir/$$file; then \
+	    echo "check_views: the $$name case left $$file as it was"; exit 1; \
+	  elif $(VIEWS_CHECK) --views $$dir > $$log 2>&1; then \
+	    echo "check_views passed the $$name case"; exit 1; \
+	  elif ! grep -q "$$expected" $$log || ! tail -n1 $$log | grep -q '^check_views: [0-9]* failed$$'; then \
+	    echo "check_views failed the $$name case without '$$expected' (see $$log)"; exit 1; \
+	  else \
+	    echo "check_views rejected the $$name case: $$(grep -m1 "$$expected" $$log)"; \
 	  fi; \
 	done
 

@@ -63,7 +63,7 @@ at their full iterations once that is gone; a reset buffer tree that holds
 recovery in shift mode; hold at the ingress ports; `make signoff` as one run
 from a clean clone (r10 was resumed at global routing and its sign-off ran
 in four groups); the result of the DRC deck, which had not ended when this was
-written; the LEF and Liberty views.
+written; the LEF and Liberty views of a signed-off layout (`make views` writes them, so far from r10's database; doc/integration.rst).
 
 ## Own checks
 
@@ -79,6 +79,7 @@ on a bad input of tests/cases/ (the `-bad` target beside it).
 | `mbist-sim` | tests/netsim/mbist_sim.sh | MBIST from start to done on the final netlist, all 14 macros passing |
 | `check-decap-spares` | scripts/check_decap_spares.tcl | decap in the sites left free, spare cells at 2% of instances, farthest point of the core from a group |
 | `check-tm2` | scripts/check_tm2.py | TopMetal2 shapes and the TM2.bR spacing on the final GDS |
+| `check-views` | scripts/check_views.py | the LEF abstract and the Liberty timing models of `make views` against the final DEF: size, ports and directions, arcs of the data ports to their clocks, each model's corner |
 | `fill-gds` | scripts/fill_active.py | Activ and GatPoly fill into 6_filled.gds, failing when a density target is missed |
 
 Not written, with the reason: the script that joins flat timing across a
@@ -110,6 +111,7 @@ SDC of the project limits slew on clock paths.
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
+| `make views` | the LEF abstract and a Liberty timing model per corner from the final database, into build/flow/views/ |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 
 ## Tools
