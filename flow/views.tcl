@@ -1,11 +1,7 @@
-# Abstract views of teide_sgw for chip integration, from the final database:
-# the Liberty timing model of one corner per session, and the LEF abstract in
-# the session that VIEWS_LEF=1 names. Run through the flow's environment by
-# make views, once per corner.
-#
-# One corner per session: with several corners loaded, write_timing_model
-# gives every corner's view the slow clock-to-output ('signoff help levels').
+# Abstract views of teide_sgw
 
+# Load one corner per session. With several corners loaded,
+# write_timing_model gives every view the slow clock-to-output.
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
