@@ -23,6 +23,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # MBIST stays idle while the chains shift.
 set_case_analysis 0 [get_ports mbist_start]
+# The tester holds both resets deasserted while the chains shift, as the scan
+# shift simulation does. In test_mode they reach all 8,640 core_clk reset pins
+# past the synchronizers, which no tree does within the 8 ns bound of func mode
+# (r10: -6.894 ns), so they are constants here and func and mbist time them.
+set_case_analysis 1 [get_ports {core_rst_n pcie_rst_n}]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -77,22 +82,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clo
 # Hold between asynchronous clocks has no meaning, see above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcie_clk]
 set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
-
-# Reset pins
-# Both resets are asynchronous to both clocks. They get the port budget of each
-# clock so that every path from them is timed, then a crossing's bound.
-set reset_inputs [get_ports {core_rst_n pcie_rst_n}]
-set_input_delay {*}$core_outside -max 3.2 $reset_inputs
-set_input_delay {*}$core_outside -min 0.0 $reset_inputs
-set_input_delay {*}$pcie_outside -max 3.2 -add_delay $reset_inputs
-set_input_delay {*}$pcie_outside -min 0.0 -add_delay $reset_inputs
-# In shift mode test_mode passes each reset pin past its synchronizer straight
-# to every reset pin of its domain (8,640 on core_clk), so the bound of func
-# mode (one pcie_clk period, for the synchronizers' first stages) would ask a
-# tree of that size to settle in about a nanosecond (r10: -6.894 ns). The tester
-# changes a reset pin at most once per 40 ns shift cycle, so the pins are bound
-# to one shift period, which also replaces the crossings' 8 ns bound below for
-# paths from these pins.
-set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-# An asynchronous pin has no hold relation to either clock.
-set_false_path -hold -from $reset_inputs
