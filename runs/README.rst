@@ -138,6 +138,17 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r12-clean <r12-clean.rst>`_
+     - 496cb14
+     - detailed routing (stopped)
+     - -0.102 / -0.282 placed; -0.491 / -0.546 after the tree
+     - -10.60 placed
+     - 1,901 hold buffers
+     - 1,579 (same as r10)
+     - not run
+     - 55,761
+     - 4,770,130
+
    * - `r13-state-flip <r13-state-flip.rst>`_
      - e1cdd34 with trial changes; A kept as 4a30ce7
      - global-route estimate of the placement
