@@ -43,12 +43,7 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] capture_place.tcl]
 
 # The strips keep room for the spare groups placed in them, since the
-# legalizer counts a cell under a blockage as out of its row. A hole covers
-# the group's own row only. Holes the height of the strip let logic into the
-# 88 um strip under the ring table, and its nets crossed the table, where no
-# vertical layer is open (r14: 305 overflow over the ring table, mostly
-# vertical; r11 with these holes: 44). Holes that overlap in x keep the whole
-# height of the strip.
+# legalizer counts a cell under a blockage as out of its row.
 foreach strip $strips {
   lassign $strip x0 y0 x1 y1
   set holes {}
@@ -56,35 +51,14 @@ foreach strip $strips {
     if {![string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      lappend holes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box xMax] + 2 * $dbu}] [$box yMin] [$box yMax]]
-    }
-  }
-  set merged {}
-  foreach hole [lsort -integer -index 0 $holes] {
-    lassign $hole hole_x0 hole_x1 hole_y0 hole_y1
-    if {[llength $merged] && $hole_x0 <= [lindex $merged end 1]} {
-      lassign [lindex $merged end] last_x0 last_x1 last_y0 last_y1
-      if {$hole_y0 != $last_y0} {
-        set hole_y0 $y0
-        set hole_y1 $y1
-      }
-      set merged [lreplace $merged end end [list $last_x0 [expr {max($last_x1, $hole_x1)}] \
-        [expr {min($last_y0, $hole_y0)}] [expr {max($last_y1, $hole_y1)}]]]
-    } else {
-      lappend merged $hole
+      lappend holes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box xMax] + 2 * $dbu}]]
     }
   }
   set x $x0
-  foreach hole $merged {
-    lassign $hole hole_x0 hole_x1 hole_y0 hole_y1
+  foreach hole [lsort -integer -index 0 $holes] {
+    lassign $hole hole_x0 hole_x1
     if {$hole_x0 > $x} {
       odb::dbBlockage_create $block $x $y0 $hole_x0 $y1
-    }
-    if {$hole_y0 > $y0} {
-      odb::dbBlockage_create $block $hole_x0 $y0 $hole_x1 $hole_y0
-    }
-    if {$hole_y1 < $y1} {
-      odb::dbBlockage_create $block $hole_x0 $hole_y1 $hole_x1 $y1
     }
     set x [expr {max($x, $hole_x1)}]
   }
