@@ -160,6 +160,17 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r15-strip-holes <r15-strip-holes.rst>`_
+     - e05f9c7 (reverted)
+     - global routing (stopped)
+     - -0.062 / -0.062 placed; -0.167 / -0.161 after the tree
+     - not read
+     - 1,904 hold buffers
+     - 2,815 (2,435 over the west banks, 25 in the northeast)
+     - not run
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 routed.png is drawn from r10 after global routing by scripts/layout_picture.py. Records of runs of
