@@ -42,20 +42,23 @@ ci: model-test unit signoff-function place place-checks-bad check-floorplan chec
 # every mode and corner, and the project's own scripts. It takes hours.
 signoff:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory -k signoff-run signoff-scripts
+	$(MAKE) --no-print-directory -k -j2 signoff-run signoff-scripts
 
 # The full run writes its figures to runs/signoff.csv, which the next run's
 # record check compares with; commit the file after a run that moved them.
+SIGNOFF_CORES ?= 12
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --record
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
 
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
 	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad \
 	views check-views check-views-bad
 
-# Every script runs even when one fails (r10 stopped at the first)
+# Every script runs even when one fails (r10 stopped at the first), one at a
+# time beside the sign-off run, since views must exist before check-views
 signoff-scripts:
-	$(MAKE) --no-print-directory -k check-floorplan-final $(SIGNOFF_SCRIPTS)
+	$(MAKE) --no-print-directory -k -j1 check-floorplan-final $(SIGNOFF_SCRIPTS)
 
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=6_final.odb CHECK_LEGAL=1
