@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_RTL="$(FLOW_RTL)"
 
 .PHONY: synth floorplan place place-checks place-checks-bad detail-place place-congestion flow-all \
-	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route finish gds layout \
+	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco finish gds layout \
 	views check-views check-views-bad
 
 # Synthesis
@@ -78,6 +78,13 @@ grt:
 
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Timing ECO on the routed and filled database, with extracted parasitics and
+# an incremental route of what it changed. It writes 5_route.odb and
+# 5_route.sdc over route's copies, which finish then takes. It is run by hand
+# after route until it has run on a layout of the current floorplan.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Metal fill by the platform's rules less TopMetal2 (scripts/fill.mk); the
 # platform sets FILL_CONFIG over the design's, so it goes on the command line

@@ -1,0 +1,146 @@
+# Timing ECO on the routed database
+# Run with: make eco (make route ends with it)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(TEIDE_ROOT) flow eco_nets.tcl]
+
+# The stage variables are not erased: the repair needs the margins of the
+# tree step, and the router the settings of detailed routing.
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# Worst slack and failing endpoints at each corner
+proc eco_summary {tag} {
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      # A path from find_timing_paths is freed by the next call, so each is read at once
+      set worst [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      set slack [get_property $worst slack]
+      set from [get_full_name [get_property $worst startpoint]]
+      set to [get_full_name [get_property $worst endpoint]]
+      set failing 0
+      set total 0.0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        incr failing
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      utl::info FLW 981 [format "%s: %s %s worst %.3f ns, %d endpoints failing, total %.3f ns, %s to %s" \
+        $tag $corner $check $slack $failing $total $from $to]
+    }
+  }
+}
+
+# Constraints after the tree
+set ::clock_tree_built 1
+read_sdc $::env(TEIDE_SDC)
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed wires
+# extract_parasitics re-encodes the wires that it reads: on 5_3_fillcell.odb
+# of r10 it cut their entries from 7.7 to 3.5 million. The router takes these
+# wires up again, so each extraction runs in an openroad session of its own
+# on the written database, and this session only reads the SPEF.
+proc extract_spef {odb spef} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    [file join $::env(TEIDE_ROOT) flow extract_spef.tcl] >@ stdout 2>@ stderr
+  read_spef $spef
+}
+
+extract_spef 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_summary "before the ECO"
+
+# Repair
+# Decap and fill are taken out so that new cells find room. Decap goes back
+# before detailed routing, as in the flow.
+remove_fillers
+set snapshot [instance_snapshot]
+
+# Placed cells are LOCKED through the repair and legalization, so that only
+# new and resized cells move and the routing of the rest stands.
+set locked [lock_placed [[ord::get_db_block] getInsts]]
+
+# Setup is repaired by sizing and pin swaps alone. The other moves build a
+# net's tree from its global route, which on a routed database need not reach
+# every pin (RSZ-0074 on the r10 database, even with -skip_buffering). Hold
+# repair runs after it and gives up no setup slack.
+global_route -start_incremental
+repair_timing_helper -setup -sequence sizeup,swap -skip_last_gasp
+repair_timing_helper -hold
+
+# Legalization
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set locked [lock_placed [unchanged_instances $snapshot]]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Global routes of what changed
+set changed [changed_nets $snapshot]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Development runs on a database with many router violations stop here,
+# since a detailed route over it would try to repair all of them.
+if {[env_var_equals ECO_SKIP_ROUTE 1]} {
+  eco_summary "after repair, changed nets estimated"
+  utl::info FLW 982 "ECO_SKIP_ROUTE=1: stopped before detailed routing, nothing written."
+  exit
+}
+
+# Detailed route of the changed nets
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Decap back into the free sites (flow/decap.tcl)
+source_step_tcl PRE DETAIL_ROUTE
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) \
+  -drc_report_iter_step 5 -verbose 1]
+
+# An ECO route can stop at pin access with DRT-1231 on a net that the ECO did
+# not touch. The wires of that net are taken up too and the route runs again,
+# up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_log]
+  if {$attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match inst_name pin_name} $pins {
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    utl::warn FLW 983 "No access point on $inst_name/$pin_name: wires of [$net getName] taken up."
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 984 "ECO route: [drt::detailed_route_num_drvs] violations left."
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Fill, as in the flow's step after routing
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+  error "Design has unrouted nets after the ECO."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+extract_spef 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_summary "after the ECO"
