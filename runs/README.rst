@@ -171,6 +171,17 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r10-eco <r10-eco.rst>`_
+     - cae7000 on the r10 database (976b638)
+     - timing ECO, router's first iteration only
+     - -7.158 before, -4.951 after, at slow (extracted)
+     - -1,162.3 before, -188.3 after (sum over failing endpoints at slow, extracted)
+     - -0.345 before, -0.290 after, at fast (extracted); 566 delay cells
+     - not run (incremental route)
+     - 25,456 after the first iteration, mostly r10's own
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 routed.png is drawn from r10 after global routing by scripts/layout_picture.py. Records of runs of
