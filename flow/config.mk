@@ -99,10 +99,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # antenna reports.
 export DETAILED_ROUTE_END_ITERATION = 10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# Decap goes into the free sites before detailed routing, where it routes
-# clean, and plain fill takes what is left after routing.
-export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap goes into the sites left free after routing, at the fill step. Put in
+# before detailed routing, it took every free site, and the antenna round's
+# 869 diodes found no room (r14: DPL-0036 after 2.5 hours of routing).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Finishing
 # Metal fill by the platform's rules, written into the database before the GDS

@@ -101,9 +101,6 @@ foreach net $changed {
   }
 }
 
-# Decap back into the free sites (flow/decap.tcl)
-source_step_tcl PRE DETAIL_ROUTE
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) \
   -drc_report_iter_step 5 -verbose 1]
@@ -131,7 +128,7 @@ for {set attempt 1} {1} {incr attempt} {
 utl::info FLW 984 "ECO route: [drt::detailed_route_num_drvs] violations left."
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Fill, as in the flow's step after routing
+# Decap and fill, as in the flow's step after routing
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
