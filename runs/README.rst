@@ -160,6 +160,17 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r14-signoff <r14-signoff.rst>`_
+     - 4a30ce7
+     - detailed routing, failed in the antenna round (DPL-0036)
+     - -0.835 / -0.750 placed; -0.460 / -0.624 after the tree; -4.576 at global route (estimate)
+     - -335.84 placed
+     - 1,833 hold buffers; -0.889 at global route (estimate)
+     - 595 (69 in bank channels)
+     - 851 after eleven iterations, before the antenna round
+     - 55,761
+     - 4,770,130
+
    * - `r15-strip-holes <r15-strip-holes.rst>`_
      - e05f9c7 (reverted)
      - global routing (stopped)
@@ -184,6 +195,6 @@ is not measured before detailed routing.
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from r10 after global routing by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from r14 after global routing by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
 and `mutants-yosys <mutants-yosys.rst>`_.
