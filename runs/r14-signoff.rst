@@ -75,6 +75,13 @@ to the fill step after routing (FILL_CELLS), which leaves the free sites to
 the antenna diodes and the ECO, and still puts decap in the sites left free
 after routing.
 
+A check of the change on r10's routed database (5_2_route.odb of 976b638,
+an openroad script, 2 threads): with decap and fill taken out, the antenna
+repair found 407 violations, put in 904 diodes, and detailed placement
+legalized them all; the fill step then placed 110,972 decap cells among
+150,027 fill instances. Routing after the diodes and the decap fraction were
+not measured there.
+
 r14's build folder was resumed from its global route (5_1_grt.odb) with
 fbd4423 at 03:39 as r16; it had not ended when this was written.
 
