@@ -99,10 +99,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # antenna reports.
 export DETAILED_ROUTE_END_ITERATION = 10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# Decap goes into the sites left free after routing, at the fill step. Put in
-# before detailed routing, it took every free site, and the antenna round's
-# 869 diodes found no room (r14: DPL-0036 after 2.5 hours of routing).
-export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap goes in before detailed routing (flow/decap.tcl), in about seven
+# free sites of ten, so that the antenna round finds room for its diodes.
+# Decap put in by the fill step after routing meets the routed Metal1; in
+# every free site before routing it left no room for diodes (r14, DPL-0036).
+# The fill step closes what is left with fill alone. Detailed routing runs on
+# ten threads (ROUTE_CORES in flow/flow.mk), the other stages on eight.
+export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Finishing
 # Metal fill by the platform's rules, written into the database before the GDS

@@ -76,8 +76,12 @@ cts:
 grt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# Detailed routing takes most of the run and runs on more threads than the
+# other stages; the count is pinned, since the router's result follows it.
+ROUTE_CORES = 10
+
 route:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed and filled database, with extracted parasitics and
 # an incremental route of what it changed. It writes 5_route.odb and
