@@ -1,5 +1,5 @@
 # Timing ECO on the routed database
-# Run with: make eco (make route ends with it)
+# Run with: make eco
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(TEIDE_ROOT) flow eco_nets.tcl]
@@ -52,9 +52,17 @@ extract_spef 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_summary "before the ECO"
 
 # Repair
-# Decap and fill are taken out so that new cells find room. Decap goes back
-# before detailed routing, as in the flow.
-remove_fillers
+# Fill is taken out so that new cells find room in its sites and in those
+# that decap left free before routing (flow/decap.tcl). Decap stays where it
+# was routed around: put in after routing, it meets the routed Metal1.
+set fill_removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+utl::info FLW 985 "ECO: $fill_removed fill cells taken out."
 set snapshot [instance_snapshot]
 
 # Placed cells are LOCKED through the repair and legalization, so that only
@@ -128,7 +136,7 @@ for {set attempt 1} {1} {incr attempt} {
 utl::info FLW 984 "ECO route: [drt::detailed_route_num_drvs] violations left."
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Decap and fill, as in the flow's step after routing
+# Fill, as in the flow's step after routing
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
