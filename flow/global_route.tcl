@@ -3,8 +3,8 @@
 # after power recovery) that are not given -allow_congestion: with overflow
 # left they stop the run (GRT-0116, r10) or did not end in 70 minutes (r9).
 # This step keeps only what the block needs: pin access, the global route with
-# GLOBAL_ROUTE_ARGS and the guides. Timing is repaired after the tree
-# (cts_repair.tcl), and detailed routing repairs antennas.
+# GLOBAL_ROUTE_ARGS, a repair at global-route parasitics with one incremental
+# route, and the guides. Detailed routing repairs antennas.
 # Run with: make grt
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -18,6 +18,40 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt 
 
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
+
+# Repair at global-route parasitics
+# Placement estimates miss the long routes: on r14's global route, 287 pins
+# broke the slew limit (6.2 ns on an a21oi_1 driving 0.48 pF to a
+# tlp_builder register 470 um away, the MBIST write enables at 4.1 ns) and
+# the worst setup path read -4.576 ns; hold at the fast corner read -0.889 ns
+# after the tree's repair. Slew, capacitance and fanout are repaired first,
+# then setup and hold, each followed by legalization and an incremental route
+# of what changed that keeps -allow_congestion. Design repair inside the
+# incremental route took a minute for each thousand nets (r18 trial), so the
+# repairs run outside it, as in the flow's own step.
+source [file join $::env(TEIDE_ROOT) flow timing_summary.tcl]
+timing_summary "at global route"
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design_helper
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+log_cmd estimate_parasitics -global_routing
+timing_summary "after design repair at global route"
+repair_timing_helper -setup
+repair_timing_helper -hold
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+global_connect
+log_cmd estimate_parasitics -global_routing
+timing_summary "after repair at global route"
 
 # Antennas are left to detailed routing, which repairs them on its own
 # wires. Here the repair put in 279 diodes and its reroute of 1,046 nets, an
