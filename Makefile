@@ -53,7 +53,7 @@ signoff-run:
 
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
 	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad \
-	views check-views check-views-bad
+	views check-views check-views-bad check-antenna-strict-bad check-antenna-strict
 
 # Every script runs even when one fails (r10 stopped at the first), one at a
 # time beside the sign-off run, since views must exist before check-views

@@ -49,3 +49,30 @@ check-decap-spares-bad:
 	else \
 	  grep "^FAIL  decap covers\|^FAIL  farthest core point" $$log | sed 's/^/check_decap_spares rejected the damaged database: /'; \
 	fi
+
+# Antenna rules with the diode counted at each layer (scripts/check_antenna_strict.py)
+.PHONY: check-antenna-strict check-antenna-strict-bad
+ANTENNA_THREADS ?= 4
+
+check-antenna-strict:
+	$(PYTHON) scripts/check_antenna_strict.py $(TM2_GDS) --top "$(TM2_TOP)" \
+	  --work $(LAYOUT_WORK)/antenna_strict --threads $(ANTENNA_THREADS)
+
+# The check must pass the small layout whose Metal1 covers only its contact,
+# and fail the one with a 20 x 20 um Metal1 plate on the same gate at Ant.b
+check-antenna-strict-bad:
+	@mkdir -p $(LAYOUT_WORK)/antenna_cases; \
+	dir=$(LAYOUT_WORK)/antenna_cases; \
+	$(LAYOUT_PYTHON) tests/cases/layout_antenna_strict.py $$dir > /dev/null || exit 1; \
+	if ! $(PYTHON) scripts/check_antenna_strict.py $$dir/layout_antenna_good.gds --top layout_antenna_good \
+	    --work $$dir/good --threads 1 > $$dir/good.log 2>&1; then \
+	  echo "check_antenna_strict failed the good layout (see $$dir/good.log)"; exit 1; \
+	fi; \
+	if $(PYTHON) scripts/check_antenna_strict.py $$dir/layout_antenna_bad.gds --top layout_antenna_bad \
+	    --work $$dir/bad --threads 1 > $$dir/bad.log 2>&1; then \
+	  echo "check_antenna_strict passed the 20 x 20 um plate"; exit 1; \
+	elif [ "$$(tail -n1 $$dir/bad.log)" != "ANTENNA_STRICT FAIL" ] || ! grep -q "^FAIL .*Ant.b_Metal1 1" $$dir/bad.log; then \
+	  echo "check_antenna_strict failed the plate without Ant.b_Metal1 (see $$dir/bad.log)"; exit 1; \
+	else \
+	  echo "check_antenna_strict passed the good layout and rejected the plate: $$(grep -m1 '^FAIL' $$dir/bad.log)"; \
+	fi
