@@ -1016,10 +1016,16 @@ helps the kit's 25% minimum density of TopMetal1. The Metal1 rails and the
 denser straps over the SRAMs lower the sideways term. The drop on the routed
 design, with the workload run's activity, is recorded in runs/.
 
-Spare cells are placed before global placement, hold repair runs before
-routing, and decap fills at least half of the sites left free after routing.
-Each takes its sites at a different stage, so the three do not compete late in
-the flow.
+Spare cells are placed before global placement, and hold repair runs after
+the tree and again at global-route parasitics. Decap goes in before detailed
+routing (``flow/decap.tcl``), where the router routes around it: it fills the
+free sites and then every third decap cell is taken out again, so that about
+three free sites in ten stay open for the antenna diodes of detailed routing
+and for the delay cells of the timing ECO. Fill closes what is left after
+those. Decap then covers about two thirds of the sites left free after
+routing, above the required half, and the three do not compete late in the
+flow. Decap put in after routing would meet the routed Metal1; decap in every
+free site left the antenna diodes no room (r14).
 
 Test
 ----
