@@ -57,9 +57,11 @@ export MAKE_TRACKS = $(TEIDE_FLOW)/make_tracks.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Timing-driven global placement is off: it has not been tried with the scan
-# pins that scan_replace leaves open until the chains are stitched.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: on the placement of r14 (same netlist and
+# floorplan, 4 threads) it took detailed placement from -0.835 / -0.750 ns
+# (TNS -335.84) to -0.040 / +0.411 ns (TNS -0.35), with the scan pins that
+# scan_replace leaves open until the chains are stitched (r19).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TEIDE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TEIDE_FLOW)/place_repair.tcl
