@@ -89,6 +89,56 @@ if {[llength $sram_delay_buffers]} {
   timing_summary "without the SRAM delay buffers"
 }
 
+# Clock buffers beside their loads
+# The tree builder places a branch buffer where its branch point falls and
+# moves it out of a macro to the macro's nearest edge; in r19 a level-7
+# buffer stood north of a west bank with its seven leaves south of it, and
+# since an SRAM blocks Metal1 to Metal4 its net went round the macro (4.2 mm
+# of guides, 0.79 pF): the leaves came 2.6 ns late and hold at the fast
+# corner read -1.8 ns after global routing. A buffer that drives two or more
+# loads and stands more than 100 um from their bounding box is moved to their
+# centre and legalized, twice, so that a parent follows its moved children.
+proc clock_buffers_to_loads {limit} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set out ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} { set out [$term getNet] }
+    }
+    if {$out eq "" || $out eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$out getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} { lassign [[$term getInst] getLocation] x y }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    lassign [$inst getLocation] x y
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$dx + $dy > $limit * 1000} {
+      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      lappend moved [$inst getName]
+    }
+  }
+  return $moved
+}
+foreach pass {1 2} {
+  set moved [clock_buffers_to_loads 100]
+  utl::info FLW 958 "Clock buffers moved to their loads, pass $pass: [llength $moved] ([lrange $moved 0 9])"
+  detailed_placement
+}
+estimate_parasitics -placement
+timing_summary "with the clock buffers beside their loads"
+
 repair_timing_helper
 estimate_parasitics -placement
 timing_summary "after repair"
