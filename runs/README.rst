@@ -193,8 +193,52 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
 
+   * - `r17-route <r17-route.rst>`_
+     - df6442d on r14's global route (4a30ce7)
+     - detailed routing (stopped in the third iteration)
+     - as r14
+     - as r14
+     - as r14
+     - 595 (69 in bank channels)
+     - 75,844 and 39,858 after two iterations
+     - 55,761
+     - 4,770,130
+
+   * - `r18-grt-repair <r18-grt-repair.rst>`_
+     - a3d0afa's repair as a script on r14's global route
+     - detailed routing (stopped in the fifth iteration)
+     - -0.667 / -0.956 after the repair (estimate on guides laid over an empty grid, optimistic)
+     - -280.33 after the repair (same)
+     - -0.654 after the repair (same)
+     - 595 before the repair; the repair's incremental routes not counted against the other nets
+     - 105,077, 61,463, 52,618, 17,684 after four iterations
+     - 55,761
+     - 4,770,130
+
+   * - `r19-timing-driven <r19-timing-driven.rst>`_
+     - 54c8f9f on r14's floorplan and pins
+     - detailed routing (not ended at this commit)
+     - -0.040 / +0.411 placed; -0.172 / +0.214 after the tree; -2.125 / -0.533 at global route, -1.382 / +0.009 after its repair (estimate)
+     - -0.35 placed
+     - 2,496 hold buffers; -1.802 after the repair at global route (estimate)
+     - 388 after the tree (280 in the west bank channels), 331 after the design repair
+     - 70,370, 35,196, 31,578, 5,908, 3,858 after five iterations
+     - 55,761
+     - 4,770,130
+
+   * - `r20-clock-buffers <r20-clock-buffers.rst>`_
+     - 8846c69 on r19's placement
+     - global routing repair (not ended at this commit)
+     - -0.049 / +0.215 after the tree; -0.917 / -0.507 at the first global route (trial script, 4 threads)
+     - -535.54 at the first global route (trial)
+     - 2,555 hold buffers; -1.166 at the first global route (trial)
+     - not read
+     - not run
+     - 55,761
+     - 4,770,130
+
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from r14 after global routing by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from r19 after global routing by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
 and `mutants-yosys <mutants-yosys.rst>`_.

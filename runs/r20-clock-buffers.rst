@@ -1,0 +1,39 @@
+r20: clock buffers beside their loads (trial at global route, then a run)
+==========================================================================
+
+On r19's placement (54c8f9f, timing-driven), the tree step of 8846c69 moves
+every tree buffer that drives two or more loads and stands more than 100 um
+from their bounding box to the centre of that box, in two passes, with
+legalization after each (flow/cts_repair.tcl)::
+
+   [INFO FLW-0958] Clock buffers moved to their loads, pass 1: 229
+   [INFO FLW-0958] Clock buffers moved to their loads, pass 2: 3
+
+Why: in r19 the level-7 buffer clkbuf_7_2_0_core_clk_regs stood at
+(361, 1221) um, north of a west bank, and its seven leaves at y 794 to 922,
+south of it. An SRAM blocks Metal1 to Metal4 and Metal5 runs the other way,
+so the net went round the macro: 4.2 mm of guides (Metal2 1.5 mm, Metal3
+2.7 mm) and 0.79 pF, and clkbuf_leaf_7 switched 2.6 ns after its driver. The
+flops of bank 2 then took their clock 2.3 ns late at the fast corner.
+
+Trial: the tree step of 8846c69 on 4 threads, then the first global route
+and an STA of it in one openroad script (not the committed global_route.tcl,
+so without its repair), against the same script on r19's tree::
+
+                                   r19 tree       clock buffers moved
+   after the tree and repair       -0.172 / +0.214   -0.049 / +0.215 ns (placement parasitics)
+   hold buffers of the tree step   2,496             2,555
+   at the first global route:
+     setup WNS core / pcie (slow)  -2.125 / -0.533   -0.917 / -0.507 ns
+     setup TNS (slow)              -513.69           -535.54 ns
+     hold WNS (fast)               -2.322            -1.166 ns
+
+The worst setup path of r19 (an MBIST compare across bank 3's clock) went,
+and the hold misses that remain are again at the banks' capture flops
+(bank 1 dout_q[21] -1.17 ns, bank 2 dout_q[10] -1.01 ns): nets that still
+cross a bank, now single-load ones. Not yet done: a tree that gives each
+channel between the banks its own branch from the spine.
+
+The run r20 (``make cts grt route finish gds`` and the sign-off targets of
+8846c69 on r19's placement, 8 threads, 10 for detailed routing) was started
+at 08:47 at the lowest priority beside r19; its state is in runs/README.rst.

@@ -11,9 +11,9 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The block after global routing in run r14 (before decap and fill): SRAM
-macros in blue, standard-cell density in grey, signal pins in red on the
-north and south edges.
+The block after global routing in run r19 (timing-driven placement, before
+decap and fill): SRAM macros in blue, standard-cell density in grey, signal
+pins in red on the north and south edges.
 
 The specification is in doc/: [plan](doc/plan.rst) (design, budgets,
 floorplan, clocking, power), [interface](doc/interface.rst) (ports, formats,
@@ -26,15 +26,22 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 The design is **not signed off**. It is built at full size (every unit, all
 14 SRAM macros). Run r10 took it once to a filled GDS, and `signoff run` was
 run on that layout in four groups; every check that failed there stands in
-signoff/pending. Since then the state table faces the checker, which took the
-overflow after the tree from 1,579 to 595 and detailed routing from 5,807
-violations after four iterations to 851 after eleven (r14, `make signoff` from
-a clean clone of 4a30ce7). r14 then failed in the antenna round, because decap
-had taken every free site before routing (DPL-0036, 869 diodes), so no routed
-database, GDS or sign-off run exists for the current floorplan. Decap now goes
-in after routing (fbd4423); r16, the same build resumed from r14's global
-route with that change, had not ended at this commit. Figures name their run
-(runs/) and commit.
+signoff/pending. No full `make signoff` has ended since: r14 failed in the
+antenna round (decap in every free site), r17 and r18 were stopped in
+detailed routing (r18's repair ran on a grid without the other nets), and
+r19 (54c8f9f, timing-driven placement on r14's floorplan) was in detailed
+routing at this commit: 70,370, 35,196, 31,578, 5,908 and 3,858 violations
+after five iterations (r14: 75,823 to 2,559).
+
+The flow has changed since r14: decap goes in before detailed routing in two
+free sites of three, leaving the rest to the antenna diodes and the ECO
+(df6442d); slew, capacitance, setup and hold are repaired at global-route
+parasitics (a3d0afa); global placement is timing-driven (54c8f9f), which took
+placed timing from -0.835 / -0.750 ns to -0.040 / +0.411 ns; and tree
+buffers are moved beside their loads (8846c69), since a tree net that went
+round an SRAM made the worst hold miss (-2.3 ns at the first global route of
+r19, -1.2 ns with the buffers moved). Figures name their run (runs/) and
+commit.
 
 **RTL freeze**: the RTL is frozen at commit 0a87121, the last commit that
 changed rtl/. From there on an RTL change needs a reason from a report, a
@@ -47,8 +54,8 @@ review or a failing test, named in its commit message.
 | Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.78% of lines, 99.75% of branches | CI sign-off function run, e1cdd34 | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.835 ns core_clk, -0.750 ns pcie_clk after detailed placement (TNS -335.84 ns); the previous floorplan gave -0.102 / -0.282 (r10, r12), and r15 (a change not kept) -0.062 / -0.062 | r14, 4a30ce7 | not met by the current flow |
-| No overflow hotspot in the bank channels | global route after the tree: 595 overflow, 69 of it in the bank channels (50 west, 19 east), 311 over the ring table in the northeast (r10: 1,579, 77 in the channels) | r14, 4a30ce7 | not met |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.040 ns core_clk, +0.411 ns pcie_clk after detailed placement (TNS -0.35 ns), with timing-driven global placement; the flow before it gave -0.835 / -0.750 ns (r14) | r19, 54c8f9f | met |
+| No overflow hotspot in the bank channels | global route after the tree: 388 overflow, 280 of it at the east mouth of the west bank channels (x 600 to 900 um, mostly horizontal); the northeast over the ring table fell to 40. r14 (not timing-driven): 595, 101 in the west channels, 311 over the ring table | r19, 54c8f9f | not met |
 | Setup and hold at slow and fast, every mode, extracted | setup -8.751 ns at slow (3,481 endpoints), -1.084 ns at typ; hold -0.307 ns (206 endpoints at fast); recovery -6.894 ns in shift on the reset pins, which shift mode now holds by case analysis (2e466f2); clock slew 837 ps on 30 pins; 744 slew and 307 capacitance misses | r10 sign-off, e1cdd34 to 976b638 | not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area | CI placement, check_floorplan, e1cdd34 | met |
 | Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
@@ -56,8 +63,8 @@ review or a failing test, named in its commit message.
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 40.0 um from its pin (limit 40) | r13 trial A placement (same as r14), check_floorplan | met at placement |
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.20% on VSS at the workload's power (limit 1.6%, the 2% at 1.25 times) | r10 sign-off | met |
-| Antenna, DRC and LVS clean | 407 antenna nets; routing check 4 of 16, 1,061 shorts between nets and thousands of signal-to-strap shorts and spacing misses; LVS 12 of 13, 204 shorts; the kit's DRC deck had not ended when r10 was written. r14: 851 router violations after eleven iterations, then the antenna round failed | r10 sign-off, r14 | not met (signoff/pending) |
-| Decap in half the free sites, spares 2% within 150 um | decap in 85.0% of the free sites; 1,800 spare cells, 2.26% of 79,665 instances, 150 groups, farthest core point 141.32 um from a spare | r10, check_decap_spares | met |
+| Antenna, DRC and LVS clean | 407 antenna nets; routing check 4 of 16, 1,061 shorts between nets and thousands of signal-to-strap shorts and spacing misses; LVS 12 of 13, 204 shorts; the kit's DRC deck had not ended when r10 was written. r14: 851 router violations after eleven iterations, then the antenna round failed. The own strict antenna check on r10's GDS: 994 gates over Ant.b by Metal4 (runs/r10-antenna-strict.rst) | r10 sign-off, r14 | not met (signoff/pending) |
+| Decap in half the free sites, spares 2% within 150 um | decap in 85.0% of the free sites (r10's flow put decap in every free site; since df6442d it takes about two thirds before routing, 71,984 cells in r19); 1,800 spare cells, 2.26% of 79,665 instances, 150 groups, farthest core point 141.32 um from a spare | r10, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | metal fill by the platform's rules less TopMetal2, Activ and GatPoly targets met by fill_active; TM2.bR PASS (no TopMetal2 drawn) | r10, fill_active, check_tm2 | met by own checks; the sign-off deck's density result: see DRC row |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r10, reset simulation | met |
 | MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r10 final netlist (bad case on the tree netlist), MBIST simulation | met |
@@ -66,16 +73,18 @@ review or a failing test, named in its commit message.
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: a routed layout of the current floorplan (r16) and a full
-`make signoff` on it with `runs/signoff.csv` (r12 repeated r10 exactly from a
-clean clone and was stopped; r14 failed in the antenna round); the overflow
-over the ring table and at the mouth of the upper west bank channel (one-row
-strip holes fix the first and spill over the west banks, r11 and r15);
-placed timing of the current flow; the timing ECO after routing (`make eco`,
-tried only on r10's database, runs/r10-eco.rst); hold at the ingress ports
-and in the configuration unit; the result of the kit's DRC deck; the LEF and
-Liberty views of a signed-off layout (`make views` writes them, so far from
-r10's database; doc/integration.rst).
+Open: a full `make signoff` on a layout of the current flow, with
+`runs/signoff.csv` (r19 was in detailed routing at this commit); the overflow at the east mouth of the
+west bank channels, which timing-driven placement raised from 101 to 280
+(r19); the hold misses that the tree's nets across the banks leave (r20:
+-1.166 ns at the first global route) and a tree with a branch for each
+channel between the banks; the repair at global route, whose hold step took
+57 minutes on r19; the timing ECO after routing (`make eco`, tried only on
+r10's database, runs/r10-eco.rst; it now keeps decap and takes out fill
+only); diodes at the SRAM edges, which the strict antenna check measures;
+the result of the kit's DRC deck; the LEF and Liberty views of a signed-off
+layout (`make views` writes them, so far from r10's database;
+doc/integration.rst).
 
 ## Own checks
 
