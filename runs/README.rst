@@ -228,11 +228,11 @@ is not measured before detailed routing.
 
    * - `r20-clock-buffers <r20-clock-buffers.rst>`_
      - 8846c69 on r19's placement
-     - global routing repair (not ended at this commit)
-     - -0.049 / +0.215 after the tree; -0.917 / -0.507 at the first global route (trial script, 4 threads)
+     - detailed routing (not ended at this commit)
+     - -0.049 / +0.215 after the tree; -0.917 / -0.507 at global route, -0.216 / +0.017 after its repair (estimate)
      - -535.54 at the first global route (trial)
-     - 2,555 hold buffers; -1.166 at the first global route (trial)
-     - not read
+     - 2,555 hold buffers; -1.166 at global route, -0.281 after its repair (estimate)
+     - 392 after the design repair, 490 after the last incremental route
      - not run
      - 55,761
      - 4,770,130

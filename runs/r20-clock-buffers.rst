@@ -34,6 +34,22 @@ and the hold misses that remain are again at the banks' capture flops
 cross a bank, now single-load ones. Not yet done: a tree that gives each
 channel between the banks its own branch from the spine.
 
-The run r20 (``make cts grt route finish gds`` and the sign-off targets of
-8846c69 on r19's placement, 8 threads, 10 for detailed routing) was started
-at 08:47 at the lowest priority beside r19; its state is in runs/README.rst.
+The run r20
+----------
+
+``make cts grt route finish gds`` and the sign-off targets of 8846c69 on
+r19's placement (8 threads, 10 for detailed routing), started at the lowest
+priority beside r19. Its tree step gave the trial's figures on 8 threads
+(-0.049 / +0.215 ns). Its global route and repair (flow/global_route.tcl)::
+
+                                       r19 (54c8f9f)     r20 (8846c69)
+   at global route, setup core / pcie  -2.125 / -0.533   -0.917 / -0.507 ns
+   design repair                       156 buffers       137 buffers in 119 nets
+   overflow after it                   331               392
+   hold repair                         57 min, 11 bufs   37 min, 14 buffers
+   after the repair, setup core / pcie -1.382 / +0.009   -0.216 / +0.017 ns
+   after the repair, hold (fast)       -1.802            -0.281 ns
+   overflow after the last incremental route   not read  490
+
+The worst hold path left is u_config_unit.cu_word[13] (-0.290 ns), where
+r18 had its worst too. r20's detailed routing had not ended at this commit.

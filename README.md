@@ -39,9 +39,10 @@ free sites of three, leaving the rest to the antenna diodes and the ECO
 parasitics (a3d0afa); global placement is timing-driven (54c8f9f), which took
 placed timing from -0.835 / -0.750 ns to -0.040 / +0.411 ns; and tree
 buffers are moved beside their loads (8846c69), since a tree net that went
-round an SRAM made the worst hold miss (-2.3 ns at the first global route of
-r19, -1.2 ns with the buffers moved). Figures name their run (runs/) and
-commit.
+round an SRAM made the worst hold miss. After the repair at global route,
+r19 read -1.382 / +0.009 ns setup and -1.802 ns hold (estimates), r20 with
+the buffers moved -0.216 / +0.017 ns and -0.281 ns. Figures name their run
+(runs/) and commit.
 
 **RTL freeze**: the RTL is frozen at commit 0a87121, the last commit that
 changed rtl/. From there on an RTL change needs a reason from a report, a
@@ -76,10 +77,10 @@ and cause.
 Open: a full `make signoff` on a layout of the current flow, with
 `runs/signoff.csv` (r19 was in detailed routing at this commit); the overflow at the east mouth of the
 west bank channels, which timing-driven placement raised from 101 to 280
-(r19); the hold misses that the tree's nets across the banks leave (r20:
--1.166 ns at the first global route) and a tree with a branch for each
-channel between the banks; the repair at global route, whose hold step took
-57 minutes on r19; the timing ECO after routing (`make eco`, tried only on
+(r19); hold in the configuration unit (r20: -0.290 ns at cu_word[13] after
+the repair at global route) and a tree with a branch for each channel
+between the banks; the repair at global route, whose hold step took 37 to 57
+minutes; the timing ECO after routing (`make eco`, tried only on
 r10's database, runs/r10-eco.rst; it now keeps decap and takes out fill
 only); diodes at the SRAM edges, which the strict antenna check measures;
 the result of the kit's DRC deck; the LEF and Liberty views of a signed-off
