@@ -222,7 +222,7 @@ is not measured before detailed routing.
      - -0.35 placed
      - 2,496 hold buffers; -1.802 after the repair at global route (estimate)
      - 388 after the tree (280 in the west bank channels), 331 after the design repair
-     - 70,370, 35,196, 31,578, 5,908, 3,858 after five iterations
+     - 70,370, 35,196, 31,578, 5,908, 3,858, 3,242, 2,844 after seven iterations
      - 55,761
      - 4,770,130
 

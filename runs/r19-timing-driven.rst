@@ -86,7 +86,7 @@ Detailed routing
 Ten threads, decap before routing (71,984 cells kept, 35,991 taken out for
 the diodes). Violations after each iteration, against r14::
 
-   r14   75,823   39,784   34,198    4,843    2,559
-   r19   70,370   35,196   31,578    5,908    3,858
+   r14   75,823   39,784   34,198    4,843    2,559    2,076    1,330
+   r19   70,370   35,196   31,578    5,908    3,858    3,242    2,844
 
 Detailed routing had not ended at this commit.

@@ -30,8 +30,8 @@ signoff/pending. No full `make signoff` has ended since: r14 failed in the
 antenna round (decap in every free site), r17 and r18 were stopped in
 detailed routing (r18's repair ran on a grid without the other nets), and
 r19 (54c8f9f, timing-driven placement on r14's floorplan) was in detailed
-routing at this commit: 70,370, 35,196, 31,578, 5,908 and 3,858 violations
-after five iterations (r14: 75,823 to 2,559).
+routing at this commit: 70,370, 35,196, 31,578, 5,908, 3,858, 3,242 and
+2,844 violations after seven of eleven iterations (r14: 75,823 to 2,076).
 
 The flow has changed since r14: decap goes in before detailed routing in two
 free sites of three, leaving the rest to the antenna diodes and the ECO
