@@ -52,6 +52,8 @@ export IO_CONSTRAINTS = $(TEIDE_FLOW)/place_pins.tcl
 export TEIDE_PIN_ORDER = $(TEIDE_FLOW)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(TEIDE_FLOW)/scan_replace.tcl
 export TAPCELL_TCL = $(TEIDE_FLOW)/rows.tcl
+# Share of a bank channel's sites that the global placer may fill (rows.tcl)
+export TEIDE_BANK_CHANNEL_DENSITY = 75
 export PDN_TCL = $(TEIDE_FLOW)/pdn.tcl
 export MAKE_TRACKS = $(TEIDE_FLOW)/make_tracks.tcl
 

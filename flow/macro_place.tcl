@@ -18,7 +18,12 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # of its registers (r7), so it is sized for that. The strips only separate the
 # pinless edges and are blocked for placement.
 set strip 20.0
-set bank_channel 150.0
+# The two pairs of a column share 300 um of channel unevenly: the upper pair
+# faces the middle of the spine, where the placer draws more logic, and its
+# channel carried 617 nets out against 308 for the lower one, with the
+# router's overflow and the detailed router's violations at its mouth (r19,
+# r20). The lower pair gets 130 um (18 routing cells), the upper 170 um.
+set bank_channels {130.0 170.0}
 set channel 70.0
 set north_band 100.0
 
@@ -115,7 +120,7 @@ foreach {column x} [list 0 $west_x 1 $east_x] {
     set lower [dict get $banks [expr {4 * $column + 2 * $pair}]]
     set upper [dict get $banks [expr {4 * $column + 2 * $pair + 1}]]
     place_sram $lower $x $y MX
-    set y [snap_up [expr {$y + $bank_height + $bank_channel}] $core_y0 $row_height]
+    set y [snap_up [expr {$y + $bank_height + [lindex $bank_channels $pair]}] $core_y0 $row_height]
     place_sram $upper $x $y R0
     set y [snap_up [expr {$y + $bank_height + $strip}] $core_y0 $row_height]
   }

@@ -70,3 +70,44 @@ foreach strip $strips {
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $holes]]
 }
 utl::info FLW 913 "[llength $strips] strips without pins blocked."
+
+# Bank channels: a soft placement blockage over each channel between the pin
+# edges of a bank pair lets the global placer fill no more than
+# TEIDE_BANK_CHANNEL_DENSITY percent of its sites (the rest stand as fixed
+# dummies in its density grid); the legalizer and the later steps ignore a
+# soft blockage. Timing-driven placement drew spine logic into the channels
+# that face the middle of the spine (density 0.64 against 0.47 in the lower
+# pair in r20), and the nets of that logic leave the channel at its mouth,
+# the only way out, since an SRAM blocks Metal2 to Metal4. The capture flops
+# beside the pins are held FIRM through global placement and count as fixed.
+set channel_density $::env(TEIDE_BANK_CHANNEL_DENSITY)
+set banks_mx {}
+set banks_r0 {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} continue
+  if {[$inst getOrient] eq "MX"} { lappend banks_mx $inst } else { lappend banks_r0 $inst }
+}
+set bank_channels 0
+foreach lower $banks_mx {
+  set lbox [$lower getBBox]
+  set upper ""
+  foreach inst $banks_r0 {
+    set ubox [$inst getBBox]
+    if {[$ubox xMin] != [$lbox xMin] || [$ubox yMin] < [$lbox yMax]} continue
+    if {$upper eq "" || [$ubox yMin] < [[$upper getBBox] yMin]} { set upper $inst }
+  }
+  if {$upper eq ""} {
+    utl::error FLW 917 "Bank [$lower getName] has no bank facing its pin edge."
+  }
+  set ubox [$upper getBBox]
+  set blockage [odb::dbBlockage_create $block [$lbox xMin] [$lbox yMax] [$lbox xMax] [$ubox yMin]]
+  $blockage setSoft
+  $blockage setMaxDensity $channel_density
+  incr bank_channels
+  utl::info FLW 918 [format "Bank channel %.2f %.2f %.2f %.2f: soft blockage, %s%% of its sites for the global placer" \
+    [expr {double([$lbox xMin]) / $dbu}] [expr {double([$lbox yMax]) / $dbu}] \
+    [expr {double([$lbox xMax]) / $dbu}] [expr {double([$ubox yMin]) / $dbu}] $channel_density]
+}
+if {$bank_channels != 4} {
+  utl::error FLW 919 "Expected 4 bank channels, found $bank_channels."
+}

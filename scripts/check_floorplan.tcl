@@ -19,9 +19,10 @@ set start_utilization 0.54
 set utilization_tolerance 0.005
 set aspect_ratio 1.5
 set aspect_tolerance 0.01
-# The bank columns stack 22.68 + 4 x 191.34 + 2 x 152.64 + 20.34 = 1,113.66 um
-# of the 1,784.16 um core (62.4%, doc/plan.rst, Macro placement), with the
-# 150 um bank channels that global routing of r7 called for
+# The bank columns stack 22.68 + 4 x 191.34 + 133.74 + 171.54 + 20.34 =
+# 1,113.66 um of the 1,784.16 um core (62.4%, doc/plan.rst, Macro placement),
+# with the 300 um of bank channels that global routing of r7 called for,
+# shared 130 / 170 um between the lower and the upper pair since r21
 set bank_fraction 0.63
 set pin_halo_max 5.78
 set channel_min 60.0
