@@ -1,5 +1,6 @@
-# The flops that an SRAM output drives, as {macro iterm flop} triples, for
-# capture_place.tcl and place_repair.tcl
+# The flops that an SRAM output drives, as {macro iterm flop} triples, and
+# the search for a free place in a row, for capture_place.tcl,
+# place_repair.tcl and capture_keep.tcl
 
 proc capture_flops {} {
   set flops {}
@@ -19,4 +20,36 @@ proc capture_flops {} {
     }
   }
   return $flops
+}
+
+# Free position in a row piece nearest to x: x itself, or the site next to
+# an edge of a cell already in the row; "" when the piece has none
+proc capture_fit {taken_name y x width x0 x1 site} {
+  upvar $taken_name taken
+  set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+  set tries [list $x]
+  foreach interval $used {
+    lassign $interval u0 u1
+    lappend tries $u1 [expr {$u0 - $width}]
+  }
+  set best ""
+  foreach try $tries {
+    set try [expr {$x0 + int(round(double($try - $x0) / $site)) * $site}]
+    while {$try + $width > $x1} {
+      set try [expr {$try - $site}]
+    }
+    if {$try < $x0} continue
+    set free 1
+    foreach interval $used {
+      lassign $interval u0 u1
+      if {$try < $u1 && $try + $width > $u0} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($try - $x) < abs($best - $x))} {
+      set best $try
+    }
+  }
+  return $best
 }

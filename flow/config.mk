@@ -67,6 +67,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TEIDE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TEIDE_FLOW)/place_repair.tcl
+# Capture flops that legalization moved away from their pins go back
+export POST_DETAIL_PLACE_TCL = $(TEIDE_FLOW)/capture_keep.tcl
+export TEIDE_CAPTURE_KEEP = 30
 export SETUP_SLACK_MARGIN = 0.0
 # Hold is repaired at both corners with some margin, since the extracted
 # parasitics at sign-off read a little worse than the flow's estimates.

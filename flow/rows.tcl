@@ -43,14 +43,19 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] capture_place.tcl]
 
 # The strips keep room for the spare groups placed in them, since the
-# legalizer counts a cell under a blockage as out of its row.
+# legalizer counts a cell under a blockage as out of its row. Only the spare
+# groups of the strip's own column make holes: with the groups of the whole
+# row, the pieces between them ran on across the spine (until this commit a
+# 20 um band of the spine at the height of each strip was blocked, and under
+# the link table it held the capture flops that capture_place.tcl had put
+# there, which the legalizer then moved up to 47 um from their pins).
 foreach strip $strips {
   lassign $strip x0 y0 x1 y1
   set holes {}
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
-    if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
       lappend holes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box xMax] + 2 * $dbu}]]
     }
   }
@@ -58,7 +63,7 @@ foreach strip $strips {
   foreach hole [lsort -integer -index 0 $holes] {
     lassign $hole hole_x0 hole_x1
     if {$hole_x0 > $x} {
-      odb::dbBlockage_create $block $x $y0 $hole_x0 $y1
+      odb::dbBlockage_create $block $x $y0 [expr {min($hole_x0, $x1)}] $y1
     }
     set x [expr {max($x, $hole_x1)}]
   }
