@@ -808,7 +808,7 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 The positions are those that ``flow/macro_place.tcl`` printed (FLW-0910) in
-run r8, less the core origin at (9.60, 11.34) um.
+run r21, less the core origin at (9.60, 11.34) um.
 
 .. list-table::
    :header-rows: 1
@@ -817,14 +817,14 @@ run r8, less the core origin at (9.60, 11.34) um.
      - Place (core coordinates, um, lower left)
      - Orientation
    * - banks 0 to 3
-     - west column, x = 0, y = 22.68, 366.66, 578.34 and 922.32
+     - west column, x = 0, y = 22.68, 347.76, 559.44 and 922.32
      - MX, R0, MX, R0
    * - banks 4 to 7
      - east column, x = 1,888.80, same heights
      - MX, R0, MX, R0
    * - stream configuration, stream state
      - x = 0, y = 1,134.00 and 1,270.08
-     - MX, R0
+     - MX, MX
    * - ring table
      - x = 1,888.80, y = 1,202.04
      - MX
@@ -836,13 +836,14 @@ run r8, less the core origin at (9.60, 11.34) um.
      - MX, R0
 
 The banks fill the south 62% of the core in two columns of 784.48 um. In each
-column they pair up with their pin edges facing a horizontal channel of
-152.64 um (MX below, R0 above), where the capture registers, write buffers,
-channel buffers and MBIST compares sit. A strip 20 um high (rounded up to whole
+column they pair up with their pin edges facing a horizontal channel (MX
+below, R0 above), 133.74 um for the lower pair and 171.54 um for the upper
+one, where the capture registers, write buffers, channel buffers and MBIST
+compares sit. A strip 20 um high (rounded up to whole
 rows) runs under the southmost bank and between the two pairs, whose non-pin
 edges would otherwise meet. The strips are blocked for placement except around
-the spare-cell groups in them. One column stacks 22.68 + 191.34 + 152.64 +
-191.34 + 20.34 + 191.34 + 152.64 + 191.34 = 1,113.66 um, 62% of the height.
+the spare-cell groups in them. One column stacks 22.68 + 191.34 + 133.74 +
+191.34 + 20.34 + 191.34 + 171.54 + 191.34 = 1,113.66 um, 62% of the height.
 Between the columns a spine 1,888.80 - 784.48 = 1,104.32 um wide runs the
 full height of the columns. It holds the buffer manager, scoreboard, egress
 reader and recheck, with the core MBIST controller at its south end beside the
@@ -851,7 +852,17 @@ test pins.
 The channels were first planned at 70 um from a count of 174 nets along each
 one (see Channel tracks). Global routing of r7 on 73 um channels overflowed
 over the banks beside them, and they were widened to 150 um, with the strips
-narrowed from 40 to 20 um to give part of the height back.
+narrowed from 40 to 20 um to give part of the height back. With timing-driven
+placement (r19, r20) the channel of the upper pair, which faces the middle of
+the spine, drew spine logic in (cell density 0.64 against 0.47 below), 617
+nets left it at its mouth against 308, and the overflow of the global route
+and most of the detailed router's violations sat at that mouth. Since r21 the
+300 um are shared 130 / 170 um (``bank_channels`` in
+``flow/macro_place.tcl``), and a soft placement blockage over each bank
+channel lets the global placer fill at most 75% of its sites
+(``TEIDE_BANK_CHANNEL_DENSITY``, ``flow/rows.tcl``); the legalizer ignores it.
+At the first global route of the trial the overflow fell to 31, none of it in
+a bank channel (runs/r21-channels.rst).
 
 The north band above the columns is 670.50 um high. In the northwest the
 ingress port, parser, CRC and checker sit under their pins, with the
@@ -925,11 +936,12 @@ under bank 1 and 1,990 nets had every pin inside it. And a route over a bank
 has Metal5 only, with no vertical layer to reach it, so the router overflowed
 there (23,785 overflow in r7, runs/r7-channels.rst).
 
-The bank channels are now 152.64 um (``bank_channel`` of 150 um in
+The bank channels were then made 152.64 um (``bank_channel`` of 150 um in
 ``flow/macro_place.tcl``, rounded up to whole rows): 363 horizontal tracks on
 each of Metal3 and Metal5 at the 0.42 um pitch, 726 in all, less about 8% under
 the Metal5 straps, for the 391 nets through the mouth and the local wiring of
-the channel's cells. Nets that reach two channels of one column get a buffer at
+the channel's cells. Since r21 they are 133.74 and 171.54 um (see Macro
+placement above): 318 and 408 tracks on each layer. Nets that reach two channels of one column get a buffer at
 the spine end of each channel (``flow/channel_buffers.tcl``), so that they run
 in the spine and not over the bank between. The SRAM capture flops are placed
 beside their pins (``flow/capture_place.tcl``), since a capture flop left to
