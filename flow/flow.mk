@@ -85,10 +85,11 @@ route:
 
 # Timing ECO on the routed and filled database, with extracted parasitics and
 # an incremental route of what it changed. It writes 5_route.odb and
-# 5_route.sdc over route's copies, which finish then takes. It is run by hand
-# after route until it has run on a layout of the current floorplan.
+# 5_route.sdc over route's copies, which finish then takes. Its detailed
+# route also goes on with the violations that the router's eleven iterations
+# left (r21: 194 after nine). It runs on the router's thread count.
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Metal fill by the platform's rules less TopMetal2 (scripts/fill.mk); the
 # platform sets FILL_CONFIG over the design's, so it goes on the command line
@@ -104,7 +105,7 @@ gds:
 
 # The whole layout from a clean build folder
 layout: detail-place
-	$(MAKE) --no-print-directory cts grt route finish gds
+	$(MAKE) --no-print-directory cts grt route eco finish gds
 
 flow-all: detail-place
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=3_place.odb CHECK_LEGAL=1
