@@ -228,7 +228,7 @@ is not measured before detailed routing.
 
    * - `r20-clock-buffers <r20-clock-buffers.rst>`_
      - 8846c69 on r19's placement
-     - detailed routing (not ended at this commit)
+     - detailed routing, stopped after eight of eleven iterations (2,456 router violations)
      - -0.049 / +0.215 after the tree; -0.917 / -0.507 at global route, -0.216 / +0.017 after its repair (estimate)
      - -535.54 at the first global route (trial)
      - 2,555 hold buffers; -1.166 at global route, -0.281 after its repair (estimate)

@@ -53,3 +53,14 @@ priority beside r19. Its tree step gave the trial's figures on 8 threads
 
 The worst hold path left is u_config_unit.cu_word[13] (-0.290 ns), where
 r18 had its worst too. r20's detailed routing had not ended at this commit.
+
+End of r20
+----------
+
+r20's detailed routing, resumed from its saved global route in the next
+session (10 threads, 8846c69), counted 66,323, 32,188, 30,511, 5,744,
+3,539, 2,915, 2,729 and 2,456 violations after iterations 0 to 7, nearly
+r19's course (2,844 after iteration 6), with the same crowding at the mouth
+of the upper bank channels. It was stopped there, since r21, with the
+channels widened and thinned (runs/r21-channels.rst), had 194 after
+iteration 8.
