@@ -6,8 +6,9 @@ net's full connectivity, after TopMetal2, and then lets the diode cover the
 metal ratios of every lower layer too. A gate whose driver joins it only on a
 higher metal (the wires that enter an SRAM macro from the top level, or leave
 it to a flop) is then passed while its lower metal is charged with no
-diffusion attached. The sign-off command does not see these either, since
-the SRAM abstracts carry no antenna values.
+diffusion attached. The router's antenna check works from the LEF values
+(the SRAM LEFs of the kit give a gate area on each input pin and a diffusion
+area on each output pin) and not from the drawn layers.
 
 This script writes a copy of the kit's deck, generated at run time from the
 kit (nothing of the kit is kept in the repository), in which a net counts as

@@ -102,7 +102,7 @@ on a bad input of tests/cases/ (the `-bad` target beside it).
 | `check-decap-spares` | scripts/check_decap_spares.tcl | decap in the sites left free, spare cells at 2% of instances, farthest point of the core from a group |
 | `check-tm2` | scripts/check_tm2.py | TopMetal2 shapes and the TM2.bR spacing on the final GDS |
 | `check-views` | scripts/check_views.py | the LEF abstract and the Liberty timing models of `make views` against the final DEF: size, ports and directions, arcs of the data ports to their clocks, each model's corner |
-| `check-antenna-strict` | scripts/check_antenna_strict.py | the kit's antenna rules on the final GDS with a net counted as protected at a layer only when a diode joins it at that layer (the kit's deck takes the diode of the whole net, and the SRAM abstracts carry no antenna values, so wires at the macros' edges pass both the deck and sign-off); the deck is generated at run time from the kit's |
+| `check-antenna-strict` | scripts/check_antenna_strict.py | the kit's antenna rules on the final GDS with a net counted as protected at a layer only when a diode joins it at that layer (the kit's deck takes the diode of the whole net, so a gate whose diode joins it only on a higher metal, as at the macros' edges, passes the deck); the deck is generated at run time from the kit's |
 | `fill-gds` | scripts/fill_active.py | Activ and GatPoly fill into 6_filled.gds, failing when a density target is missed |
 
 Not written, with the reason: the script that joins flat timing across a
