@@ -113,6 +113,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The fill step closes what is left with fill alone. Detailed routing runs on
 # ten threads (ROUTE_CORES in flow/flow.mk), the other stages on eight.
 export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
+# The ECO takes decap out within this many um of each cell it adds or resizes
+export TEIDE_ECO_DECAP_CLEAR = 10
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Finishing

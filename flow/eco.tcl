@@ -81,6 +81,59 @@ repair_timing_helper -hold
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Room for the new and resized cells
+# Decap takes two free sites in three before routing and the antenna diodes
+# much of the rest, so in r21's database the legalizer found no place for 3
+# of 66 hold buffers (DPL-0036), every other cell being LOCKED. Decap within
+# TEIDE_ECO_DECAP_CLEAR um across and two rows up and down of each added or
+# resized cell is taken out first; taking decap out leaves the routing as it
+# was. The count goes to the log, and check_decap_spares measures what stays.
+set unchanged_names [dict create]
+foreach inst [unchanged_instances $snapshot] {
+  dict set unchanged_names [$inst getName] 1
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set bucket [expr {20 * $dbu}]
+set decap_grid [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match DECAP_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  dict lappend decap_grid "[expr {$x / $bucket}],[expr {$y / $bucket}]" $inst
+}
+set clear_x [expr {$::env(TEIDE_ECO_DECAP_CLEAR) * $dbu}]
+set clear_y [expr {2 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+set changed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $unchanged_names [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  lappend changed_cells $inst
+}
+set decap_cleared 0
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $clear_x}]
+  set x1 [expr {[$box xMax] + $clear_x}]
+  set y0 [expr {[$box yMin] - $clear_y}]
+  set y1 [expr {[$box yMax] + $clear_y}]
+  for {set gx [expr {$x0 / $bucket - 1}]} {$gx <= $x1 / $bucket} {incr gx} {
+    for {set gy [expr {$y0 / $bucket - 1}]} {$gy <= $y1 / $bucket} {incr gy} {
+      if {![dict exists $decap_grid "$gx,$gy"]} continue
+      set kept {}
+      foreach decap [dict get $decap_grid "$gx,$gy"] {
+        set dbox [$decap getBBox]
+        if {[$dbox xMax] > $x0 && [$dbox xMin] < $x1 && [$dbox yMax] > $y0 && [$dbox yMin] < $y1} {
+          odb::dbInst_destroy $decap
+          incr decap_cleared
+        } else {
+          lappend kept $decap
+        }
+      }
+      dict set decap_grid "$gx,$gy" $kept
+    }
+  }
+}
+utl::info FLW 986 "ECO: $decap_cleared decap cells taken out beside [llength $changed_cells] added or resized cells."
+
 set locked [lock_placed [unchanged_instances $snapshot]]
 detailed_placement
 foreach inst $locked {
