@@ -953,13 +953,17 @@ Spare cells
 
 Spare cells are 2% of the instances, a mix of gates and scan flops with their
 inputs tied, in groups placed FIRM at the floorplan, before global placement
-(``flow/spares.tcl``). A square grid of cells 180 um on a side keeps every
-point of a cell within 127 um of its centre, and each group goes to the row
-piece nearest its grid point, so that a group over a bank moves to the strip
-or channel beside it. On the r8 core that grid is 15 by 10, 150 groups of 12
-gates and scan flops and their five ties (``sg13g2_tielo`` and
-``sg13g2_tiehi``, each driving at most seven inputs), 1,800 spare cells and
-2,550 instances with the ties. The spare-cell script
+(``flow/spares.tcl``). A grid of cells of about 170 um on a side keeps every
+point of a cell within about 120 um of its centre, and each group goes to the
+row piece nearest its grid point, so that a group over a bank moves to the
+strip or channel beside it. On the core that grid is 16 by 11 (167.1 x 162.2
+um), 176 groups of 12 gates and scan flops and their five ties
+(``sg13g2_tielo`` and ``sg13g2_tiehi``, each driving at most seven inputs),
+2,112 spare cells and 2,992 instances with the ties. Until r21 the grid was
+180 um, 15 by 10 and 150 groups; with the lower bank channel narrowed to
+130 um a point over bank 1 was then 151.22 um from a group, and at 170 um the
+farthest point of the same floorplan is 138.37 um from one
+(check_decap_spares on the floorplan database). The spare-cell script
 (``scripts/check_decap_spares.tcl``) measures the count and the farthest point
 of the core from a group on the final layout.
 

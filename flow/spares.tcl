@@ -6,7 +6,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set spare_pitch [expr {int(180 * $dbu)}]
+# A pitch of 180 um left a point over bank 1 151.22 um from a group once
+# the lower bank channel was narrowed to 130 um (r21, check_decap_spares);
+# at 170 um the farthest point of the same floorplan is 138.37 um away.
+set spare_pitch [expr {int(170 * $dbu)}]
 set spare_masters {
   sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_1
   sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
