@@ -100,6 +100,11 @@ def main():
     if not os.path.isfile(args.gds):
         fail(f"GDS {args.gds} not found")
 
+    # KLayout takes a relative report path from the GDS's folder (r21: the
+    # report of a make target went to the results folder and was not found),
+    # so every path it gets is absolute.
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     deck = os.path.join(args.work, "antenna_strict.drc")
     report = os.path.join(args.work, "antenna_strict.lyrdb")
