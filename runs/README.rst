@@ -236,9 +236,19 @@ is not measured before detailed routing.
      - not run
      - 55,761
      - 4,770,130
+   * - `r21-channels <r21-channels.rst>`_, `r21-signoff <r21-signoff.rst>`_
+     - 6d24c85 (make signoff, clean clone)
+     - filled GDS and sign-off (its rtl group still running at this commit)
+     - +0.184 / -0.006 after detailed placement; -0.026 / +0.002 after the repair at global route (estimate); -2.395 at sign-off (slow, extracted)
+     - -19.5 at sign-off (101 endpoints)
+     - -0.076 after the repair at global route (estimate); -0.017 at sign-off (fast, 2 endpoints)
+     - 33 at global route, 31 after its repair, none in a bank channel
+     - router 161 after eleven iterations, 579 after the antenna round; sign-off routing 4 of 13 (179 shorts), LVS 12 of 13, kit deck 3 of 13
+     - 55,761
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from r19 after global routing by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from r21's final database by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
 and `mutants-yosys <mutants-yosys.rst>`_.

@@ -35,7 +35,7 @@ cross a bank, now single-load ones. Not yet done: a tree that gives each
 channel between the banks its own branch from the spine.
 
 The run r20
-----------
+-----------
 
 ``make cts grt route finish gds`` and the sign-off targets of 8846c69 on
 r19's placement (8 threads, 10 for detailed routing), started at the lowest

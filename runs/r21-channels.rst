@@ -122,5 +122,37 @@ west end of the channel between the ring table and the low crossing SRAM;
 none is in a bank channel. The hold step took 8 minutes (r19: 57, r20: 37),
 and the worst hold left is at a pcie_clk scan input (_214962_/SCD).
 
-Detailed routing had started when this record was first written; its
-figures follow below when the run has reached them.
+Detailed routing
+----------------
+
+Ten threads, eleven iterations (0 to 10), one antenna round; 3 h 3 min
+(5_2_route, with r20's routing beside it for the first hour)::
+
+   iterations 0 to 10   52,825  25,891  22,631  1,894  718  581  524  399  194  184  161
+   [INFO GRT-0015] Inserted 689 diodes.
+   antenna round        14,848   2,580   2,083  1,087  889  868  854  819  815  791  579
+   [INFO ANT-0002] Found 30 net violations.
+
+r19 had 2,844 after its seventh iteration and r20 2,456 after its eighth.
+The antenna round's diodes and reroute left more than the router had before
+it (579 against 161). 569 of the 579 lie in one 100 um square, x 700 to
+800, y 800 to 900 um: the mouth of the west upper bank channel, where the
+global route now has no overflow. An openroad count on 6_final.odb (cells
+other than fill and decap, in 100 um squares)::
+
+   x 700-800, y 800-900 (west upper mouth)   386 cells, density 0.64, 1,047 signal pins, 145 channel buffers
+   x 800-900, y 800-900 (spine beside it)    375 cells, density 0.74, 1,194 signal pins
+   x 700-800, y 250-350 (west lower mouth)   336 cells, density 0.50,   779 signal pins, 144 channel buffers
+   x 1800-1900, y 800-900 (east upper mouth) 402 cells, density 0.72, 1,227 signal pins,  17 channel buffers
+
+The channel buffers of the west column (flow/channel_buffers.tcl, one per
+net that reaches both channels of a column) stand in a column at the mouth
+of each west channel, and beside the upper one the scoreboard's stream
+registers and their clock gates fill the spine at density 0.74. The nets
+with most violations are channel buffer nets (channel_net_202: 50,
+channel_net_545: 34). Not yet tried: spreading the channel buffers back
+from the mouth, and a density limit on the spine beside it.
+
+Finish and GDS: 6_1_fill 23 s, 6_report 405 s, then the GDS and the Activ
+and GatPoly fill; make signoff's sign-off targets started at 14:50, 3 h 47
+min after the clone.

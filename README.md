@@ -11,9 +11,9 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The block after global routing in run r19 (timing-driven placement, before
-decap and fill): SRAM macros in blue, standard-cell density in grey, signal
-pins in red on the north and south edges.
+The routed block of run r21 (`make signoff` of 6d24c85): SRAM macros in
+blue, standard-cell density in grey (fill and decap left out), signal pins in
+red on the north and south edges.
 
 The specification is in doc/: [plan](doc/plan.rst) (design, budgets,
 floorplan, clocking, power), [interface](doc/interface.rst) (ports, formats,
@@ -24,25 +24,22 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 ## Status
 
 The design is **not signed off**. It is built at full size (every unit, all
-14 SRAM macros). Run r10 took it once to a filled GDS, and `signoff run` was
-run on that layout in four groups; every check that failed there stands in
-signoff/pending. No full `make signoff` has ended since: r14 failed in the
-antenna round (decap in every free site), r17 and r18 were stopped in
-detailed routing (r18's repair ran on a grid without the other nets), and
-r19 (54c8f9f, timing-driven placement on r14's floorplan) was in detailed
-routing at this commit: 70,370, 35,196, 31,578, 5,908, 3,858, 3,242 and
-2,844 violations after seven of eleven iterations (r14: 75,823 to 2,076).
+14 SRAM macros). Run r21 is the first `make signoff` to end from a clean
+clone (6d24c85): synthesis to the filled GDS in 3 h 47 min, then
+`signoff run` in every mode and corner and the own checks
+(runs/r21-channels.rst, runs/r21-signoff.rst, runs/signoff.csv). Every miss
+of the sign-off command stands in signoff/pending with its figure and cause.
 
-The flow has changed since r14: decap goes in before detailed routing in two
-free sites of three, leaving the rest to the antenna diodes and the ECO
-(df6442d); slew, capacitance, setup and hold are repaired at global-route
-parasitics (a3d0afa); global placement is timing-driven (54c8f9f), which took
-placed timing from -0.835 / -0.750 ns to -0.040 / +0.411 ns; and tree
-buffers are moved beside their loads (8846c69), since a tree net that went
-round an SRAM made the worst hold miss. After the repair at global route,
-r19 read -1.382 / +0.009 ns setup and -1.802 ns hold (estimates), r20 with
-the buffers moved -0.216 / +0.017 ns and -0.281 ns. Figures name their run
-(runs/) and commit.
+r21 is the first layout with the bank channels shared 130 / 170 um and held
+to 75% of their sites at global placement (c630a50): the global route after
+the tree had 33 overflow, none in a bank channel (r19: 388, 280 at the mouth
+of the west bank channels), the repair at global route ended at
+-0.026 / +0.002 ns setup and -0.076 ns hold in 8 minutes of hold repair
+(r20: 37), and detailed routing came to 161 violations after its eleven
+iterations (r19: 2,844 after seven). Its antenna round (689 diodes) left
+579, 569 of them in one 100 um square at the mouth of the west upper bank
+channel, where the channel buffers stand in a column beside the
+scoreboard's densest logic; these make the routing and LVS misses of r21.
 
 **RTL freeze**: the RTL is frozen at commit 0a87121, the last commit that
 changed rtl/. From there on an RTL change needs a reason from a report, a
@@ -55,37 +52,37 @@ review or a failing test, named in its commit message.
 | Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.78% of lines, 99.75% of branches | CI sign-off function run, e1cdd34 | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.040 ns core_clk, +0.411 ns pcie_clk after detailed placement (TNS -0.35 ns), with timing-driven global placement; the flow before it gave -0.835 / -0.750 ns (r14) | r19, 54c8f9f | met |
-| No overflow hotspot in the bank channels | global route after the tree: 388 overflow, 280 of it at the east mouth of the west bank channels (x 600 to 900 um, mostly horizontal); the northeast over the ring table fell to 40. r14 (not timing-driven): 595, 101 in the west channels, 311 over the ring table | r19, 54c8f9f | not met |
-| Setup and hold at slow and fast, every mode, extracted | setup -8.751 ns at slow (3,481 endpoints), -1.084 ns at typ; hold -0.307 ns (206 endpoints at fast); recovery -6.894 ns in shift on the reset pins, which shift mode now holds by case analysis (2e466f2); clock slew 837 ps on 30 pins; 744 slew and 307 capacitance misses | r10 sign-off, e1cdd34 to 976b638 | not met (signoff/pending) |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.184 ns core_clk, -0.006 ns pcie_clk after detailed placement, with the bank channels of c630a50; r19 (54c8f9f) gave -0.040 / +0.411 ns, r14 before timing-driven placement -0.835 / -0.750 ns | r21, 6d24c85 | met |
+| No overflow hotspot in the bank channels | global route after the tree: 33 overflow, 31 after the repair, all at the west end of the channel between the ring table and the low crossing SRAM, none in a bank channel; r19 had 388, 280 of it at the mouth of the west bank channels. Detailed routing still crowds at the mouth of the west upper channel (569 of 579 violations, see Status) | r21, 6d24c85 | met at global route |
+| Setup and hold at slow and fast, every mode, extracted | setup -2.395 ns at slow in func and mbist (the MBIST compare of the low crossing SRAM; 101 of 24,268 endpoints); hold -0.017 ns at fast (2 endpoints); clock slew 338.73 ps at typ on 13 of 10,971 pins (at most 150); 193 slew and 34 capacitance misses at slow. r10 had -8.751 ns, 3,481 endpoints | r21 sign-off, 6d24c85 | not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area | CI placement, check_floorplan, e1cdd34 | met |
 | Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails | r10 final netlist, scan shift simulation | met |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails | r21 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
-| SRAM outputs captured beside their pins | 864 capture flops, the farthest 40.0 um from its pin (limit 40) | r13 trial A placement (same as r14), check_floorplan | met at placement |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.20% on VSS at the workload's power (limit 1.6%, the 2% at 1.25 times) | r10 sign-off | met |
-| Antenna, DRC and LVS clean | 407 antenna nets; routing check 4 of 16, 1,061 shorts between nets and thousands of signal-to-strap shorts and spacing misses; LVS 12 of 13, 204 shorts; the kit's DRC deck had not ended when r10 was written. r14: 851 router violations after eleven iterations, then the antenna round failed. The own strict antenna check on r10's GDS: 994 gates over Ant.b by Metal4 (runs/r10-antenna-strict.rst) | r10 sign-off, r14 | not met (signoff/pending) |
-| Decap in half the free sites, spares 2% within 150 um | decap in 85.0% of the free sites (r10's flow put decap in every free site; since df6442d it takes about two thirds before routing, 71,984 cells in r19); 1,800 spare cells, 2.26% of 79,665 instances, 150 groups, farthest core point 141.32 um from a spare | r10, check_decap_spares | met |
-| Metal and active fill, no TopMetal2 (TM2.bR) | metal fill by the platform's rules less TopMetal2, Activ and GatPoly targets met by fill_active; TM2.bR PASS (no TopMetal2 drawn) | r10, fill_active, check_tm2 | met by own checks; the sign-off deck's density result: see DRC row |
-| No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r10, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r10 final netlist (bad case on the tree netlist), MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc, constrained and exceptions pass on the routed layout of r10, and in the early check of CI on the current SDC (shift mode holds the resets by case analysis since 2e466f2) | r10 sign-off, CI at fbd4423 | met |
+| SRAM outputs captured beside their pins | 864 capture flops, the farthest 30.0 um from its pin (limit 40); capture_keep.tcl moved 6 back after detailed placement | r21 final layout, check_floorplan | met |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.28% on VDD, 1.15% on VSS at 0.127 W (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r21 sign-off | met |
+| Antenna, DRC and LVS clean | antenna 30 nets (worst ratio 406.72); routing 4 of 13, 179 shorts; LVS 12 of 13, 9 shorts; the kit's DRC deck 3 of 13: spacing at the mouth of the west upper bank channel, Metal2 and Metal3 density under 35%, TM2.c (TopMetal2 is the chip's). Strict antenna check on r21's GDS not yet run to its end | r21 sign-off, 6d24c85 | not met (signoff/pending) |
+| Decap in half the free sites, spares 2% within 150 um | decap in 59.2% of the free sites (518,647 of 875,367; two free sites in three before routing, since df6442d); 1,800 spare cells, 2.27% of 79,372 instances, 150 groups; farthest core point 151.22 um from a spare, over bank 1 (FAIL). The 170 um grid of 3541ce3 gives 138.37 um on the same floorplan (176 groups, 2,112 cells), not yet through a layout | r21, check_decap_spares | decap met; spare reach missed in r21 (own check), fixed at the floorplan |
+| Metal and active fill, no TopMetal2 (TM2.bR) | metal fill by the platform's rules less TopMetal2, Activ and GatPoly targets met by fill_active; TM2.bR PASS (no TopMetal2 drawn) | r21, fill_active, check_tm2 | met by own checks; the sign-off deck's density result: see DRC row |
+| No control output unknown after reset (four-state) | RESET PASS on the RTL and the final netlist; the RTL without the reset of ing_tready fails | r21, reset simulation | met |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r21 final netlist, MBIST simulation | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on the routed layout of r21, and the early check of CI on the current SDC | r21 sign-off, CI at 3541ce3 | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: a full `make signoff` on a layout of the current flow, with
-`runs/signoff.csv` (r19 was in detailed routing at this commit); the overflow at the east mouth of the
-west bank channels, which timing-driven placement raised from 101 to 280
-(r19); hold in the configuration unit (r20: -0.290 ns at cu_word[13] after
-the repair at global route) and a tree with a branch for each channel
-between the banks; the repair at global route, whose hold step took 37 to 57
-minutes; the timing ECO after routing (`make eco`, tried only on
-r10's database, runs/r10-eco.rst; it now keeps decap and takes out fill
-only); diodes at the SRAM edges, which the strict antenna check measures;
-the result of the kit's DRC deck; the LEF and Liberty views of a signed-off
-layout (`make views` writes them, so far from r10's database;
-doc/integration.rst).
+Open: the detailed routing at the mouth of the west upper bank channel
+(r21: 569 of 579 violations there; the channel buffers in a column at the
+mouth and the scoreboard's logic beside it at density 0.74), which makes
+r21's routing and LVS misses; the antenna round, which took r21 from 161 to
+579 violations (repair at global route stopped with GRT-0232 over the 31
+overflow left, anttrial in runs/r21-eco.rst); the setup miss of the MBIST
+compare of the low crossing SRAM (-1.498 ns extracted, r21) and the hold
+miss at u_release_scoreboard.stream[9].credit_q[7] (-0.010 ns); the ECO
+after routing, now in `make layout` (its trial on r21's database is in
+runs/r21-eco.rst); the spare grid of 3541ce3 through a layout; the strict
+antenna check on r21's GDS, which failed to run in the sign-off targets
+(relative report path, fixed in 67d7a67).
 
 ## Own checks
 
@@ -134,7 +131,7 @@ SDC of the project limits slew on clock paths.
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
-| `make eco` | timing ECO on the routed database (extracted parasitics, hold and setup repair, incremental route), by hand after `make route` |
+| `make eco` | timing ECO on the routed database (extracted parasitics, hold and setup repair, decap taken out beside new cells, incremental route); part of `make layout` between route and finish since 4785a11, which no `make signoff` has run yet |
 | `make views` | the LEF abstract and a Liberty timing model per corner from the final database, into build/flow/views/ |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 
