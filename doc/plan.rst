@@ -864,6 +864,16 @@ channel lets the global placer fill at most 75% of its sites
 At the first global route of the trial the overflow fell to 31, none of it in
 a bank channel (runs/r21-channels.rst).
 
+A net that reaches both channels of a column gets a buffer in each channel,
+which drives the pins there. Up to r22 these buffers were put at the mouth of
+the channel and stood there in a column of about 130, the detailed router's
+worst spot. They now go to the middle of the pins that they drive, which
+spreads them along the channel. Each SRAM's sticky MBIST fail flop is placed
+beside the capture registers of its port before global placement, because
+the placer otherwise drew every core-side fail flop to the MBIST controller,
+up to 1.76 mm from its compare logic. Both changes took the first global
+route from 29 to 1 overflow (runs/r23-mouth-compare.rst).
+
 The north band above the columns is 670.50 um high. In the northwest the
 ingress port, parser, CRC and checker sit under their pins, with the
 configuration and state SRAMs stacked below them, flush west, both with their

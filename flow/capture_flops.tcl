@@ -53,3 +53,30 @@ proc capture_fit {taken_name y x width x0 x1 site} {
   }
   return $best
 }
+
+# The MBIST compare flops of each SRAM wrapper, as {macro flop port} triples,
+# where port is the prefix that the flop shares with its capture flops ("",
+# "a_" or "b_")
+proc compare_flops {} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set prefix [string range [$macro getName] 0 end-[string length ".u_macro"]]
+    set found 0
+    foreach port {"" a_ b_} {
+      foreach flop [$block getInsts] {
+        set name [$flop getName]
+        if {[string first "${prefix}." $name] != 0 || ![[$flop getMaster] isSequential]} continue
+        if {[string match "${port}fail_q*" [string range $name [string length "${prefix}."] end]]} {
+          lappend flops [list $macro $flop $port]
+          incr found
+        }
+      }
+    }
+    if {!$found} {
+      utl::error FLW 976 "No MBIST compare flop found beside [$macro getName]."
+    }
+  }
+  return $flops
+}

@@ -102,3 +102,55 @@ dict for {macro_name entries} $capture_by_macro {
   utl::info FLW 972 [format "%-40s %3d capture flops %s the macro" $macro_name [llength $sorted] [expr {$up ? "above" : "below"}]]
 }
 utl::info FLW 973 "$capture_count SRAM capture flops placed beside their pins."
+
+# MBIST compare flops
+# Each wrapper's sticky fail flop closes the compare of its capture flops.
+# Left to the global placer, every one went to the core MBIST controller, up
+# to 1.76 mm from its macro (r22), and the compare of the low crossing SRAM
+# missed setup by 2.4 ns at sign-off (r21). Each goes beside the middle of its
+# port's capture flops and is held FIRM like them.
+set compare_count 0
+foreach entry [compare_flops] {
+  lassign $entry macro flop port
+  set prefix [string range [$macro getName] 0 end-[string length ".u_macro"]]
+  set sum 0
+  set count 0
+  foreach capture [dict get $capture_by_macro [$macro getName]] {
+    set capture_flop [lindex $capture 2]
+    set name [$capture_flop getName]
+    if {[string first "${prefix}." $name] != 0} continue
+    if {![string match "${port}dout_q*" [string range $name [string length "${prefix}."] end]]} continue
+    incr sum [lindex [$capture_flop getLocation] 0]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 977 "No capture flop of [$flop getName] beside [$macro getName]."
+  }
+  set target [expr {$sum / $count}]
+  set mbox [$macro getBBox]
+  set up [expr {[lindex [[lindex [dict get $capture_by_macro [$macro getName]] 0 2] getLocation] 1] > [$mbox yMax]}]
+  set width [[$flop getMaster] getWidth]
+  set best ""
+  foreach piece $capture_pieces {
+    lassign $piece x0 x1 y orient site
+    if {$x1 <= [$mbox xMin] || $x0 >= [$mbox xMax]} continue
+    set distance [expr {$up ? $y - [$mbox yMax] : [$mbox yMin] - $y}]
+    if {$distance < 0 || $distance > 40 * $dbu} continue
+    set x [capture_fit capture_taken $y [expr {$target - $width / 2}] $width $x0 $x1 $site]
+    if {$x eq ""} continue
+    set cost [expr {abs($x - $target) + $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y $orient]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 978 "No room beside [$macro getName] for [$flop getName]."
+  }
+  lassign $best - x y orient
+  $flop setOrient $orient
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+  dict lappend capture_taken $y [list $x [expr {$x + $width}]]
+  incr compare_count
+}
+utl::info FLW 979 "$compare_count MBIST compare flops placed beside their capture flops."

@@ -1,12 +1,13 @@
 # Channel buffers
 # A net that reaches the channels of two bank pairs in one column was routed
 # straight over the bank between them, where only Metal5 is open. Such a net
-# gets a buffer at the spine end of each channel, which drives the loads in
-# that channel, so that the net itself runs in the spine.
+# gets a buffer in each channel, which drives the loads in that channel, so
+# that the net itself runs in the spine. The buffer goes to the middle of its
+# loads' pins rather than the channel's mouth: 145 buffers stacked at the
+# mouth of the west upper channel made the detailed router's worst spot (r21).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 # Channels: a mirrored macro below with its pins up, one in R0 above with its
 # pins down, in one column
@@ -20,22 +21,24 @@ set channels {}
 dict for {x0 column} $columns {
   set column [lsort -integer -index 0 $column]
   set x1 [tcl::mathfunc::max {*}[lmap macro $column {lindex $macro 2}]]
-  set mouth_x [expr {$x0 - [$core xMin] < [$core xMax] - $x1 ? $x1 - 15 * $dbu : $x0 + 15 * $dbu}]
   for {set k 1} {$k < [llength $column]} {incr k} {
     lassign [lindex $column [expr {$k - 1}]] - below_y1 - below_orient
     lassign [lindex $column $k] above_y0 - - above_orient
     if {$below_orient eq "MX" && $above_orient eq "R0"} {
-      lappend channels [list $x0 $below_y1 $x1 $above_y0 $mouth_x [expr {($below_y1 + $above_y0) / 2}] $x0]
+      lappend channels [list $x0 $below_y1 $x1 $above_y0 $x0]
     }
   }
 }
 utl::info FLW 960 "[llength $channels] macro channels."
 
+# An SRAM pin lies just inside the macro's edge, so a pin within a micron of
+# the channel counts as in it
 proc channel_of {channels x y} {
+  set reach [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
   set index 0
   foreach channel $channels {
     lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 - $reach && $y <= $y1 + $reach} {
       return $index
     }
     incr index
@@ -56,7 +59,10 @@ foreach net [$block getNets] {
       set clock 1
       break
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     set channel [channel_of $channels $x $y]
     if {$channel >= 0} {
       dict lappend loads $channel $iterm
@@ -65,7 +71,7 @@ foreach net [$block getNets] {
   if {$clock} continue
   set by_column {}
   foreach channel [dict keys $loads] {
-    dict lappend by_column [lindex $channels $channel 6] $channel
+    dict lappend by_column [lindex $channels $channel 4] $channel
   }
   set split {}
   dict for {column list} $by_column {
@@ -82,9 +88,23 @@ foreach net [$block getNets] {
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set buffers 0
+set margin [expr {10 * $dbu}]
 foreach {net split} $candidates {
   foreach {channel iterms} $split {
-    lassign [lindex $channels $channel] - - - - mouth_x mouth_y
+    lassign [lindex $channels $channel] x0 y0 x1 y1
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $iterms]
+    set place_x [expr {min(max($sum_x / $count, $x0 + $margin), $x1 - $margin)}]
+    set place_y [expr {min(max($sum_y / $count, $y0 + $margin), $y1 - $margin)}]
     set buffer [odb::dbInst_create $block $buffer_master "channel_buffer_$buffers"]
     set output [odb::dbNet_create $block "channel_net_$buffers"]
     [$buffer findITerm A] connect $net
@@ -93,7 +113,7 @@ foreach {net split} $candidates {
       $iterm disconnect
       $iterm connect $output
     }
-    $buffer setLocation [expr {$mouth_x - [$buffer_master getWidth] / 2}] $mouth_y
+    $buffer setLocation [expr {$place_x - [$buffer_master getWidth] / 2}] $place_y
     $buffer setPlacementStatus PLACED
     incr buffers
   }

@@ -7,10 +7,13 @@ source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] channel_buffers.tcl]
 source [file join [file dirname [info script]] capture_flops.tcl]
 
-# The SRAM capture flops were held FIRM beside their pins through global
+# The SRAM capture and compare flops were held FIRM beside their pins through global
 # placement (capture_place.tcl); legalization and repair may move them now.
 foreach entry [capture_flops] {
   [lindex $entry 2] setPlacementStatus PLACED
+}
+foreach entry [compare_flops] {
+  [lindex $entry 1] setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement

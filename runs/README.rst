@@ -246,6 +246,16 @@ is not measured before detailed routing.
      - router 161 after eleven iterations, 579 after the antenna round; sign-off routing 4 of 13 (179 shorts), LVS 12 of 13, kit deck 3 of 13
      - 55,761
      - 4,770,130
+   * - `r23-mouth-compare <r23-mouth-compare.rst>`_
+     - this record's commit, on r22's databases (4 threads)
+     - global route (detailed routing of r23b not ended at this commit)
+     - r23b: +0.012 / +0.167 after the tree; -0.109 / -0.000 after the repair at global route (estimate)
+     - not read
+     - r23b: +0.076 after the repair at global route (estimate), 334 hold buffers
+     - r23b: 1 at global route, 3 after its repair (r22: 29 and 30)
+     - not run
+     - 55,761
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
