@@ -28,6 +28,8 @@ proc eco_summary {tag} {
         $tag $corner $check $slack $failing $total $from $to]
     }
   }
+  utl::info FLW 987 [format "%s: %d slew and %d capacitance violations" $tag \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Constraints after the tree
@@ -69,11 +71,16 @@ set snapshot [instance_snapshot]
 # new and resized cells move and the routing of the rest stands.
 set locked [lock_placed [[ord::get_db_block] getInsts]]
 
-# Setup is repaired by sizing and pin swaps alone. The other moves build a
-# net's tree from its global route, which on a routed database need not reach
-# every pin (RSZ-0074 on the r10 database, even with -skip_buffering). Hold
-# repair runs after it and gives up no setup slack.
+# Slew, capacitance and fanout are repaired first, on the extracted
+# parasitics, since the routed wires break limits that the repair at global
+# route met on its estimates (r22: 84 slew and 10 capacitance misses before
+# the ECO, 48 and 9 after this repair). Setup is repaired by sizing and pin
+# swaps alone. The other moves build a net's tree from its global route,
+# which on a routed database need not reach every pin (RSZ-0074 on the r10
+# database, even with -skip_buffering); the design repair's buffering did not
+# meet it on r22's. Hold repair runs after it and gives up no setup slack.
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -setup -sequence sizeup,swap -skip_last_gasp
 repair_timing_helper -hold
 

@@ -256,6 +256,16 @@ is not measured before detailed routing.
      - not run
      - 55,761
      - 4,770,130
+   * - `r24-eco-design <r24-eco-design.rst>`_
+     - this record's commit, on r22's routed database (4 threads)
+     - ECO repair, stopped before its detailed route
+     - -0.362 ns at slow after the repair, one endpoint (estimate for changed nets)
+     - -0.362
+     - +0.080 at fast after the repair
+     - not run
+     - slew misses 84 before, 48 after; capacitance 10 and 9
+     - 55,761
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture

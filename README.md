@@ -131,7 +131,7 @@ SDC of the project limits slew on clock paths.
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
-| `make eco` | timing ECO on the routed database (extracted parasitics, hold and setup repair, decap taken out beside new cells, incremental route); part of `make layout` between route and finish since 4785a11, which no `make signoff` has run yet |
+| `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route); part of `make layout` between route and finish since 4785a11 (first run in full by r22) |
 | `make views` | the LEF abstract and a Liberty timing model per corner from the final database, into build/flow/views/ |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 
