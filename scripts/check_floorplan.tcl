@@ -444,6 +444,8 @@ set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*
 check [expr {$spread <= 1}] "core_clk chains balanced ($core_lengths)"
 check [expr {$chained == $scan_total}] "$chained of $scan_total scan flops in the chains"
 
+# The scan enable tree, through buffers and the hold repair's delay cells
+# (r22's final layout had one on a branch of 3,261 enables)
 set enable_net [[$block findBTerm scan_en] getNet]
 set enabled 0
 set pending [list $enable_net]
@@ -457,7 +459,7 @@ while {[llength $pending]} {
     set inst [$term getInst]
     if {[scan_is_flop $inst] && [[$term getMTerm] getName] eq "SCE"} {
       incr enabled
-    } elseif {[regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm X] getNet]
     }
   }
