@@ -98,6 +98,10 @@ if {[llength $sram_delay_buffers]} {
 # corner read -1.8 ns after global routing. A buffer that drives two or more
 # loads and stands more than 100 um from their bounding box is moved to their
 # centre and legalized, twice, so that a parent follows its moved children.
+# The tree's dummy loads (clkload*) stand beside their driver, so they are
+# left out of the loads' box and go with the buffer: counted in, one kept a
+# level-7 buffer of r22 430 um north of its loads across two banks, and two
+# register clock pins there read 331 ps of slew at typ (limit 150).
 proc clock_buffers_to_loads {limit} {
   set moved {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -109,8 +113,13 @@ proc clock_buffers_to_loads {limit} {
     if {$out eq "" || $out eq "NULL"} continue
     set xs {}
     set ys {}
+    set dummies {}
     foreach term [$out getITerms] {
       if {![$term isInputSignal]} continue
+      if {[string match clkload* [[$term getInst] getName]]} {
+        lappend dummies [$term getInst]
+        continue
+      }
       lassign [$term getAvgXY] ok x y
       if {!$ok} { lassign [[$term getInst] getLocation] x y }
       lappend xs $x
@@ -126,6 +135,9 @@ proc clock_buffers_to_loads {limit} {
     set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
     if {$dx + $dy > $limit * 1000} {
       $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      foreach dummy $dummies {
+        $dummy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      }
       lappend moved [$inst getName]
     }
   }
