@@ -4,7 +4,9 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 netsim=tests/netsim
-timeout_seconds=${NETSIM_TIMEOUT:-900}
+# make signoff runs these beside the sign-off run, which slows them: in r22
+# the broken-chain shift ran out of 900 s at shift 2,828 of 2,920
+timeout_seconds=${NETSIM_TIMEOUT:-2400}
 
 fail() {
   echo "$name: $*"

@@ -324,8 +324,11 @@ def command_break(args):
     start = found.start()
     end = text.index(";", start)
     statement = text[start:end]
-    pin = re.compile(r"\.SCD\s*\(\s*" + re.escape(escape_name(old_net).strip()) + r"\s*\)")
-    replacement = f".SCD({escape_name(skipped_net)})"
+    # A bit of a flattened bus can be written plain or as an escaped name
+    forms = {escape_name(old_net).strip(), "\\" + old_net}
+    pin = re.compile(r"\.SCD\s*\(\s*(?:" + "|".join(re.escape(form) for form in forms) + r")\s*\)")
+    skipped_text = "\\" + skipped_net + " " if ("\\" + skipped_net + " ") in text else escape_name(skipped_net)
+    replacement = f".SCD({skipped_text})"
     new_statement, count = pin.subn(lambda _match: replacement, statement)
     if count != 1:
         raise SystemExit(f"netlist: cannot find the SCD pin of {victim}")
