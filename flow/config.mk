@@ -118,6 +118,7 @@ export TEIDE_ECO_DECAP_CLEAR = 10
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Finishing
-# Metal fill by the platform's rules, written into the database before the GDS
+# Metal fill of Metal1, Metal4, Metal5 and TopMetal1, written into the database
+# before the GDS (Metal2 and Metal3 are filled in the GDS, scripts/fill.mk)
 export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1

@@ -91,14 +91,15 @@ route:
 eco:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Metal fill by the platform's rules less TopMetal2 (scripts/fill.mk); the
-# platform sets FILL_CONFIG over the design's, so it goes on the command line
+# Metal fill of Metal1, Metal4, Metal5 and TopMetal1 by the platform's rules
+# (scripts/fill.mk). The platform sets FILL_CONFIG over the design's, so it
+# goes on the command line.
 finish:
 	$(MAKE) --no-print-directory fill-rules
 	$(ORFS) FILL_CONFIG=$(FLOW_WORK)/fill.json do-finish
 
-# The GDS of the routed, metal-filled database, then Activ and GatPoly fill
-# into 6_filled.gds, the GDS that sign-off reads
+# The GDS of the routed, metal-filled database, then Activ, GatPoly, Metal2
+# and Metal3 fill into 6_filled.gds, the GDS that sign-off reads
 gds:
 	$(ORFS) FILL_CONFIG=$(FLOW_WORK)/fill.json do-gds
 	$(MAKE) --no-print-directory fill-gds

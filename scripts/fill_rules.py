@@ -1,10 +1,16 @@
 #!/usr/bin/env python3
-"""Write the platform's metal fill rules without TopMetal2, for FILL_CONFIG."""
+"""Write the block's metal fill rules for density_fill (FILL_CONFIG): the
+platform's rules without TopMetal2, Metal2 and Metal3."""
 
 import argparse
 import json
 import os
 import sys
+
+# TopMetal2 belongs to the chip, so the block draws none. Metal2 and Metal3
+# are filled in the GDS by scripts/fill_active.py, closer to the routes than
+# density_fill can go.
+LEFT_OUT = ["TopMetal2", "Metal2", "Metal3"]
 
 
 def main():
@@ -25,12 +31,12 @@ def main():
     with open(source) as handle:
         rules = json.load(handle)
 
-    # TopMetal2 belongs to the chip, so the block draws none. Fail if the
-    # platform renames the entry rather than fill it by mistake.
+    # Fail if the platform renames an entry rather than fill it by mistake
     layers = rules.get("layers", {})
-    if "TopMetal2" not in layers:
-        sys.exit(f"fill_rules: no TopMetal2 entry in {source}")
-    del layers["TopMetal2"]
+    for name in LEFT_OUT:
+        if name not in layers:
+            sys.exit(f"fill_rules: no {name} entry in {source}")
+        del layers[name]
     if not layers:
         sys.exit(f"fill_rules: no layers left from {source}")
 
