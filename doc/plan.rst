@@ -1053,6 +1053,80 @@ routing, above the required half, and the three do not compete late in the
 flow. Decap put in after routing would meet the routed Metal1; decap in every
 free site left the antenna diodes no room (r14).
 
+Fill
+----
+
+The kit's density deck counts drawn metal and filler together, over the
+whole die and in 800 x 800 um windows stepped by 400 um (with extra windows
+flush with the top and right edges). Its limits, read from the kit's rule
+values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Whole die
+     - Any window
+   * - Metal1 to Metal5
+     - 35% to 60% (M1.j, Mn.j, Mn.k)
+     - 25% to 75% (MFil.h, MFil.k)
+   * - TopMetal1
+     - 25% to 70% (TM1.c, TM1.d)
+     - none
+   * - TopMetal2
+     - 25% to 70% (TM2.c, TM2.d)
+     - none
+
+TopMetal2 is the chip's, so the block draws none and TM2.c stays open at
+the block. The 512x64 SRAMs draw Metal2 and Metal3 over about 38% and 41%
+of their area, but the logic between them draws much less, and its routes
+leave gaps of a few microns where the platform's fill rules (5 x 2 um
+shapes 1.0 um from other metal) find no room. On r21 the deck found Metal2
+and Metal3 under 35% over the die, and 14 and 3 windows under 25%.
+
+Fill therefore comes in two steps. At finish, density_fill fills Metal1,
+Metal4, Metal5 and TopMetal1 by the platform's rules (``scripts/fill_rules.py``
+leaves out TopMetal2, Metal2 and Metal3). Then ``scripts/fill_active.py``
+fills Activ, GatPoly, Metal2 and Metal3 in the GDS, where it sees every
+drawn shape. Its metal shapes keep the kit's filler rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+     - Taken as
+   * - MFil_a1, MFil_a (rule values)
+     - 2 um, 4 um2
+     - smallest shape 2 x 2 um
+   * - MFil.a2
+     - 5 um
+     - largest shape 5 x 5 um
+   * - MFil_b (rule values)
+     - 0.6 um
+     - space between shapes, 1.5 um between the 5 um squares
+   * - MFil.c
+     - 0.42 um
+     - space to Metal2 or Metal3 and to the die edge
+   * - MFil.d
+     - 1.0 um
+     - space to TRANS (the block has none)
+
+The kit's layout rules (Rev 0.4) give 1.00 um for the smallest width and
+0.42 um for the space, and we keep the larger rule values of the deck's
+files. Shapes run from 5 to 2 um across the routing direction in steps of
+0.5 um and are 5, 4, 3 or 2 um long, largest first. Each size is set on its
+own grid in every pocket that the larger sizes left, so a gap of 2.84 um
+between two routes already takes a column of 2 um shapes. On open ground
+the 5 um squares alone would fill (5 / 5.6)^2 = 80% at 0.6 um, over the 60%
+global limit, and at 1.5 um they fill (5 / 6.5)^2 = 59%. The SRAMs are kept
+out whole with 0.42 um around them, since their own gaps take no 2 um
+shape.
+
+The script then measures every metal the way the deck does and writes no
+6_filled.gds when any limit above is missed (``make fill-gds-bad`` shows it
+failing). The figures of r22's routed database are in runs/r22-fill.rst.
+
 Test
 ----
 

@@ -95,8 +95,8 @@ METAL_FILL = [("Metal2", 10, "vertical"), ("Metal3", 30, "horizontal")]
 # Shape sizes across and along the routing direction, largest first. Each
 # size fills what the sizes before it left. They must lie between the kit's
 # minimum filler width and MFil.a2.
-FILL_ACROSS = [5.0, 4.0, 3.0, 2.5, 2.0]
-FILL_ALONG = [5.0, 3.0, 2.0]
+FILL_ACROSS = [5.0, 4.5, 4.0, 3.5, 3.0, 2.5, 2.0]
+FILL_ALONG = [5.0, 4.0, 3.0, 2.0]
 
 # The largest squares stand 1.5 um apart instead of MFil.b, which fills open
 # ground to 59%: at MFil.b it would reach 80%, over the 60% global limit of a
@@ -290,7 +290,7 @@ class TileAreas(db.TileOutputReceiver):
         self.areas[(column, row)] = area
 
 
-def measure_metals(layout, top, chip, windows):
+def measure_metals(layout, top, chip, windows, layers):
     # As the density deck counts them: drawn and filler, merged, less slits.
     # Each window is four tiles of half its size on one of at most four
     # grids (the deck's windows flush with the top and right edges sit off
@@ -308,7 +308,6 @@ def measure_metals(layout, top, chip, windows):
         left, bottom = grids.get(key, (x, y))
         grids[key] = (min(left, x), min(bottom, y))
 
-    layers = METALS + [TOP_METAL + (None,)]
     areas = {}
     for left, bottom in grids.values():
         processor = db.TilingProcessor()
@@ -568,8 +567,11 @@ def main():
     print(f"fill_active: {found['input']}, top cell {found['topcell']}, chip {chip_box} from {chip_source}, "
           f"{chip.area() * dbu * dbu:.0f} um2, {len(windows)} density windows")
 
+    # Only Metal2 and Metal3 change here, so the other metals are measured
+    # once, after the fill
     before = measure(layout, top, chip, windows)
-    metals_before = measure_metals(layout, top, chip, metal_windows)
+    filled_metals = [metal for metal in METALS if metal[0] in [name for name, _, _ in METAL_FILL]]
+    metals_before = measure_metals(layout, top, chip, metal_windows, filled_metals)
     print(f"fill_active: measured before fill ({time.time() - started:.0f} s)")
 
     # Allowed area: inside the chip, off its edge, away from every instance
@@ -588,7 +590,8 @@ def main():
               f"({macros} macro instances kept out whole, {time.time() - started:.0f} s)")
 
     after = measure(layout, top, chip, windows)
-    metals_after = measure_metals(layout, top, chip, metal_windows)
+    metals_after = measure_metals(layout, top, chip, metal_windows, METALS + [TOP_METAL + (None,)])
+    metals_before = {**metals_after, **metals_before}
     hole = largest_poly_hole(layout, top, chip_box)
     nofill = nofill_too_large(layout, top)
     print(f"fill_active: measured after fill ({time.time() - started:.0f} s)")
