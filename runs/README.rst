@@ -267,13 +267,13 @@ is not measured before detailed routing.
      - 55,761
      - 4,770,130
    * - `r22-fill <r22-fill.rst>`_
-     - this record's commit, on r22's routed database before its ECO (4 threads)
+     - this record's commit, on r22's routed database after its ECO (4 threads)
      - finish, GDS and fill
      - not read
      - not read
      - not read
      - not run
-     - kit density deck: every Metal1 to Metal5 and TopMetal1 item passes (Metal2 36.82%, Metal3 38.58%; 25.69% and 30.35% with the previous fill), TM2.c open; metal filler table clean
+     - kit density deck: every Metal1 to Metal5 and TopMetal1 item passes (Metal2 36.81%, Metal3 38.57%; 25.68% and 30.35% in r22's own GDS), TM2.c open; metal filler table clean
      - 55,761
      - 4,770,130
 

@@ -63,7 +63,7 @@ review or a failing test, named in its commit message.
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.28% on VDD, 1.15% on VSS at 0.127 W (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r21 sign-off | met |
 | Antenna, DRC and LVS clean | antenna 30 nets (worst ratio 406.72); routing 4 of 13, 179 shorts; LVS 12 of 13, 9 shorts; the kit's DRC deck 3 of 13: spacing at the mouth of the west upper bank channel, Metal2 and Metal3 density under 35%, TM2.c (TopMetal2 is the chip's). Strict antenna check on r21's GDS not yet run to its end | r21 sign-off, 6d24c85 | not met (signoff/pending) |
 | Decap in half the free sites, spares 2% within 150 um | decap in 59.2% of the free sites (518,647 of 875,367; two free sites in three before routing, since df6442d); 1,800 spare cells, 2.27% of 79,372 instances, 150 groups; farthest core point 151.22 um from a spare, over bank 1 (FAIL). The 170 um grid of 3541ce3 gives 138.37 um on the same floorplan (176 groups, 2,112 cells), not yet through a layout | r21, check_decap_spares | decap met; spare reach missed in r21 (own check), fixed at the floorplan |
-| Metal and active fill, no TopMetal2 (TM2.bR) | Metal2 and Metal3 filled in the GDS at the kit's filler rules, the other metals by the platform's rules less TopMetal2. On a copy of r22's routed database the kit's density deck passes every Metal1 to Metal5 and TopMetal1 item, with Metal2 at 36.82% and Metal3 at 38.58% over the die (25.69% and 30.35% with the previous fill on the same database) and at 26.24% and 30.71% in their lowest 800 um windows (12 and 2 windows under 25% before). Activ and GatPoly targets met by fill_active; TM2.bR PASS on r21 (no TopMetal2 drawn) | runs/r22-fill.rst; r21, check_tm2 | met on r22's database, not yet through sign-off; the r21 sign-off deck's result: see DRC row |
+| Metal and active fill, no TopMetal2 (TM2.bR) | Metal2 and Metal3 filled in the GDS at the kit's filler rules, the other metals by the platform's rules less TopMetal2. On a copy of r22's routed database the kit's density deck passes every Metal1 to Metal5 and TopMetal1 item, with Metal2 at 36.81% and Metal3 at 38.57% over the die (25.68% and 30.35% in r22's own GDS with the previous fill) and at 26.25% and 30.71% in their lowest 800 um windows (12 and 2 windows under 25% before). Activ and GatPoly targets met by fill_active; TM2.bR PASS on r21 (no TopMetal2 drawn) | runs/r22-fill.rst; r21, check_tm2 | met on r22's database, not yet through sign-off; the r21 sign-off deck's result: see DRC row |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the final netlist; the RTL without the reset of ing_tready fails | r21, reset simulation | met |
 | MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r21 final netlist, MBIST simulation | met |
 | Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on the routed layout of r21, and the early check of CI on the current SDC | r21 sign-off, CI at 3541ce3 | met |
