@@ -246,6 +246,16 @@ is not measured before detailed routing.
      - router 161 after eleven iterations, 579 after the antenna round; sign-off routing 4 of 13 (179 shorts), LVS 12 of 13, kit deck 3 of 13
      - 55,761
      - 4,770,130
+   * - `r22-signoff <r22-signoff.rst>`_
+     - 18c7c97 (make signoff, clean clone)
+     - filled GDS, ECO and sign-off
+     - -0.047 / +0.025 after detailed placement; -0.138 / -0.214 after the repair at global route (estimate); -0.535 after the ECO (flow's extraction); -1.292 at sign-off (slow, extracted)
+     - -11.48 at sign-off (67 endpoints)
+     - 673 hold buffers at global route, 89 in the ECO; met at sign-off
+     - 29 at global route, 30 after its repair, none in a bank channel
+     - router 29 after eleven iterations, 73 after the antenna round, 2 after the ECO's route; sign-off routing 4 of 6 (1 short), LVS 12 of 13 (1 short)
+     - 55,761
+     - 4,770,130
    * - `r23-mouth-compare <r23-mouth-compare.rst>`_
      - this record's commit, on r22's databases (4 threads)
      - global route (detailed routing of r23b not ended at this commit)
@@ -279,6 +289,6 @@ is not measured before detailed routing.
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from r21's final database by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from r22's final database by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
 and `mutants-yosys <mutants-yosys.rst>`_.

@@ -11,7 +11,7 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r21 (`make signoff` of 6d24c85): SRAM macros in
+The routed block of run r22 (`make signoff` of 18c7c97): SRAM macros in
 blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
@@ -24,22 +24,28 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 ## Status
 
 The design is **not signed off**. It is built at full size (every unit, all
-14 SRAM macros). Run r21 is the first `make signoff` to end from a clean
-clone (6d24c85): synthesis to the filled GDS in 3 h 47 min, then
-`signoff run` in every mode and corner and the own checks
-(runs/r21-channels.rst, runs/r21-signoff.rst, runs/signoff.csv). Every miss
-of the sign-off command stands in signoff/pending with its figure and cause.
+14 SRAM macros). Run r22 is a `make signoff` from a clean clone of 18c7c97,
+the first with the ECO after routing: synthesis to the filled GDS in 3 h
+54 min, then `signoff run` in every mode and corner and the own checks
+(runs/r22-signoff.rst, runs/signoff.csv). r21 (6d24c85) was the first such
+run. Every miss of the sign-off command stands in signoff/pending with its
+figure and cause.
 
-r21 is the first layout with the bank channels shared 130 / 170 um and held
-to 75% of their sites at global placement (c630a50): the global route after
-the tree had 33 overflow, none in a bank channel (r19: 388, 280 at the mouth
-of the west bank channels), the repair at global route ended at
--0.026 / +0.002 ns setup and -0.076 ns hold in 8 minutes of hold repair
-(r20: 37), and detailed routing came to 161 violations after its eleven
-iterations (r19: 2,844 after seven). Its antenna round (689 diodes) left
-579, 569 of them in one 100 um square at the mouth of the west upper bank
-channel, where the channel buffers stand in a column beside the
-scoreboard's densest logic; these make the routing and LVS misses of r21.
+In r22 the router came to 29 violations after its eleven iterations (r21:
+161) and 73 after its antenna round (r21: 579), and the ECO's route took
+them to 2, one Metal4 short between a hold buffer's output and a VSS strap,
+which is the one routing and LVS miss left. Hold passes everywhere. Setup
+misses by 1.29 ns at the MBIST compare of the high crossing SRAM, whose fail
+flop the placer had put 1.55 mm from its macro, beside the MBIST controller.
+
+Since r22, on r22's databases and not yet through a full run: each SRAM's
+MBIST fail flop is placed beside its compare logic and the channel buffers
+beside the pins they drive (1d43130; the first global route fell from 29 to 1
+overflow, and detailed routing of that trial came to 5 violations after
+eleven iterations, runs/r23-mouth-compare.rst); the ECO repairs slew and
+capacitance (runs/r24-eco-design.rst); the clock tree's dummy loads no longer
+hold a clock buffer away from its registers (337f1ff); Metal2 and Metal3 are
+filled in the GDS to the kit's density limits (runs/r22-fill.rst).
 
 **RTL freeze**: the RTL is frozen at commit 0a87121, the last commit that
 changed rtl/. From there on an RTL change needs a reason from a report, a
@@ -52,37 +58,33 @@ review or a failing test, named in its commit message.
 | Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.78% of lines, 99.75% of branches | CI sign-off function run, e1cdd34 | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.184 ns core_clk, -0.006 ns pcie_clk after detailed placement, with the bank channels of c630a50; r19 (54c8f9f) gave -0.040 / +0.411 ns, r14 before timing-driven placement -0.835 / -0.750 ns | r21, 6d24c85 | met |
-| No overflow hotspot in the bank channels | global route after the tree: 33 overflow, 31 after the repair, all at the west end of the channel between the ring table and the low crossing SRAM, none in a bank channel; r19 had 388, 280 of it at the mouth of the west bank channels. Detailed routing still crowds at the mouth of the west upper channel (569 of 579 violations, see Status) | r21, 6d24c85 | met at global route |
-| Setup and hold at slow and fast, every mode, extracted | setup -2.395 ns at slow in func and mbist (the MBIST compare of the low crossing SRAM; 101 of 24,268 endpoints); hold -0.017 ns at fast (2 endpoints); clock slew 338.73 ps at typ on 13 of 10,971 pins (at most 150); 193 slew and 34 capacitance misses at slow. r10 had -8.751 ns, 3,481 endpoints | r21 sign-off, 6d24c85 | not met (signoff/pending) |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.047 ns core_clk, +0.025 ns pcie_clk after detailed placement (r21: +0.184 / -0.006); with 1d43130 +0.155 / +0.419 after the placement repair and +0.012 / +0.167 after the tree (r23b) | r22, 18c7c97; r23b | met |
+| No overflow hotspot in the bank channels | global route after the tree: 29 overflow, all at the west end of the channel between the ring table and the low crossing SRAM, none in a bank channel (r22); with 1d43130, 1 (r23b). The router's violations after its antenna round still sat at two bank channel mouths in r22 (271 and 110 of 595 at its fifth iteration), beside the channel buffers that 1d43130 spreads | r22; r23b | met at global route |
+| Setup and hold at slow and fast, every mode, extracted | setup -1.292 ns at slow in func and mbist (the MBIST compare of the high crossing SRAM; 67 of 24,268 endpoints, 11.48 ns in all); hold met at every corner and mode; clock slew 330.81 ps at typ on 26 of 10,971 register clock pins (at most 150); 148 slew and 30 capacitance misses at slow, 22 slew at typ (SRAM BIST inputs). r21 had -2.395 ns, 101 endpoints, and hold -0.017 ns | r22 sign-off, 18c7c97 | not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area | CI placement, check_floorplan, e1cdd34 | met |
 | Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails | r21 final netlist, scan shift simulation | met |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails (run by hand on r22's netlist after 41dd6ab, since the bad case could not break r22's netlist in the run itself) | r22 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
-| SRAM outputs captured beside their pins | 864 capture flops, the farthest 30.0 um from its pin (limit 40); capture_keep.tcl moved 6 back after detailed placement | r21 final layout, check_floorplan | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.28% on VDD, 1.15% on VSS at 0.127 W (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r21 sign-off | met |
-| Antenna, DRC and LVS clean | antenna 30 nets (worst ratio 406.72); routing 4 of 13, 179 shorts; LVS 12 of 13, 9 shorts; the kit's DRC deck 3 of 13: spacing at the mouth of the west upper bank channel, Metal2 and Metal3 density under 35%, TM2.c (TopMetal2 is the chip's). Strict antenna check on r21's GDS not yet run to its end | r21 sign-off, 6d24c85 | not met (signoff/pending) |
-| Decap in half the free sites, spares 2% within 150 um | decap in 59.2% of the free sites (518,647 of 875,367; two free sites in three before routing, since df6442d); 1,800 spare cells, 2.27% of 79,372 instances, 150 groups; farthest core point 151.22 um from a spare, over bank 1 (FAIL). The 170 um grid of 3541ce3 gives 138.37 um on the same floorplan (176 groups, 2,112 cells), not yet through a layout | r21, check_decap_spares | decap met; spare reach missed in r21 (own check), fixed at the floorplan |
+| SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.18% on VSS (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r22 sign-off | met |
+| Antenna, DRC and LVS clean | antenna 36 nets (worst cumulative ratio 668.62, limit 200); routing 4 of 6, one Metal4 short between a hold buffer's output net and VSS at (659.04, 1344.00) um; LVS 12 of 13 with the same short; the kit's DRC deck had not ended at this commit (on r22's own fill its density items M2.j, M3.j, M2Fil.h, M3Fil.h and TM2.c fail, runs/r22-fill.rst); strict antenna check 417 markers (Ant.b on Metal4 and above 91 each, Metal3 51, Metal2 2) | r22 sign-off, 18c7c97 | not met (signoff/pending) |
+| Decap in half the free sites, spares 2% within 150 um | decap in 59.1% of the free sites (512,507 of 867,564); 2,112 spare cells in 176 groups, 2.63% of 80,362 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r22, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | Metal2 and Metal3 filled in the GDS at the kit's filler rules, the other metals by the platform's rules less TopMetal2. On a copy of r22's routed database the kit's density deck passes every Metal1 to Metal5 and TopMetal1 item, with Metal2 at 36.81% and Metal3 at 38.57% over the die (25.68% and 30.35% in r22's own GDS with the previous fill) and at 26.25% and 30.71% in their lowest 800 um windows (12 and 2 windows under 25% before). Activ and GatPoly targets met by fill_active; TM2.bR PASS on r21 (no TopMetal2 drawn) | runs/r22-fill.rst; r21, check_tm2 | met on r22's database, not yet through sign-off; the r21 sign-off deck's result: see DRC row |
-| No control output unknown after reset (four-state) | RESET PASS on the RTL and the final netlist; the RTL without the reset of ing_tready fails | r21, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r21 final netlist, MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on the routed layout of r21, and the early check of CI on the current SDC | r21 sign-off, CI at 3541ce3 | met |
+| No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r22 final netlist, MBIST simulation | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on the routed layout of r22, and the early check of CI on the current SDC | r22 sign-off, CI at 41dd6ab | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: the detailed routing at the mouth of the west upper bank channel
-(r21: 569 of 579 violations there; the channel buffers in a column at the
-mouth and the scoreboard's logic beside it at density 0.74), which makes
-r21's routing and LVS misses; the antenna round, which took r21 from 161 to
-579 violations (repair at global route stopped with GRT-0232 over the 31
-overflow left, anttrial in runs/r21-eco.rst); the setup miss of the MBIST
-compare of the low crossing SRAM (-1.498 ns extracted, r21) and the hold
-miss at u_release_scoreboard.stream[9].credit_q[7] (-0.010 ns); the ECO
-after routing, now in `make layout` (its trial on r21's database is in
-runs/r21-eco.rst); the spare grid of 3541ce3 through a layout; the strict
-antenna check on r21's GDS, which failed to run in the sign-off targets
-(relative report path, fixed in 67d7a67).
+Open: the full run of the changes since r22 (compare flops, channel buffers,
+the ECO's design repair, the clock dummy loads, the Metal2 and Metal3 fill);
+the setup misses that sign-off reads 0.5 to 0.8 ns worse than the flow's own
+extraction, which takes the rules' capacitance as it is where sign-off takes
+it times 1.12 at the slow corner; the antenna round, which raised r22's
+router violations from 29 to 73 and left 36 antenna nets; the Metal4 short
+that the ECO's route kept; slew at the SRAM BIST inputs; the clock slew at
+typ after routing; the strict antenna check's 91 nets.
 
 ## Own checks
 
