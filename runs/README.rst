@@ -258,12 +258,12 @@ is not measured before detailed routing.
      - 4,770,130
    * - `r23-mouth-compare <r23-mouth-compare.rst>`_
      - this record's commit, on r22's databases (4 threads)
-     - global route (detailed routing of r23b not ended at this commit)
+     - r23b: detailed routing (7 router violations after its antenna round, 33 antenna nets)
      - r23b: +0.012 / +0.167 after the tree; -0.109 / -0.000 after the repair at global route (estimate)
      - not read
      - r23b: +0.076 after the repair at global route (estimate), 334 hold buffers
      - r23b: 1 at global route, 3 after its repair (r22: 29 and 30)
-     - not run
+     - router 5 after eleven iterations, 7 after the antenna round (r22: 29 and 73)
      - 55,761
      - 4,770,130
    * - `r24-eco-design <r24-eco-design.rst>`_

@@ -104,5 +104,37 @@ r23a's hold repair stopped at u_packet_buffer.bank[5].u_bank.dout_q[45]/SCD
 (-0.116 ns, RSZ-0064) after 56 buffers; r23b's repair reached its margin. We
 have not looked into r23a's stop, since r23b replaces it.
 
-Not yet run: detailed routing of either trial (r23b's was started at 4
-threads beside r22's and had not ended at this commit), and sign-off.
+Detailed routing of r23b
+------------------------
+
+r23b's 5_1_grt.odb went on through ``make route`` (4 threads at the lowest
+priority beside r22's routing and sign-off, 4 h 9 min), eleven iterations and
+one antenna round as in the flow::
+
+   iterations 0 to 10   50,238  23,960  20,826  1,605  537  308  130  82  58  16  5
+   [INFO GRT-0015] Inserted 724 diodes.
+   antenna round        15,695   1,480   1,172    248  105   88   27  27   7   7   7
+   [INFO ANT-0002] Found 33 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed routing
+     - r21
+     - r22
+     - r23b
+   * - After eleven iterations
+     - 161
+     - 29
+     - 5
+   * - After the antenna round
+     - 579
+     - 73
+     - 7
+   * - Antenna nets after the round
+     - 30
+     - 34
+     - 33
+
+r22 and r23b ran at different thread counts (10 and 4), so their router
+figures are not an exact pair. Not run on r23b: the ECO, fill and sign-off.
