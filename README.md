@@ -42,7 +42,7 @@ Since r22, on r22's databases and not yet through a full run: each SRAM's
 MBIST fail flop is placed beside its compare logic and the channel buffers
 beside the pins they drive (1d43130; the first global route fell from 29 to 1
 overflow, and detailed routing of that trial came to 5 violations after
-eleven iterations, runs/r23-mouth-compare.rst); the ECO repairs slew and
+eleven iterations and 7 after its antenna round, runs/r23-mouth-compare.rst); the ECO repairs slew and
 capacitance (runs/r24-eco-design.rst); the clock tree's dummy loads no longer
 hold a clock buffer away from its registers (337f1ff); Metal2 and Metal3 are
 filled in the GDS to the kit's density limits (runs/r22-fill.rst).
