@@ -248,7 +248,7 @@ is not measured before detailed routing.
      - 4,770,130
    * - `r22-signoff <r22-signoff.rst>`_
      - 18c7c97 (make signoff, clean clone)
-     - filled GDS, ECO and sign-off
+     - filled GDS, ECO and sign-off (SIGNOFF FAIL on a stale pending row; seven groups open)
      - -0.047 / +0.025 after detailed placement; -0.138 / -0.214 after the repair at global route (estimate); -0.535 after the ECO (flow's extraction); -1.292 at sign-off (slow, extracted)
      - -11.48 at sign-off (67 endpoints)
      - 673 hold buffers at global route, 89 in the ECO; met at sign-off

@@ -77,10 +77,21 @@ lines from the run's output (figures as printed)::
    OPEN  electrical   12 of 28    OPEN  clocks       21 of 24
    OPEN  lvs          12 of 13    OPEN  routing       4 of 6
 
-The drc, rtl and record groups had not ended when this record was written.
-On the GDS of r22's own fill the kit's density deck, run by hand, failed
-M2.j (25.68%), M3.j (30.35%), M2Fil.h (12 windows) and M3Fil.h (2 windows)
-and TM2.c (runs/r22-fill.rst).
+The last groups::
+
+   OPEN  drc           3 of 8     PASS  rtl           6 of 6     (6,692 s)
+   PASS  goals         2 of 2     FAIL  record        0 of 1
+   N/A   levels, faults
+   SIGNOFF FAIL teide_sgw (not signed off): 22 passed; failed: record; open: routing, antenna, drc, lvs, slack, clocks, electrical
+
+The record item failed only on the pending row for r21's missing
+runs/signoff.csv, under which nothing failed any more ("remove the row");
+the run wrote its 15 figures to runs/signoff.csv, committed from this run,
+and the row is gone. The kit's deck (drc, 6,419 s) failed its density items
+alone: M2.j and M3.j at (1,346.40, 903.42), M2Fil.h in 12 windows, M3Fil.h in
+2 and TM2.c. No spacing, width or short item failed (r21: 60 at the mouth of
+the west upper bank channel). The figures include 126.51 mW of power at the
+workload, 1,470,850 um2 of cells and 5.53 m of wire.
 
 Worst of each open group::
 

@@ -28,8 +28,11 @@ The design is **not signed off**. It is built at full size (every unit, all
 the first with the ECO after routing: synthesis to the filled GDS in 3 h
 54 min, then `signoff run` in every mode and corner and the own checks
 (runs/r22-signoff.rst, runs/signoff.csv). r21 (6d24c85) was the first such
-run. Every miss of the sign-off command stands in signoff/pending with its
-figure and cause.
+run. r22's verdict was SIGNOFF FAIL on a stale pending row alone (the one
+for r21's missing runs/signoff.csv, now removed), with routing, antenna,
+DRC, LVS, slack, clocks and electrical open and every other group passing.
+Every miss of the sign-off command stands in signoff/pending with its figure
+and cause.
 
 In r22 the router came to 29 violations after its eleven iterations (r21:
 161) and 73 after its antenna round (r21: 579), and the ECO's route took
@@ -66,8 +69,8 @@ review or a failing test, named in its commit message.
 | Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails (run by hand on r22's netlist after 41dd6ab, since the bad case could not break r22's netlist in the run itself) | r22 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.18% on VSS (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r22 sign-off | met |
-| Antenna, DRC and LVS clean | antenna 36 nets (worst cumulative ratio 668.62, limit 200); routing 4 of 6, one Metal4 short between a hold buffer's output net and VSS at (659.04, 1344.00) um; LVS 12 of 13 with the same short; the kit's DRC deck had not ended at this commit (on r22's own fill its density items M2.j, M3.j, M2Fil.h, M3Fil.h and TM2.c fail, runs/r22-fill.rst); strict antenna check 417 markers (Ant.b on Metal4 and above 91 each, Metal3 51, Metal2 2) | r22 sign-off, 18c7c97 | not met (signoff/pending) |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.18% on VSS at 126.51 mW (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r22 sign-off | met |
+| Antenna, DRC and LVS clean | antenna 36 nets (worst cumulative ratio 668.62, limit 200); routing 4 of 6, one Metal4 short between a hold buffer's output net and VSS at (659.04, 1344.00) um; LVS 12 of 13 with the same short; the kit's DRC deck 3 of 8, with only its density items failing (M2.j, M3.j, M2Fil.h 12 windows, M3Fil.h 2, and TM2.c, TopMetal2 being the chip's); no spacing or width item; strict antenna check 417 markers (Ant.b on Metal4 and above 91 each, Metal3 51, Metal2 2) | r22 sign-off, 18c7c97 | not met (signoff/pending) |
 | Decap in half the free sites, spares 2% within 150 um | decap in 59.1% of the free sites (512,507 of 867,564); 2,112 spare cells in 176 groups, 2.63% of 80,362 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r22, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | Metal2 and Metal3 filled in the GDS at the kit's filler rules, the other metals by the platform's rules less TopMetal2. On a copy of r22's routed database the kit's density deck passes every Metal1 to Metal5 and TopMetal1 item, with Metal2 at 36.81% and Metal3 at 38.57% over the die (25.68% and 30.35% in r22's own GDS with the previous fill) and at 26.25% and 30.71% in their lowest 800 um windows (12 and 2 windows under 25% before). Activ and GatPoly targets met by fill_active; TM2.bR PASS on r21 (no TopMetal2 drawn) | runs/r22-fill.rst; r21, check_tm2 | met on r22's database, not yet through sign-off; the r21 sign-off deck's result: see DRC row |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
