@@ -40,12 +40,20 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # Floorplan
-# flow/size_floorplan.tcl sizes the core from the synthesized netlist and
-# writes DIE_AREA and CORE_AREA to core_area.mk.
+# The outline is frozen since RTL freeze (0a87121). Its derivation:
+# flow/size_floorplan.tcl sized the core from the synthesized netlist of
+# 0a87121 (cells 948,641 um2 without ABC's buffers, macros 1,624,540 um2) at
+# a starting utilization of 0.54 and a width over height of 1.5, on the site
+# grid, with the margins below: core 2,673.60 x 1,784.16 um (utilization
+# 0.5394), die 2,692.80 x 1,806.84 um = 4,865,459 um2 (the limit is
+# 4,865,500). A later netlist change no longer moves it; make
+# floorplan-size still prints what the netlist would ask for, and
+# check_floorplan holds the figures below.
 export FLOORPLAN_START_UTILIZATION = 0.54
 export FLOORPLAN_ASPECT_RATIO = 1.5
 export FLOORPLAN_CORE_MARGIN = 9.6 11.34
--include $(WORK_HOME)/core_area.mk
+export DIE_AREA = 0 0 2692.80 1806.84
+export CORE_AREA = 9.60 11.34 2683.20 1795.50
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(TEIDE_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(TEIDE_FLOW)/place_pins.tcl

@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_RTL="$(FLOW_RTL)"
 
-.PHONY: synth floorplan place place-checks place-checks-bad detail-place place-congestion flow-all \
+.PHONY: synth floorplan floorplan-size place place-checks place-checks-bad detail-place place-congestion flow-all \
 	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco finish gds layout \
 	views check-views check-views-bad
 
@@ -19,12 +19,14 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/config.mk constraints/func.sdc
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-# Floorplan: the core is sized from the netlist, then macros, pins, scan
-# flops, rows and the power grid
-$(FLOW_WORK)/core_area.mk: $(FLOW_RESULTS)/1_synth.odb flow/size_floorplan.tcl
+# Floorplan: the frozen outline of flow/config.mk, then macros, pins, scan
+# flops, rows and the power grid. floorplan-size prints the outline that the
+# current netlist would ask for at the starting utilization (information
+# only: it writes build/flow/core_area.mk, which the flow does not read).
+floorplan-size: $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/size_floorplan.tcl RUN_LOG_NAME_STEM=size_floorplan
 
-floorplan: $(FLOW_WORK)/core_area.mk
+floorplan: $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) floorplan
 
 # Placement for CI: global placement, scan stitching, port buffers, design
@@ -122,11 +124,13 @@ check-floorplan:
 
 floorplan-check: check-floorplan
 
-# The check must reject a pin order with two pins swapped, and a capture flop
-# moved away from its SRAM pin, each for its own reason
+# The check must reject a pin order with two pins swapped, a capture flop
+# moved away from its SRAM pin and a die grown past the frozen outline, each
+# for its own reason
 FLOORPLAN_BAD_CASES = \
 	pin_order:TEIDE_PIN_ORDER=tests/cases/pin_order_swapped.txt:"FAIL  north pin" \
-	capture_far:CHECK_DAMAGE=tests/cases/floorplan_capture_far.tcl:"FAIL  capture flop within"
+	capture_far:CHECK_DAMAGE=tests/cases/floorplan_capture_far.tcl:"FAIL  capture flop within" \
+	die_grown:CHECK_DAMAGE=tests/cases/floorplan_die_grown.tcl:"FAIL  die outline"
 
 check-floorplan-bad:
 	@for case in $(FLOORPLAN_BAD_CASES); do \

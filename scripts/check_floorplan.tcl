@@ -68,7 +68,23 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 
-# Outline and utilization
+# Outline: the frozen figures of flow/config.mk (die 2,692.80 x 1,806.84 um,
+# at most 4,865,500 um2), to the database unit
+set frozen_die {0 0 2692.80 1806.84}
+set frozen_core {9.60 11.34 2683.20 1795.50}
+foreach {what box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set have [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set same 1
+  foreach a $have b $frozen {
+    if {abs($a - $b) > 0.0005} { set same 0 }
+  }
+  check $same [format "%s outline %s um (frozen %s)" $what \
+    [join [lmap v $have {format %.2f $v}] " "] $frozen]
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check [expr {$die_area <= 4865500}] [format "die area %.0f um2 (at most 4,865,500)" $die_area]
+
+# Starting utilization
 set utilization [expr {$synth_area / $core_area}]
 check [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}] \
   [format "starting utilization %.4f (target %.2f +- %.3f), core %.2f x %.2f um" \
