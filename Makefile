@@ -39,9 +39,11 @@ early:
 ci: model-test unit signoff-function place place-checks-bad check-floorplan check-floorplan-bad early
 
 # Full sign-off: the layout from a clean build folder, the sign-off command in
-# every mode and corner, and the project's own scripts. It takes hours.
+# every mode and corner, and the project's own scripts. It takes hours. A
+# sign-off build stops on global-route overflow and on router violations
+# (flow/config.mk, Routing).
 signoff:
-	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory layout TEIDE_SIGNOFF_BUILD=1
 	$(MAKE) --no-print-directory -k -j2 signoff-run signoff-scripts
 
 # The full run writes its figures to runs/signoff.csv, which the next run's

@@ -99,9 +99,17 @@ export TEIDE_SDC = $(TEIDE_ROOT)/constraints/func.sdc
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Global routing goes on with overflow left, so that a run always reaches the
-# end; the congestion report of each run is read before its results are used.
+# A trial's global routing goes on with overflow left, so that it always
+# reaches the end; its congestion report is read before its results are used.
+# A sign-off build (make signoff sets TEIDE_SIGNOFF_BUILD=1) routes without
+# -allow_congestion, so that overflow left after the congestion iterations,
+# or after an incremental route of the repair, stops the build.
+export TEIDE_SIGNOFF_BUILD ?= 0
+ifeq ($(TEIDE_SIGNOFF_BUILD),1)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+else
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+endif
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Global routing is the project's own step (flow/global_route.tcl, make grt),
 # without the flow's incremental routes, which stop on the overflow left.
@@ -112,8 +120,16 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # the state table facing the checker (r13 trial) the placement's global route
 # had 21 overflow left instead of 815. What is left stands in the DRC and
 # antenna reports.
+# A sign-off build takes the router's own bound of 64 iterations, which it
+# leaves early once no violation is left, and flow/route_gate.tcl stops the
+# build on any violation left after the antenna round.
+ifeq ($(TEIDE_SIGNOFF_BUILD),1)
+export DETAILED_ROUTE_END_ITERATION = 64
+else
 export DETAILED_ROUTE_END_ITERATION = 10
+endif
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/route_gate.tcl
 # Decap goes in before detailed routing (flow/decap.tcl), in about seven
 # free sites of ten, so that the antenna round finds room for its diodes.
 # Decap put in by the fill step after routing meets the routed Metal1; in
