@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/teide_sgw.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final clean
+.PHONY: all ci ci-function ci-flow bench signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final clean
 
 all: bench
 
@@ -35,8 +35,16 @@ unit:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_4_place_resized.odb --out build/signoff-early
 
-# everything CI runs on a landing
-ci: model-test unit signoff-function place place-checks-bad check-floorplan check-floorplan-bad early
+# everything CI runs on a landing: the function checks and the flow through
+# placement side by side, each in its own order
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory -j1 model-test unit signoff-function
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 place place-checks-bad check-floorplan check-floorplan-bad early
 
 # Full sign-off: the layout from a clean build folder, the sign-off command in
 # every mode and corner, and the project's own scripts. It takes hours. A
