@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/teide_sgw.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-function ci-flow bench signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final clean
+.PHONY: all ci ci-function ci-flow bench signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final release clean
 
 all: bench
 
@@ -60,6 +60,12 @@ SIGNOFF_CORES ?= 12
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES)
+
+# Release bars on the build of make signoff, where an open item fails. It has
+# its own folder, since each run empties its folder and the full run's
+# reports must stay. The last line is the verdict, and make fails with it.
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff-release
 
 SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
 	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad \

@@ -4,7 +4,9 @@ Teide-SGW integration notes
 Teide-SGW is delivered as one hard block, ``teide_sgw``, placed flat in IHP
 SG13G2 with its fourteen SRAM macros inside. Its ports, formats and registers
 are given in "Teide-SGW interface", and its floorplan, clocking and power grid
-in "Teide-SGW design plan".
+in "Teide-SGW design plan". The views handed over, how each is built and the
+corners and modes that each holds are given under Views. The block is not
+signed off, and what is open is listed under Open items.
 
 Views
 -----
@@ -122,44 +124,342 @@ again from the layout that is.
 Pins
 ----
 
-All wide interfaces, both clocks and both resets are on the north edge, in the
-order of flow/pin_order.txt, west to east. That order is provisional. It has to
-match the host-interface block's port list, which the project does not hold,
-and chip integration must confirm it against that list before the abstract is
-used for abutment. A changed order is a change to flow/pin_order.txt only, and
-the placed pins are checked against the file. The test and MBIST pins are on
-the south edge.
+Every signal pin is a 0.30 by 1.00 um rectangle on Metal2 at the die edge. The
+wide interfaces, both clocks and both resets take the north edge, 183 pins
+spread over the core width at about 14.6 um on the Metal2 track grid. The 36
+test and MBIST pins sit on the south edge at a 20 um pitch, centred under the
+spine, from x = 996.48 to 1,696.32 um. Inside the block signals are routed on
+Metal2 to Metal5, and the LEF abstract blocks Metal1 to TopMetal1 over the
+whole die, so only TopMetal2 crosses the block. The positions below are pin
+centres in the LEF abstract of r22, west to east, with every bus in ascending
+bit order.
 
-Power
------
+.. list-table:: North pins
+   :header-rows: 1
 
-The block's VDD and VSS pins are its vertical TopMetal1 straps. The block
-draws nothing on TopMetal2, which belongs to the chip. The chip must feed each
-rail at six taps, three in each of two rows at a quarter and three quarters of
-the core height, at a sixth, a half and five sixths of the core width (about
-x = 417, 1,251 and 2,085 um and y = 417 and 1,251 um from the core origin).
-The block's IR limit, 1.6% of the supply at the workload's power, is measured
-from these taps as sources. The chip's drop down to the taps adds to the
-block's and must come out of the chip's share. The chip's TopMetal2 over the
-block must keep 5 um between lines where one is wider than 5 um and they run
-side by side for more than 50 um (TM2.bR).
+   * - Pins
+     - Count
+     - Clock
+     - x (um)
+   * - ``ing_tdata[63:0]``, ``ing_tkeep[7:0]``, ``ing_tuser[7:0]``,
+       ``ing_tlast``, ``ing_tvalid``, ``ing_tready``
+     - 83
+     - core_clk
+     - 16.80 to 1,214.88
+   * - ``core_rst_n``, ``core_clk``
+     - 2
+     -
+     - 1,229.76 and 1,244.16
+   * - ``vd_valid``, ``vd_stream[5:0]``, ``vd_code[3:0]``
+     - 11
+     - core_clk
+     - 1,258.56 to 1,404.96
+   * - ``pcie_clk``, ``pcie_rst_n``
+     - 2
+     -
+     - 1,419.36 and 1,434.24
+   * - ``cr_valid``, ``cr_stream[5:0]``, ``cr_count[7:0]``, ``cr_ready``
+     - 16
+     - pcie_clk
+     - 1,448.64 to 1,668.00
+   * - ``pw_valid``, ``pw_sop``, ``pw_eop``, ``pw_empty``,
+       ``pw_data[63:0]``, ``pw_ready``
+     - 69
+     - pcie_clk
+     - 1,682.40 to 2,676.00
+
+The north order is provisional. It has to follow the port order of the
+host-interface block, which is frozen from the previous zonal controller, and
+that block's port list is not among the project's documents. Before tapeout
+the integrator confirms the order against that list. ``flow/pin_order.txt``
+is the one file to change: ``flow/place_pins.tcl`` places the north pins from
+it at the floorplan, and ``make check-floorplan`` fails when the placed order
+differs from it (its bad case swaps two pins). Because the pins are placed at
+the floorplan, a new order needs a new layout run.
+
+``ing_tuser[6]`` is read by nothing, as the interface specifies. It may be
+tied or driven.
+
+Port timing
+-----------
+
+Every port is registered inside the block. The budgets below are the
+specification's, set in each mode's SDC (constraints/func.sdc, shift.sdc and
+mbist.sdc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ing_tdata``, ``ing_tkeep``, ``ing_tuser``, ``ing_tlast``, ``ing_tvalid``
+     - core_clk
+     - 3.4 ns
+     -
+   * - ``ing_tready``, ``vd_valid``, ``vd_stream``, ``vd_code``
+     - core_clk
+     -
+     - 3.2 ns
+   * - ``cr_valid``, ``cr_stream``, ``cr_count``, ``pw_ready``
+     - pcie_clk
+     - 3.2 ns
+     -
+   * - ``cr_ready``, ``pw_data``, ``pw_sop``, ``pw_eop``, ``pw_empty``,
+       ``pw_valid``
+     - pcie_clk
+     -
+     - 3.2 ns
+   * - ``mbist_start``, ``scan_in[6:0]``
+     - core_clk
+     - half the period
+     -
+   * - ``test_mode``, ``scan_en``
+     - core_clk and pcie_clk
+     - half the period
+     -
+   * - ``scan_in[7]``
+     - pcie_clk
+     - half the period
+     -
+   * - ``mbist_done``, ``mbist_fail[15:0]``, ``scan_out[6:0]``
+     - core_clk
+     -
+     - half the period
+   * - ``scan_out[7]``
+     - pcie_clk
+     -
+     - half the period
+   * - ``core_rst_n``, ``pcie_rst_n``
+     - core_clk and pcie_clk
+     - 3.2 ns, and every path from the pin bounded to 8.0 ns
+     -
+
+Half the period is 4.24 ns on core_clk and 4.0 ns on pcie_clk in the
+functional and MBIST modes, and 20 ns in scan shift. Every minimum delay is
+0 ns. Inputs are driven by ``sg13g2_buf_4`` and every output is loaded with
+15 fF. The resets are constants in scan shift.
+
+Each budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The SDC takes as reference the register
+clock pin whose arrival is nearest that mean at every corner. In r22's
+sign-off the mean arrival was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - core_clk
+     - 2.94
+     - 1.86
+     - 1.28
+   * - pcie_clk
+     - 1.57
+     - 0.99
+     - 0.67
+
+For example, at the slow corner an ingress input must be at its pin
+2.94 + 3.4 = 6.34 ns after the core_clk edge at the block's pin, and a
+posted-write output is at its pin by 1.57 + 8.0 - 3.2 = 6.37 ns after the
+pcie_clk edge. The 3.2 ns on the credit and posted-write side are short
+because the neighbour abuts the north edge. Since the budgets count from the
+block's mean arrival, the top's clock tree should clock the neighbour's port
+registers at about that arrival, or the difference comes out of the budgets.
+In r22 the port registers' clock arrival lay within 0.27 ns of the mean on
+core_clk and 0.22 ns on pcie_clk. One port path missed at the slow corner,
+from ``pw_ready`` to ``u_tlp_former.pw_data_q`` by 0.582 ns (see Open items).
 
 Clocks and resets
 -----------------
 
-core_clk is 118 MHz (8.474 ns) and pcie_clk 125 MHz (8.0 ns) from the PCIe
-controller. They are asynchronous to each other. Both clocks must run while
-either reset is asserted, because each reset is asserted as well as released
-through a synchronizer in its own domain.
+.. list-table::
+   :header-rows: 1
 
-A lone reset must be at least 8 cycles of its own clock long. For a joint reset
-both pins must be low together for at least 8 cycles of each clock, which
-clears everything, the crossing FIFO pointers included. Power-up must be a
-joint reset, with both clocks running and stable before the pins rise. The
-block leaves a joint reset about twenty core cycles after the later pin rises,
-once its internal handshake completes. The host should wait for ``ing_tready``
-rather than count cycles. What each reset alone keeps and clears is given in
-"Teide-SGW interface", section Resets.
+   * - Clock
+     - Functional and MBIST
+     - Scan shift
+     - Drives
+   * - ``core_clk``
+     - 118 MHz (8.474 ns)
+     - 25 MHz (40 ns)
+     - everything except the pcie domain, and port A of all fourteen SRAMs
+   * - ``pcie_clk``
+     - 125 MHz (8.0 ns), from the PCIe controller
+     - 25 MHz (40 ns)
+     - the TLP former, the credit port, port B of the two crossing SRAMs, the
+       pcie MBIST controller and the synchronizers of core-side signals
+
+The two clocks are asynchronous, and the block assumes no phase or frequency
+relation between them. The timing of the block assumes a setup uncertainty of
+250 ps on core_clk and 240 ps on pcie_clk, a hold uncertainty of 50 ps and 5%
+OCV.
+
+Both resets are active low and asynchronous to both clocks. Each pin is
+synchronized in its own domain for assertion as well as release, so both
+clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+   * - ``pcie_rst_n`` alone
+     - 8 ``pcie_clk`` cycles
+   * - joint reset
+     - both pins low together for 8 cycles of each clock
+
+Only a joint reset clears the crossing FIFO pointers, and power-up must be one,
+with both clocks running and stable before the pins rise. After a joint reset
+the core domain leaves reset about 20 ``core_clk`` cycles after the later pin
+rises, once its handshake with the pcie side is done, so the host waits for
+``ing_tready`` rather than counting cycles. What each reset alone clears and
+keeps is given in "Teide-SGW interface", section Resets.
+
+The testbench's ``reset_core``, ``reset_pcie`` and ``reset_joint`` runs reset
+in mid-traffic, lone resets at 8 cycles among them, and the joint run includes
+the shortest overlap that still counts as joint. They pass on the RTL in r22's
+sign-off (bench, 15 of 15). The four-state reset simulation holds both pins low
+for 8 ``core_clk`` cycles and found every control output known on the RTL and
+on r22's synthesized netlist (RESET PASS).
+
+Clock-domain crossings
+----------------------
+
+Frames cross from core_clk to pcie_clk in the two 256x32 two-port SRAMs, which
+the builder writes on port A and the TLP former reads on port B. A word is read
+only after the Gray count of its piece has crossed. Credits cross the other way
+in an eight-entry flop FIFO, whose entries are read only once the synchronized
+write pointer shows them written. Everything else that crosses is a Gray count
+or a level held long enough for a two-flop ``sync_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Kind
+   * - ``commit_gray[8:0]``, TLP pieces committed
+     - core to pcie
+     - Gray count
+   * - ``sent_gray[4:0]``, frames sent in full
+     - pcie to core
+     - Gray count
+   * - credit FIFO write and read pointers, 4 bits each
+     - pcie to core, core to pcie
+     - Gray counts
+   * - credit FIFO entries
+     - pcie to core
+     - read once the write pointer shows them
+   * - joint-reset request and acknowledge, the core domain's reset state
+     - both ways
+     - levels
+   * - MBIST start and refuse
+     - core to pcie
+     - levels
+   * - MBIST done, the two fail bits of port B, the TLP former's idle state
+     - pcie to core
+     - levels
+   * - ``core_rst_n``, ``pcie_rst_n``
+     - pin to each domain
+     - asynchronous pins, each through its own domain's synchronizer, the pcie
+       pin also through one in the core domain for the joint reset
+
+The SDC bounds every path between the clocks to 8.0 ns without clock latency
+and sets no hold check between them, since hold has no meaning between
+asynchronous clocks. The bound keeps the bits of one Gray step within one
+period of the faster clock. In r22's sign-off the crossing check found 282
+crossings, all under an entry of ``signoff/teide_sgw.toml``: 31 through
+synchronizers, 248 from the credit FIFO entries and 3 from the reset pins
+(crossings, 8 of 8). That check judges structure only, so Gray coding and the
+stability of the data are left to the testbench, and it does not see into the
+two-port SRAMs. The paths are all inside the block and the Liberty models carry
+none of them, so the top needs no exception for them. The units behind each
+crossing are described in "Units and their interfaces".
+
+Power
+-----
+
+The block's VDD and VSS pins are its vertical TopMetal1 straps, 37 of each,
+2.2 um wide at a 75.6 um pitch, with each VSS strap 4.4 um west of a VDD strap.
+They run the full height of the core (VDD from y = 11.12 to 1,795.72 um in
+r22's LEF). Under them the block grid has the Metal1 rails, Metal4 and Metal5
+straps and a Metal5 mesh over each SRAM. The block draws nothing on TopMetal2,
+which is the chip's.
+
+The chip feeds each rail through six TopMetal2 taps, three in each of two rows
+at a quarter and three quarters of the core height, at a sixth, a half and five
+sixths of the core width. Those fractions fall at x = 455.20, 1,346.40 and
+2,237.60 um and y = 457.38 and 1,349.46 um in die coordinates, and each tap
+lands on the nearest TopMetal1 strap of its rail. The points below are the
+sources of the IR analysis, written into ``signoff/teide_sgw.toml`` by
+``scripts/power_sources.tcl``, which gives the same points on r22's final
+database.
+
+.. list-table:: Taps, die coordinates
+   :header-rows: 1
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 481.20, 1,312.80 and 2,220.00
+     - 457.38 and 1,349.46
+   * - VSS
+     - 476.80, 1,384.00 and 2,215.60
+     - 457.38 and 1,349.46
+
+The chip connects its TopMetal2 to the straps at these twelve points. Other or
+fewer points change the block's drop, which then has to be analysed again.
+
+The specification allows a static drop of 2% per rail at 1.25 times the power
+of the workload run. Static drop scales with current, so sign-off measures at
+the workload's power against 1.6%. r22's sign-off, with the twelve taps as
+ideal sources and 126.51 mW from the workload run (functional mode, typical
+corner), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - At the workload's power
+     - Scaled to 1.25 times
+     - Worst point
+   * - VDD
+     - 15.2 mV
+     - 1.27%
+     - 1.59%
+     - ``clkbuf_5_24_0_pcie_clk_regs`` at (1,994.64, 1,708.05) um
+   * - VSS
+     - 14.1 mV
+     - 1.18%
+     - 1.47%
+     - ``clkbuf_leaf_69_pcie_clk_regs`` at (2,001.84, 1,704.39) um
+
+The scaled column is computed, not a run. The chip's own drop from its supply
+down to the taps is not in these figures and adds to them. If the 2% is to hold
+from the chip's supply, the chip's share at 1.25 times the workload's power is
+0.41% on VDD and 0.53% on VSS.
+
+The chip's TopMetal2 straps over the block must keep the kit's TM2.bR rule,
+which asks for 5 um between two lines where one is wider than 5 um and they
+run side by side for more than 50 um. ``scripts/check_tm2.py`` measures it on
+a flattened GDS and can be run on the chip's (``make check-tm2
+TM2_GDS=chip.gds TM2_TOP=chip_top``). On r22's filled GDS it passes with no
+TopMetal2 drawn, and its bad case fails on a pair of wide lines 4 um apart.
+
+TopMetal2 density (TM2.c, TM2.d) and TopMetal2 fill over the block are the
+chip's. The block alone reads 0% TopMetal2, so TM2.c fails on the block's GDS
+(r22). The block fills Activ, GatPoly and Metal1 to TopMetal1 itself. Since
+ab1b9f7 the fill step also stops without a GDS when one of the kit's density
+limits on those layers is missed, which no full run has gone through yet (see
+Open items).
 
 Start-up
 --------
@@ -174,8 +474,7 @@ After a joint reset the host brings the block up as follows:
 2. For each stream, write its stream configuration (target 1: Data ID,
    max_delta, timeout) and its ring (target 2: base, log2 of the size, write
    count 0). A frame holds up to eight records.
-3. Enable each stream with its page quota (target 3). A ring may be written
-   only while its stream is disabled and has no frame in flight.
+3. Enable each stream with its page quota (target 3).
 4. Return credit on ``cr_`` equal to each ring's size in slots.
 5. Start data traffic.
 
@@ -190,32 +489,232 @@ enables, quotas, credit counters and CONFIG_DATA_ID are cleared. The host
 sends a configuration frame with Data ID 0 again, re-enables its streams and
 then returns credit. Up to 16 frames already handed to the pcie side are still
 written to the rings after the reset, the last possibly with code ABORTED, and
-they drain within about 2.3 us while ``pw_ready`` is high. The host should
-return, for each ring, only the slots that are free once they have arrived.
-Credit accepted before ``cr_ready`` fell for the reset is discarded.
+they drain within about 2.3 us while ``pw_ready`` is high. The host returns,
+for each ring, only the slots that are free once they have arrived. Credit
+accepted before the reset is discarded.
 
 MBIST
 -----
 
-MBIST tests all fourteen macros and takes about 0.17 ms (an estimate). Both
-clocks must run.
+MBIST tests all fourteen macros through their BIST ports with March C- and
+reports one fail bit per macro port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``mbist_start``
+     - in
+     - A level. A rising edge starts the run. Low in functional use.
+   * - ``mbist_done``
+     - out
+     - High once both MBIST controllers have finished, until ``mbist_start``
+       falls.
+   * - ``mbist_fail[15:0]``
+     - out
+     - One bit per macro port, valid while ``mbist_done`` is high. The bits
+       are listed in "Teide-SGW interface", section MBIST.
+
+Both clocks must run, with ``test_mode`` and ``scan_en`` low. MBIST is timed
+at the functional rates of the clocks.
 
 1. Stop traffic if the frames in flight matter, since MBIST discards them.
 2. Raise ``mbist_start`` and keep it high. The block refuses ``ing_``,
    ``cr_`` and, after the current TLP, ``pw_``.
 3. Wait for ``mbist_done``.
 4. Read ``mbist_fail[15:0]``. All zeros is a pass, and each set bit names a
-   failing macro port ("Teide-SGW interface", section MBIST).
+   failing macro port.
 5. Drop ``mbist_start``, after which ``mbist_done`` falls.
 6. Apply a joint reset and bring the block up as after power-up. The ports stay
    refused until then.
 
+On r22's final netlist, with the kit's behavioural SRAM models and zero-delay
+cells, ``mbist_done`` rose 20,391 ``core_clk`` cycles (172.8 us) after
+``mbist_start``, with all sixteen fail bits at 0 (``make mbist-sim``, MBIST
+PASS). With data bit 21 of packet bank 3 stuck at one, the same run read
+``mbist_fail`` 0000000000001000, bit 3 alone (``make mbist-sim-bad``). The
+MBIST mode misses setup at the slow corner in r22 (see Open items), so MBIST at
+118 MHz is not yet met there.
+
 Scan
 ----
 
-Scan has eight chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 are on
-core_clk and chain 7 on pcie_clk. Hold ``test_mode`` high for the whole test
-and ``mbist_start`` low, and raise ``scan_en`` to shift. Both clocks shift at
-25 MHz, and the test pins are timed at half that period. In ``test_mode`` the
-reset pins act on the flops directly, so they must be held high while
-shifting. The chain lengths are recorded in runs/.
+Scan has eight chains of ``sg13g2_sdfrbpq_1`` flops, stitched after global
+placement by ``flow/scan_stitch.tcl``. No chain changes clock, so no lock-up
+latch is needed. The SRAMs are not on the chains, since MBIST covers them, but
+their capture registers are. The spare flops are not on any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Flops (r22)
+   * - 0
+     - core_clk
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,410
+   * - 1 to 6
+     - core_clk
+     - ``scan_in[1]`` to ``[6]``, ``scan_out[1]`` to ``[6]``
+     - 1,409 each
+   * - 7
+     - pcie_clk
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,107
+
+Hold ``test_mode`` high for the whole test and ``mbist_start`` low, and raise
+``scan_en`` to shift. In ``test_mode`` each reset pin reaches its flops
+directly, past the synchronizers, so both reset pins are held high while the
+chains shift. The clock gates are open while ``scan_en`` is high. Both clocks
+shift at 25 MHz, and the test pins are timed at half that period.
+
+.. list-table:: Scan results of r22
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan`` on ``6_final.odb``
+     - each chain runs from its ``scan_in`` to its ``scan_out`` on one clock,
+       10,971 of 10,971 scan flops are on a chain and ``scan_en`` reaches
+       every scan enable (by hand with c8a3d51). In the run itself the check
+       failed with 7,710 enables reached, because it did not follow a hold
+       delay cell on one branch.
+   * - ``make scan-sim`` on ``6_final.v``
+     - SCAN PASS, every chain shifted whole at 40 ns, 2,920 shifts on each
+       clock
+   * - ``make scan-sim-bad``, chain 3 broken
+     - chain 3 alone fails, 1,408 shifts for 1,409 flops (by hand after
+       41dd6ab)
+
+Only the shift is simulated, with zero-delay cells. No capture cycle has been
+simulated and no ATPG has been run, so the block comes with no test patterns.
+
+Spare cells
+-----------
+
+The block carries 176 spare groups for metal-only fixes after first silicon.
+``flow/spares.tcl`` places them FIRM at the floorplan, before global
+placement, so the site budget holds them from the start. Each group is one row
+of 17 cells:
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Index
+     - Cell
+   * - 0 to 3
+     - ``sg13g2_tielo``
+   * - 4
+     - ``sg13g2_tiehi``
+   * - 5, 6
+     - ``sg13g2_inv_2``
+   * - 7
+     - ``sg13g2_buf_2``
+   * - 8, 9
+     - ``sg13g2_nand2_1``
+   * - 10
+     - ``sg13g2_nor2_1``
+   * - 11
+     - ``sg13g2_a21oi_1``
+   * - 12
+     - ``sg13g2_o21ai_1``
+   * - 13
+     - ``sg13g2_mux2_1``
+   * - 14
+     - ``sg13g2_xor2_1``
+   * - 15, 16
+     - ``sg13g2_sdfrbpq_1``
+
+Every input is tied low except the flops' ``RESET_B``, which is tied high, and
+a tie cell drives at most seven inputs. An instance is named
+``spare_GROUP_INDEX_CELL`` (for example ``spare_120_5_inv_2``) and a tie net
+``spare_GROUP_INDEX_tie``. The spare gates and ties are kept from repair, and
+the spare flops are not, because the clock tree builder stops on a flop that
+repair may not touch.
+
+The groups stand on a grid of 16 columns and 11 rows over the core, at 167.1
+by 162.2 um in r22. Each goes to the row piece nearest its grid point that has
+room for it and keeps 10 um from the next group in that row, so a group whose
+point falls on an SRAM moves to the strip or channel beside it. ``make
+check-decap-spares`` on r22's final database counted 2,112 spare cells and 880
+spare ties, 2.63% of the 80,362 instances that are not fill, decap or antenna
+cells (at least 2%). Every group holds gates and scan flops, every one of the
+5,280 spare inputs is driven by a tie alone, and the farthest point of the
+core, over the link table at (1,348.90, 1,265.75) um, is 138.37 um from a
+spare cell (at most 150 um).
+
+A metal-only fix takes its cells from the groups nearest the logic it changes.
+It cuts the tie connections of the spare inputs it uses and routes the spares'
+pins to the nets of the fix. Only Metal1 to Metal5 and Via1 to Via4 change,
+with the fill on those layers. The cell layers below Metal1, TopMetal1 with
+the supply straps, and the pins stay as they are, and no cell is added, moved
+or resized. A spare flop's clock pin is tied low like its other inputs, so a
+fix that uses one connects it to a nearby clock net in metal and must time its
+skew.
+
+No metal-only fix has been run, and the repository holds no script for one.
+Such a fix starts from the routed database of the released run,
+``5_route.odb`` after the timing ECO, which ``make finish gds`` takes through
+metal fill to ``6_filled.gds``, as was done on a copy of r22's database for
+the Metal2 and Metal3 fill (runs/r22-fill.rst). The timing ECO
+(``flow/eco.tcl``) shows how a routed database is loaded, changed and routed
+again incrementally, but it adds and resizes cells, which a metal-only fix
+must not do. ``make gds`` also draws the Activ and GatPoly fill again
+(``scripts/fill_active.py``), and whether it comes out the same as in the
+released GDS has not been checked, so the layers below Metal1 of the two GDS
+files must be compared before such a release.
+
+Open items
+----------
+
+The block is not signed off. r22 (``make signoff`` of 18c7c97) ended with
+SIGNOFF FAIL, failing only on a stale row of ``signoff/pending`` that has since
+been removed. These items are open, each with its row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r22
+   * - setup (slack)
+     - -1.292 ns at the slow corner in the functional and MBIST modes, at the
+       MBIST compare of the high crossing SRAM, 67 of 24,268 endpoints and
+       11.48 ns in all, ``pw_ready`` to ``u_tlp_former.pw_data_q`` (-0.582 ns)
+       among them. Hold is met at every corner and mode.
+   * - clock slew (clocks)
+     - 330.81 ps at typical on 26 of 10,971 register clock pins (at most 150 ps)
+   * - slew and capacitance (electrical)
+     - 148 slew and 30 capacitance misses at slow, and slew at the SRAM BIST
+       inputs at typical and fast
+   * - antenna
+     - 36 nets, worst cumulative ratio 668.62 (at most 200). The project's
+       stricter check (``antenna_strict``) finds 417 markers.
+   * - routing and LVS
+     - one Metal4 short between a hold buffer's output and VSS at
+       (659.04, 1,344.00) um
+   * - DRC
+     - the kit's deck fails its density items alone: M2.j, M3.j, M2Fil.h in
+       12 windows, M3Fil.h in 2, and TM2.c. With the Metal2 and Metal3 fill of
+       ab1b9f7, a copy of r22's routed database passes every Metal1 to
+       TopMetal1 density item (runs/r22-fill.rst).
+
+Not run, or not yet through a full run:
+
+- No ``make signoff`` has run since r22. These fixes were tried on r22's
+  databases only: the MBIST fail flops beside their compares and the channel
+  buffers beside their pins (1d43130, runs/r23-mouth-compare.rst), the ECO's
+  slew and capacitance repair (3a30eb1, runs/r24-eco-design.rst), the clock
+  buffers freed from their dummy loads (337f1ff) and the Metal2 and Metal3
+  fill in the GDS (ab1b9f7, runs/r22-fill.rst).
+- ``make release`` (the release bars of sign-off, in build/signoff-release)
+  has not been run. With the items above open it fails.
+- Only static IR drop has been analysed.
+- No capture cycle of scan has been simulated, no ATPG has been run and no
+  metal-only fix has been tried.
+- Nothing has been checked at the chip level: the north order against the
+  host-interface block's port list, TM2.bR and TopMetal2 density on the chip's
+  GDS, the chip's drop down to the taps, and timing with the neighbours.

@@ -10,7 +10,8 @@ memory as PCIe posted writes. Configuration arrives in band, as frames on a
 reserved stream. The block runs on core_clk (118 MHz, 8.474 ns) except for the
 TLP former and the credit port, which run on the PCIe controller's pcie_clk
 (125 MHz, 8.0 ns). It is built in IHP SG13G2 as one flat level, ``teide_sgw``,
-of about 31,000 standard cells and 14 SRAM macros.
+with 14 SRAM macros and, at 16 scoreboard entries, 55,713 standard cells after
+synthesis and 80,348 in the final layout of run r22 (see Scoreboard size).
 
 The ports, the configuration packet, the slot format and the outcome wherever
 two requests meet are given in "Teide-SGW interface". The signals between units
@@ -380,15 +381,52 @@ Scoreboard size
 ~~~~~~~~~~~~~~~
 
 ``SCOREBOARD_ENTRIES`` is the sizing parameter, 32 as planned and 16 to 48
-allowed. Its value is set from the first synthesis, see runs/. That synthesis
-picks the count that brings the design nearest 31,000 cells, and the cell
-estimate in this plan is corrected if the range cannot reach that figure. The
-entry count sets the burst absorbed under PCIe back-pressure, not the sustained
-rate. With ``pw_ready`` low and 64-byte frames at line rate, 32 entries and the
-16 frames the crossing FIFO can hold last 48 x 9 = 432 cycles (3.7 us) before
-the first NO_ROOM. With 1,522-byte frames the pages limit the burst to 21
-frames (34 us). The age matrix grows with the square of the entry count (496
-flops at 32 entries, 1,128 at 48).
+allowed. The first estimate of the block was about 31,000 standard cells, and
+the first synthesis was to pick the entry count nearest that figure. No count
+in the range comes near it. The first synthesis, at 32 entries, had 60,016
+logic cells (r1) and the next, at 16, had 54,908 (r2), both counted as in
+runs/, macros included. The count is therefore 16, the nearest, and the size of
+the block is the one measured at 16 entries in run r22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist of r22
+     - Standard cells
+     - What is counted
+   * - synthesized (``1_2_yosys.v``)
+     - 55,713
+     - Every standard cell except the 63,373 buffers and delay cells that the
+       flow removes at the floorplan (RSZ-0026) and the two tie cells. 10,971
+       of them are flops. Sign-off's size check reads the same figure. The
+       table in runs/ lists 55,761, which also counts the 14 macros, 32 delay
+       cells and the two ties.
+   * - final (``6_final.odb`` and ``6_final.v``)
+     - 80,348
+     - Every standard cell except 185,255 fill, 77,207 decap and 755 antenna
+       diode cells (the kit has no tap cell). It adds the clock tree, the
+       repair, hold and channel buffers, 4,097 tie cells and the 2,992 spare
+       cells and their ties.
+
+The estimate took about a fifth of its 31,000 cells as flops, some 6,200, and
+synthesis gives 10,971. The state that the estimate left out does not depend
+on the entry count. The per-stream arrays hold 2,112 flops for the 64 streams
+(the credit, frame and page counts of the scoreboard, the quota, enable and
+clear flags of the configuration unit and the checker's state-valid flags),
+and the configuration unit's store of eight records holds 576 more,
+each with the counters, selects and compares around it (runs/r1-synth-32.rst).
+The netlist is flat, so its combinational cells were not counted by unit, and
+their share of the difference was not measured. Nothing was added or removed
+to reach a size.
+
+The entry count sets the burst absorbed under PCIe back-pressure, not the
+sustained rate. With ``pw_ready`` low and 64-byte frames at line rate, the 16
+entries and the 16 frames the crossing FIFO can hold last 32 x 9 = 288 cycles
+(2.4 us) before the first NO_ROOM, against 48 x 9 = 432 cycles (3.7 us) at 32
+entries. With 1,522-byte frames the pages limit the burst to 21 frames (34 us)
+at 32 entries, and at 16 the entries bind first. The age matrix grows with the
+square of the entry count (120 flops at 16 entries, as in r22's netlist, 496 at
+32 and 1,128 at 48).
 
 Egress
 ------
@@ -791,18 +829,19 @@ The macros cover 1.62 mm2, from the SIZE lines of the kit's LEF:
      - 14
      - 1,624,540
 
-The standard cells are estimated at 0.63 mm2, about 31,000 cells at 20 um2 on
-average, of which about a fifth are scan flops of 63 to 69 um2. This is an
-estimate until the first synthesis gives the real area. At 54% utilization,
-counted as cell and macro area over core area before placement repair, the core
-is (1.62 + 0.63) / 0.54 = 4.17 mm2, and with width 1.5 times height it is about
-2,502 by 1,668 um. ``flow/size_floorplan.tcl`` recomputes the outline from the
-synthesized netlist, and the outline is frozen with the RTL. If synthesis gives
-0.77 mm2 of cells, as it would with about 9,000 scan flops, the core grows to
-4.43 mm2, about 2,579 by 1,719 um. The macro columns and channels keep their
-sizes, and the spine and the north band take up the difference. The first
-synthesis gave a core of 2,673.60 by 1,784.16 um (die 2,692.80 by 1,806.84 um,
-54% utilization), and that outline is the one used below.
+The standard cells were first estimated at 0.63 mm2, about 31,000 cells at
+20 um2 on average, which gave a core of about 2,502 by 1,668 um. Synthesis of
+the frozen RTL at 16 scoreboard entries gives 55,713 cells of 0.95 mm2
+(948,641 um2 without ABC's buffers in the derivation in ``flow/config.mk``),
+17 um2 on average, of which 10,971 are flops (see Scoreboard size). At 54%
+utilization, counted as cell and macro area over core area before placement
+repair, the core is (1.625 + 0.949) / 0.54 = 4.77 mm2. ``flow/size_floorplan.tcl``
+computes the outline from the synthesized netlist, with width 1.5 times height
+on the site grid: a core of 2,673.60 by 1,784.16 um and a die of 2,692.80 by
+1,806.84 um, at 53.94% utilization. The outline is frozen with the RTL, and it
+is the one used below. Against the first estimate the macro columns and
+channels keep their sizes, and the spine and the north band take up the
+difference.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -87,14 +87,17 @@ reset-sim-bad:
 mbist-sim:
 	bash tests/netsim/mbist_sim.sh $(MBIST_NETLIST) $(NETSIM_BUILD)/mbist
 
-# Packet bank 3 alone with a stuck data bit must set exactly its fail bit
+# Packet bank 3 alone with a stuck data bit must set exactly its fail bit.
+# The whole word is compared, since the port list also names a bit that is
+# unknown rather than set.
 mbist-sim-bad:
 	@log=$(NETSIM_BUILD)/mbist_bad.log; \
+	expected=$$(python3 -c 'import sys; print(format(1 << int(sys.argv[1]), "016b"))' $(MBIST_BAD_BIT)) || exit 1; \
 	if NETSIM_FAULT="$(MBIST_BAD_FAULT)" bash tests/netsim/mbist_sim.sh $(MBIST_NETLIST) $(NETSIM_BUILD)/mbist_bad > $$log 2>&1; then \
 	  echo "mbist-sim passed with a faulty packet bank (see $$log)"; exit 1; \
 	elif [ "$$(grep -c '^fault: .* stuck at 1' $$log)" != 1 ] || \
-	     ! grep -q "^mbist: failing macro ports: $(MBIST_BAD_BIT)$$" $$log || ! grep -q '^MBIST FAIL' $$log; then \
-	  echo "mbist-sim failed without reporting bit $(MBIST_BAD_BIT) alone (see $$log)"; exit 1; \
+	     ! grep -q "^mbist: mbist_fail $$expected$$" $$log || ! grep -q '^MBIST FAIL' $$log; then \
+	  echo "mbist-sim failed without reporting bit $(MBIST_BAD_BIT) alone, mbist_fail $$expected (see $$log)"; exit 1; \
 	else \
-	  echo "mbist-sim rejected the faulty macro: $$(grep -m1 '^mbist: failing macro ports' $$log)"; \
+	  echo "mbist-sim rejected the faulty macro: $$(grep -m1 '^mbist: mbist_fail' $$log), $$(grep -m1 '^mbist: failing macro ports' $$log)"; \
 	fi
