@@ -95,6 +95,11 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TEIDE_FLOW)/cts_repair.tcl
 export TEIDE_SDC = $(TEIDE_ROOT)/constraints/func.sdc
+# Slew target of the register clock pins at the slow corner, which the tree
+# step reports against (ns). Sign-off's limit is 150 ps at typ; on r22's
+# extracted clock pins the slow corner read 1.17 to 1.31 times the typical
+# slew, so 0.150 at slow stands for 115 to 128 ps at typ.
+export TEIDE_CLOCK_SLEW = 0.150
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -89,6 +89,8 @@ if {[llength $sram_delay_buffers]} {
   timing_summary "without the SRAM delay buffers"
 }
 
+source [file join $::env(TEIDE_ROOT) flow bist_buffers.tcl]
+
 # Clock buffers beside their loads
 # The tree builder places a branch buffer where its branch point falls and
 # moves it out of a macro to the macro's nearest edge; in r19 a level-7
@@ -102,18 +104,74 @@ if {[llength $sram_delay_buffers]} {
 # left out of the loads' box and go with the buffer: counted in, one kept a
 # level-7 buffer of r22 430 um north of its loads across two banks, and two
 # register clock pins there read 331 ps of slew at typ (limit 150).
+#
+# An SRAM between a buffer and a load counts as far, however near the two
+# are: no vertical layer crosses an SRAM, so the wire goes round the SRAM's
+# end, which the placement estimate does not see. In r22 three leaf buffers
+# stood just north of the ring SRAM with their registers 100 um south of it,
+# and those 20 register clock pins read 200 to 253 ps at typ after routing.
+# Where a buffer's loads lie on both sides of an SRAM, it goes with the
+# larger group, and each other group gets a copy of the buffer on the same
+# input net, so that its loads keep their level of the tree; with eight
+# loads on that net already (the fanout limit), the copy is driven by the
+# buffer instead.
+#
+# An SRAM's own pins lie just inside its edge, so each box is a micron
+# shorter at both pin edges: a clock pin on the far edge of its own SRAM
+# counts as across it.
+set ::macro_boxes {}
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [expr {[$box yMin] + $micron}] [$box xMax] [expr {[$box yMax] - $micron}]]
+  }
+}
+
+proc macro_between {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {min($x0, $x1) >= $left && max($x0, $x1) <= $right && $bottom >= min($y0, $y1) && $top <= max($y0, $y1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Middle of a group of loads, or the load nearest it when it falls in a macro
+proc loads_centre {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set nearest [lindex [lsort -integer -index 0 [lmap load $loads {
+        list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] [lindex $load 0] [lindex $load 1]
+      }]] 0]
+      return [lrange $nearest 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
 proc clock_buffers_to_loads {limit} {
+  set block [ord::get_db_block]
   set moved {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  set copies {}
+  foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
+    set in ""
     set out ""
     foreach term [$inst getITerms] {
       if {[$term isOutputSignal]} { set out [$term getNet] }
+      if {[$term isInputSignal]} { set in [$term getNet] }
     }
     if {$out eq "" || $out eq "NULL"} continue
-    set xs {}
-    set ys {}
+    set loads {}
     set dummies {}
+    set sinks 0
     foreach term [$out getITerms] {
       if {![$term isInputSignal]} continue
       if {[string match clkload* [[$term getInst] getName]]} {
@@ -122,32 +180,122 @@ proc clock_buffers_to_loads {limit} {
       }
       lassign [$term getAvgXY] ok x y
       if {!$ok} { lassign [[$term getInst] getLocation] x y }
-      lappend xs $x
-      lappend ys $y
+      lappend loads [list $x $y $term]
+      if {![string match clkbuf_* [[$term getInst] getName]] && ![string match delaybuf_* [[$term getInst] getName]]} {
+        set sinks 1
+      }
     }
-    if {[llength $xs] < 2} continue
+    if {![llength $loads]} continue
+
+    # Loads by side of the SRAMs, the largest group first. Only a net that
+    # clocks registers or macros is split, since a copy on a branch net
+    # would move the crossing one level up and copy the branch above.
+    set sides {}
+    foreach load [expr {$sinks ? $loads : {}}] {
+      set index 0
+      set found -1
+      foreach side $sides {
+        if {![macro_between {*}[lrange $load 0 1] {*}[lrange [lindex $side 0] 0 1]]} {
+          set found $index
+          break
+        }
+        incr index
+      }
+      if {$found < 0} {
+        lappend sides [list $load]
+      } else {
+        lset sides $found end+1 $load
+      }
+    }
+    set sides [lmap entry [lsort -integer -decreasing -index 0 [lmap side $sides {list [llength $side] $side}]] {lindex $entry 1}]
+    set main [expr {$sinks ? [lindex $sides 0] : $loads}]
+
+    lassign [$inst getLocation] x y
+    set across 0
+    foreach load [expr {$sinks ? $main : {}}] {
+      if {[macro_between $x $y {*}[lrange $load 0 1]]} { set across 1 }
+    }
+    set xs [lmap load $main {lindex $load 0}]
+    set ys [lmap load $main {lindex $load 1}]
     set x0 [tcl::mathfunc::min {*}$xs]
     set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
-    lassign [$inst getLocation] x y
     set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
     set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-    if {$dx + $dy > $limit * 1000} {
-      $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    if {$across || [llength $sides] > 1 || ([llength $main] >= 2 && $dx + $dy > $limit * 1000)} {
+      lassign [loads_centre $main] target_x target_y
+      $inst setLocation $target_x $target_y
       foreach dummy $dummies {
-        $dummy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $dummy setLocation $target_x $target_y
       }
       lappend moved [$inst getName]
     }
+
+    # A copy for each other side
+    foreach side [lrange $sides 1 end] {
+      set index 0
+      while {[$block findInst "[$inst getName]_copy$index"] ne "NULL"} { incr index }
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      set copy_net [odb::dbNet_create $block "[$out getName]_copy$index"]
+      $copy_net setSigType [$out getSigType]
+      set fanout [llength [lmap term [$in getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]
+      [$copy findITerm A] connect [expr {$fanout < 8 ? $in : $out}]
+      [$copy findITerm X] connect $copy_net
+      foreach load $side {
+        set term [lindex $load 2]
+        $term disconnect
+        $term connect $copy_net
+      }
+      lassign [loads_centre $side] target_x target_y
+      $copy setLocation $target_x $target_y
+      $copy setPlacementStatus PLACED
+      lappend copies [$copy getName]
+    }
   }
-  return $moved
+  return [list $moved $copies]
 }
+
+# Clock pins of registers and macros, then tree buffers, that an SRAM parts
+# from their driver
+proc clock_loads_across {} {
+  set sinks 0
+  set buffers 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} { lassign [[$driver getInst] getLocation] x y }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [$term getAvgXY] ok load_x load_y
+      if {!$ok} { lassign [[$term getInst] getLocation] load_x load_y }
+      if {![macro_between $x $y $load_x $load_y]} continue
+      set name [[$term getInst] getName]
+      if {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match clkload* $name]} {
+        incr buffers
+      } else {
+        incr sinks
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+lassign [clock_loads_across] sinks buffers
+utl::info FLW 964 "Clock loads with an SRAM between them and their driver: $sinks clock pins, $buffers tree buffers."
 foreach pass {1 2} {
-  set moved [clock_buffers_to_loads 100]
+  lassign [clock_buffers_to_loads 100] moved copies
   utl::info FLW 958 "Clock buffers moved to their loads, pass $pass: [llength $moved] ([lrange $moved 0 9])"
+  utl::info FLW 965 "Clock buffer copies for loads across an SRAM, pass $pass: [llength $copies] ([lrange $copies 0 9])"
   detailed_placement
 }
+lassign [clock_loads_across] sinks buffers
+utl::info FLW 964 "Clock loads with an SRAM between them and their driver: $sinks clock pins, $buffers tree buffers."
 estimate_parasitics -placement
 timing_summary "with the clock buffers beside their loads"
 
@@ -175,3 +323,24 @@ estimate_parasitics -placement
 timing_summary "after the tree and repair"
 report_worst_slack -min -digits 3
 report_clock_skew -digits 3
+
+# Clock slew at the slow corner
+# Register clock pins against the target, macro clock pins for the record
+set clock_slew_over {}
+set clock_slew_worst {0 ""}
+set macro_clock_slew_worst {0 ""}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    if {$slew > [lindex $macro_clock_slew_worst 0]} { set macro_clock_slew_worst [list $slew [get_full_name $pin]] }
+    continue
+  }
+  if {$slew > [lindex $clock_slew_worst 0]} { set clock_slew_worst [list $slew [get_full_name $pin]] }
+  if {$slew > $::env(TEIDE_CLOCK_SLEW)} { lappend clock_slew_over [get_full_name $pin] }
+}
+utl::info FLW 966 [format "Register clock pin slew at the slow corner: worst %.3f ns at %s; macro clock pins: worst %.3f ns at %s" \
+  {*}$clock_slew_worst {*}$macro_clock_slew_worst]
+if {[llength $clock_slew_over]} {
+  utl::warn FLW 967 [format "%d register clock pins over the slew target of %.3f ns at the slow corner: %s" \
+    [llength $clock_slew_over] $::env(TEIDE_CLOCK_SLEW) [lrange $clock_slew_over 0 9]]
+}

@@ -286,6 +286,16 @@ is not measured before detailed routing.
      - kit density deck: every Metal1 to Metal5 and TopMetal1 item passes (Metal2 36.81%, Metal3 38.57%; 25.68% and 30.35% in r22's own GDS), TM2.c open; metal filler table clean
      - 55,761
      - 4,770,130
+   * - `r26-clock-slew <r26-clock-slew.rst>`_
+     - this record's commit, on r25's placement (4 threads)
+     - clock tree, then a first global route without repair for measurement
+     - -0.030 / +0.174 after the tree and repair (r25: -0.025 / +0.175)
+     - not read
+     - +0.080 (1,125 hold buffers; r25 1,090)
+     - not read
+     - register clock slew at typ at the first global route 130.0 ps, none over 150 (r25: 628.0 ps, 42 pins); BIST inputs over the typ limit 0 (r25: 108)
+     - 55,713
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
