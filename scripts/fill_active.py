@@ -197,8 +197,10 @@ def fill_top(layout, top, allowed, origin):
     dbu = layout.dbu
     scratch = layout.create_cell("teide_fill_scratch")
     region = allowed
+    pattern_cells = []
     for name, pitch, shapes in patterns:
         cell = pattern_cell(layout, name, shapes)
+        pattern_cells.append(cell.cell_index())
         footprint = cell.bbox()
         step = round(pitch / dbu)
         remaining = db.Region()
@@ -217,7 +219,12 @@ def fill_top(layout, top, allowed, origin):
         shapes.merged_semantics = False
         top.shapes(index).insert(shapes)
         added[spec] = shapes.count()
+
+    # prune_cell leaves the pattern cells behind as top cells of their own
     scratch.prune_cell()
+    for index in pattern_cells:
+        if layout.is_valid_cell_index(index):
+            layout.delete_cell(index)
     return added
 
 
@@ -674,6 +681,10 @@ def main():
         print(f"fill_active: {len(failures)} targets missed, {found['output']} not written "
               f"({time.time() - started:.0f} s)")
         sys.exit(1)
+
+    strays = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+    if strays:
+        fail(f"top cells other than {found['topcell']} left in the output: {', '.join(strays)}")
 
     # No timestamps, so the same input gives the same file
     options = db.SaveLayoutOptions()
