@@ -11,78 +11,135 @@ signed off, and what is open is listed under Open items.
 Views
 -----
 
-``make signoff`` builds the layout views from a clean checkout and the
-installed tools. ``make views`` writes the LEF abstract and the Liberty timing
-models from the final database (see Abstract views below).
+``make signoff`` builds the layout from a clean checkout and then the views,
+with ``make views``, from the final database (6_final.odb and 6_filled.gds of
+build/flow/results/ihp-sg13g2/teide_sgw/base/). They are written to
+build/flow/views/ and none of them is committed. Each openroad session loads
+one corner, or the slow and the fast one for an SDC, on four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - How it is built
    * - GDS
-     - the filled layout, SRAM macros included
-       (build/flow/results/ihp-sg13g2/teide_sgw/base/6_filled.gds)
-   * - LEF
-     - abstract with the north pins in order, the south test pins, the
-       TopMetal1 supply pins and the routing blockage up to TopMetal1
-       (build/flow/views/teide_sgw.lef)
-   * - Liberty
-     - timing model of the block at the slow, typical and fast corners,
-       functional mode (build/flow/views/teide_sgw_CORNER.lib)
-   * - netlist
-     - final Verilog netlist with kit cells and macros
+     - teide_sgw.gds
+     - a copy of 6_filled.gds, the filled layout with the SRAM macros, which
+       sign-off reads
    * - SPEF
-     - parasitics extracted from the final layout
+     - teide_sgw_CORNER.spef
+     - flow/extract_spef.tcl on 6_final.odb, the extraction that sign-off
+       uses, with the capacitance as extracted at typical and scaled by 1.12
+       at slow and by 0.88 at fast
+   * - Liberty
+     - teide_sgw_CORNER.lib
+     - write_timing_model in a session of its own for each corner, with that
+       corner's SPEF, from constraints/func.sdc without the driving cell on
+       the clock ports (flow/views.tcl)
+   * - LEF
+     - teide_sgw.lef
+     - write_abstract_lef -bloat_occupied_layers, then the antenna figures
+       of each signal pin (flow/views_layout.tcl)
+   * - netlist
+     - teide_sgw.v, teide_sgw_pg.v
+     - write_verilog, and write_verilog -include_pwr_gnd. Both leave out the
+       fill, decap and antenna diode cells, as 6_final.v does
    * - SDC
-     - one file per mode: constraints/func.sdc, constraints/shift.sdc and
-       constraints/mbist.sdc
+     - teide_sgw_func.sdc, teide_sgw_shift.sdc, teide_sgw_mbist.sdc
+     - constraints/MODE.sdc read on 6_final.odb with the clock tree built,
+       written by write_sdc with the port delays as numbers
+       (flow/views_sdc.tcl)
 
-The core is 2,673.60 by 1,784.16 um and the die 2,692.80 by 1,806.84 um, as
-``flow/size_floorplan.tcl`` computed them from the synthesized netlist of the
-frozen RTL.
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. The Liberty
+models read the SRAMs' fast_1p32V_m55C views at the fast corner, which is the
+SRAMs' cold corner.
 
-Abstract views
---------------
+OpenROAD's abstract carries no antenna figures, so flow/views_layout.tcl adds
+them from the database. Each signal pin gets the gate and diffusion areas of
+the cell pins on its net (ANTENNAGATEAREA, ANTENNADIFFAREA) and the area of
+the net's wires inside the block on each layer (ANTENNAPARTIALMETALAREA). The
+gate and diffusion areas are given without a layer, so they count on every
+layer, even where a pin reaches its gate only through a higher layer.
 
-``make views`` runs flow/views.tcl in the flow's environment, one openroad
-session per corner, on 6_final.odb of the results folder, and writes into
-build/flow/views/:
+In the committed SDC the port budgets count from the mean clock arrival at
+the registers through at_mean_arrival, which gives each delay a
+``-reference_pin`` on a register clock pin inside the block. write_sdc keeps
+those pins, so flow/views_sdc.tcl writes each port delay against the clock
+port instead. The mean arrival is added to an input delay and taken from an
+output delay, at the slow corner for ``-max`` and at the fast corner for
+``-min``, where setup and hold bind. On r22's final database the arrivals
+were the same in all three modes:
 
-- ``teide_sgw.lef``: ``write_abstract_lef -bloat_occupied_layers``. Macro
-  ``teide_sgw``, CLASS BLOCK, 2,692.80 by 1,806.84 um (the die), 219 signal
-  pins on Metal2 at the north and south edges and VDD and VSS as their
-  TopMetal1 straps; one obstruction over the whole block on Metal1 to
-  TopMetal1, so only TopMetal2 passes over it. No antenna figures.
-- ``teide_sgw_slow_1p08V_125C.lib``, ``teide_sgw_typ_1p20V_25C.lib`` and
-  ``teide_sgw_fast_1p32V_m40C.lib``: ``write_timing_model``, cell
-  ``teide_sgw``, library ``teide_sgw_CORNER``. Each session loads one corner
-  only, the kit's standard cells at that corner and the SRAM Liberty of the
-  same corner (the SRAMs' cold corner is fast_1p32V_m55C). With several
-  corners loaded every view would get the slow clock-to-output.
-- ``teide_sgw_func_views.sdc``: the constraints the models were timed with.
+.. list-table::
+   :header-rows: 1
 
-Constraints: constraints/func.sdc, as sign-off reads it (``scan_en`` held at
-0), with one change: the driving cell ``sg13g2_buf_4`` is set on
-``[all_inputs -no_clocks]`` instead of ``[all_inputs]``, because
-write_timing_model counts a clock port's driving cell into every arc (with
-it, the typical model's clock-to-output came out 0.16 ns longer and its hold
-0.19 ns larger). Clocks are propagated. The script stops if that line of func.sdc is not found once.
+   * - Clock
+     - slow_1p08V_125C (ns)
+     - fast_1p32V_m40C (ns)
+   * - core_clk
+     - 2.936
+     - 1.274
+   * - pcie_clk
+     - 1.570
+     - 0.668
 
-Parasitics: 6_final.spef, read at every corner. The flow writes one SPEF,
-extracted by OpenRCX with the platform's rules, which hold a single nominal
-model, so no corner has its own extraction. Sign-off scales the same
-extraction's capacitance by 1.12 at slow and 0.88 at fast; the views do not,
-so their wire delays are a little shorter than sign-off's at slow and a
-little longer at fast. Drivers left unannotated drive
-nothing (clock-tree dummy loads, spare cells, the unread ``ing_tuser[6]``).
+These arrivals include the delay of the driving cell that the SDC sets on the
+clock ports (0.37 ns for core_clk and 0.35 ns for pcie_clk at slow), which
+the Liberty models leave out. A file of plain numbers holds one arrival per
+clock, so at the other corner each delay is off by the spread of its clock's
+arrivals (1.66 ns for core_clk). Setup must be timed at slow and hold at fast
+with these files. For example, on r22 the inputs' worst hold slack read
+-1.153 ns at slow with teide_sgw_func.sdc, which is not a real miss. At the corners that bind, the
+worst slacks of the port paths on r22 were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - teide_sgw_func.sdc (ns)
+     - constraints/func.sdc (ns)
+   * - input setup, slow
+     - -0.036
+     - -0.137
+   * - input hold, fast
+     - 0.142
+     - 0.060
+   * - output setup, slow
+     - 1.539
+     - 1.713
+   * - output hold, fast
+     - 0.048
+     - 0.127
+
+The two differ because sign-off counts a ``-max`` delay from the reference
+register's late arrival and a ``-min`` delay from its early arrival, each
+with the 5% derate, where the views count from the mean.
+
+``make check-views`` (scripts/check_views.py) holds the views to 6_final.def
+and to each other, and ``make check-views-bad`` shows it failing on a damaged
+copy of each view.
+
+The core is 2,673.60 by 1,784.16 um and the die 2,692.80 by 1,806.84 um.
+``flow/size_floorplan.tcl`` derived them from the synthesized netlist of the
+frozen RTL at a starting utilization of 54%, and they are fixed in
+flow/config.mk since then.
+
+Timing models
+-------------
+
+The Liberty models are timing models of this one layout, taken by STA with
+write_timing_model. The clock ports carry no driving cell in the constraints
+they are written from, because write_timing_model would count it into every
+arc (with it, the typical model's clock-to-output came out 0.16 ns longer and
+its hold 0.19 ns larger on r10). Clocks are propagated.
 
 What the models hold: setup and hold at each data input against its clock
 (``ing_``, ``cr_``, ``pw_ready``), clock-to-output tables over load at each
 data output (``vd_``, ``ing_tready``, ``cr_ready``, ``pw_``), setup arcs of the
 reset pins, and the clock-tree latency of each clock port as minimum and
 maximum clock-tree path arcs (core_clk 1.05 to 2.65 ns at typical, pcie_clk
-0.25 to 1.03 ns). Mean clock-to-output of the data outputs at 1 fF: 2.05 ns
+0.25 to 1.03 ns on r10's views). Mean clock-to-output of the data outputs at 1 fF: 2.05 ns
 slow, 1.37 ns typical, 0.99 ns fast.
 
 What they leave out:
@@ -105,21 +162,6 @@ What they leave out:
   0 and have no arcs; the scan and MBIST outputs carry functional-mode arcs
   only. Shift and MBIST timing stay with constraints/shift.sdc and
   constraints/mbist.sdc on the flat layout.
-
-``make check-views`` (scripts/check_views.py) reads the LEF and each Liberty
-against 6_final.def: size against the die, every port present with the same
-direction, every data and reset port with its arcs to its clock, each model
-at the corner its name claims, and clock-to-output falling from slow to
-fast. ``make check-views-bad`` shows it failing on damaged copies (a LEF pin
-removed, a wrong size, a flipped direction, an input's arcs moved to the
-other clock, a truncated Liberty).
-
-The run: ``make views`` and ``make check-views`` at the commit that added
-them (branch ``views``), on the final database of run r10 (commit 976b638,
-whose ports are those of this commit), three sessions of about 50 s each
-with 2 threads: VIEWS PASS. That layout is not signed off (README, Status,
-and signoff/pending): the views describe it as it is and must be written
-again from the layout that is.
 
 Pins
 ----

@@ -146,40 +146,77 @@ check-floorplan-bad:
 	  fi; \
 	done
 
-# Abstract views for chip integration, from the final database: the LEF
-# abstract and a Liberty timing model per corner, each corner in a session of
-# its own (doc/integration.rst, Views)
+# Hand-off views for chip integration, from the final database, into
+# $(VIEWS_DIR) (doc/integration.rst, Views): the filled GDS, the SPEF of each
+# corner from sign-off's extraction, a Liberty model per corner, the LEF
+# abstract and the netlists, and the SDC of each mode. Every openroad session
+# loads one corner, or for a mode's SDC the slow and the fast one.
 VIEWS_DIR = $(FLOW_WORK)/views
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_CORES = 4
+VIEWS_RUN = $(ORFS) NUM_CORES=$(VIEWS_CORES) run VIEWS_DIR=$(VIEWS_DIR)
 
 views:
-	@lef=1; for corner in $(VIEWS_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$$lef || exit 1; \
-	  lef=0; \
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_filled.gds $(VIEWS_DIR)/teide_sgw.gds
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=views_extract \
+	  EXTRACT_ODB=6_final.odb EXTRACT_SPEF_STEM=$(VIEWS_DIR)/extract
+	@for corner in $(VIEWS_CORNERS); do \
+	  mv $(VIEWS_DIR)/extract.$${corner%%_*}.spef $(VIEWS_DIR)/teide_sgw_$$corner.spef || exit 1; \
+	done
+	@layout=1; for corner in $(VIEWS_CORNERS); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEWS_CORNER=$$corner VIEWS_LAYOUT=$$layout || exit 1; \
+	  layout=0; \
+	done
+	@for mode in $(FLOW_MODES); do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    VIEWS_MODE=$$mode || exit 1; \
 	done
 
-VIEWS_CHECK = $(PYTHON) scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def --corners $(VIEWS_CORNERS)
+# The GDS check reads the layout with klayout's Python module
+VIEWS_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef)
+VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --def $(FLOW_RESULTS)/6_final.def \
+	--corners $(VIEWS_CORNERS) --modes $(FLOW_MODES) --pin-order flow/pin_order.txt \
+	--constraints constraints --cell-lefs $(VIEWS_CELL_LEFS)
 
 check-views:
 	$(VIEWS_CHECK) --views $(VIEWS_DIR)
 
 # Each damaged copy of the views must fail the check with its own message:
-# name:file:sed expression:expected
+# name:file:sed expression:expected. The other views are linked, not copied.
 VIEWS_BAD_CASES = \
 	lef_pin:teide_sgw.lef:'/^  PIN cr_ready$$/,/^  END cr_ready$$/d':"FAIL  ports missing from the LEF (1): cr_ready" \
 	lef_size:teide_sgw.lef:'s/^  SIZE [0-9.]* BY/  SIZE 2700 BY/':"FAIL  LEF size 2700.000 x 1806.840 um differs from the die" \
 	lib_dir:teide_sgw_typ_1p20V_25C.lib:'/pin("vd_valid")/,/direction/s/output;/input;/':"FAIL  typ_1p20V_25C: Liberty pin direction differs (1): vd_valid" \
 	lib_arc:teide_sgw_fast_1p32V_m40C.lib:'/pin("ing_tvalid")/,/^    }/{/related_pin/s/core_clk/pcie_clk/}':"FAIL  fast_1p32V_m40C: ports without a timing arc to their clock (2): ing_tvalid" \
-	lib_cut:teide_sgw_slow_1p08V_125C.lib:'/bus("pw_data")/,$$d':"FAIL  slow_1p08V_125C: Liberty .* does not parse"
+	lib_cut:teide_sgw_slow_1p08V_125C.lib:'/bus("pw_data")/,$$d':"FAIL  slow_1p08V_125C: Liberty .* does not parse" \
+	lef_order:teide_sgw.lef:'s/^  \(PIN\|END\) ing_tdata\[0\]$$/  \1 SWAP/; s/^  \(PIN\|END\) ing_tdata\[1\]$$/  \1 ing_tdata[0]/; s/^  \(PIN\|END\) SWAP$$/  \1 ing_tdata[1]/':"FAIL  north pins out of the order of the pin order file (2 places differ" \
+	lef_south:teide_sgw.lef:'/^  PIN mbist_done$$/,/^  END mbist_done$$/s/RECT  \([0-9.]*\) 0 \([0-9.]*\) 1 ;/RECT  \1 1805.84 \2 1806.84 ;/':"FAIL  test and MBIST pins off the south edge (1): mbist_done" \
+	lef_supply:teide_sgw.lef:'/^  PIN VDD$$/,/^  END VDD$$/s/LAYER TopMetal1/LAYER Metal5/':"FAIL  supply pin shapes off TopMetal1 (1): VDD on Metal5" \
+	lef_tm2:teide_sgw.lef:'/^  OBS$$/,/^  END$$/s/LAYER TopMetal1/LAYER TopMetal2/':"FAIL  LEF draws on TopMetal2: obstruction" \
+	lef_antenna:teide_sgw.lef:'/^  PIN cr_valid$$/,/^  END cr_valid$$/{/ANTENNAGATEAREA/d}':"FAIL  signal pins without antenna figures (1): cr_valid" \
+	gds_top:teide_sgw.gds:'s/teide_sgw/teide_sgx/g':"FAIL  GDS has no top cell teide_sgw" \
+	netlist:teide_sgw.v:'/^ RM_IHPSG13_1P_64x64_c2_bm_bist \\u_conf_sram\.u_macro /,/;$$/d':"FAIL  the netlists differ apart from supply pins (1): instance u_conf_sram.u_macro" \
+	netlist_pg:teide_sgw_pg.v:'/^ RM_IHPSG13_1P_64x64_c2_bm_bist \\u_conf_sram\.u_macro /,/;$$/s/\.A_DLY([^)]*)/.A_DLY(VDD)/':"FAIL  the netlists differ apart from supply pins (1): u_conf_sram.u_macro" \
+	spef_net:teide_sgw_slow_1p08V_125C.spef:'0,/^\*END$$/{/^\*D_NET /,/^\*END$$/d}':"FAIL  slow_1p08V_125C: loaded nets of the netlist without a D_NET (1)" \
+	spef_name:teide_sgw_fast_1p32V_m40C.spef:'0,/^\*D_NET /s/^\*D_NET [^ ]*/*D_NET _nonet_/':"FAIL  fast_1p32V_m40C: SPEF nets not in the netlist (1): _nonet_" \
+	spef_scale:teide_sgw_slow_1p08V_125C.spef:'s/^\*C_UNIT .*/*C_UNIT 1 FF/':"FAIL  slow_1p08V_125C: total capacitance .* times typical, not 1.12" \
+	sdc_clock:teide_sgw_shift.sdc:'/^create_clock -name pcie_clk /d':"FAIL  shift: clocks core_clk 40 ns on core_clk, not those of" \
+	sdc_delay:teide_sgw_func.sdc:'/^set_output_delay .*\[get_ports {vd_valid}\]$$/d':"FAIL  func: ports without their -max and -min delays (1): vd_valid" \
+	sdc_arrival:teide_sgw_mbist.sdc:'/^set_input_delay .* -max .*\[get_ports {ing_tvalid}\]$$/s/^set_input_delay [0-9.]*/set_input_delay 9.0/':"FAIL  mbist: port delays off the mean arrival of their clock (1): ing_tvalid"
 
 check-views-bad:
 	@for case in $(VIEWS_BAD_CASES); do \
 	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; rest=$${rest#*:}; \
 	  expression=$${rest%%:*}; expected=$${rest#*:}; \
 	  dir=$(FLOW_WORK)/views_bad/$$name; log=$(FLOW_WORK)/views_bad/$$name.log; \
-	  rm -rf $$dir; mkdir -p $$dir; cp $(VIEWS_DIR)/* $$dir/ || exit 1; \
-	  sed -i "$$expression" $$dir/$$file; \
+	  rm -rf $$dir; mkdir -p $$dir; ln -s $(VIEWS_DIR)/* $$dir/ || exit 1; \
+	  rm $$dir/$$file; cp $(VIEWS_DIR)/$$file $$dir/$$file || exit 1; \
+	  LC_ALL=C sed -i "$$expression" $$dir/$$file; \
 	  if cmp -s $(VIEWS_DIR)/$$file $$dir/$$file; then \
 	    echo "check_views: the $$name case left $$file as it was"; exit 1; \
 	  elif $(VIEWS_CHECK) --views $$dir > $$log 2>&1; then \

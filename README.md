@@ -103,7 +103,7 @@ on a bad input of tests/cases/ (the `-bad` target beside it).
 | `mbist-sim` | tests/netsim/mbist_sim.sh | MBIST from start to done on the final netlist, all 14 macros passing |
 | `check-decap-spares` | scripts/check_decap_spares.tcl | decap in the sites left free, spare cells at 2% of instances, farthest point of the core from a group |
 | `check-tm2` | scripts/check_tm2.py | TopMetal2 shapes and the TM2.bR spacing on the final GDS |
-| `check-views` | scripts/check_views.py | the LEF abstract and the Liberty timing models of `make views` against the final DEF: size, ports and directions, arcs of the data ports to their clocks, each model's corner |
+| `check-views` | scripts/check_views.py | the six hand-off views of `make views` against the final DEF and each other: LEF size, pins, order, sides, layers and antenna figures, Liberty directions, corners and arcs of every data port, GDS top cell and outline, both netlists, SPEF nets and corner scaling, the clocks and port delays of each mode's SDC; `check-views-bad` rejects 19 damaged copies |
 | `check-antenna-strict` | scripts/check_antenna_strict.py | the kit's antenna rules on the final GDS with a net counted as protected at a layer only when a diode joins it at that layer (the kit's deck takes the diode of the whole net, so a gate whose diode joins it only on a higher metal, as at the macros' edges, passes the deck); the deck is generated at run time from the kit's |
 | `fill-gds` | scripts/fill_active.py | Activ, GatPoly, Metal2 and Metal3 fill into 6_filled.gds, failing when a density limit of Activ, GatPoly, Metal1 to Metal5 or TopMetal1 is missed (the kit's deck's limits, whole die and 800 um windows) |
 
@@ -137,7 +137,7 @@ SDC of the project limits slew on clock paths.
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
 | `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route); part of `make layout` between route and finish since 4785a11 (first run in full by r22) |
-| `make views` | the LEF abstract and a Liberty timing model per corner from the final database, into build/flow/views/ |
+| `make views` | the hand-off views from the final database into build/flow/views/: filled GDS, LEF abstract with antenna figures, Liberty at slow, typ and fast (one corner a session), netlists with and without supply pins, SPEF at each corner from sign-off's extraction, and the SDC of each mode with the port delays as numbers |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 
 ## Tools
