@@ -50,7 +50,8 @@
       "+test=mbist",
       "+test=frames",
       "+test=ratio +pcie_ns=9.5",
-      "+test=stall"
+      "+test=stall",
+      "+test=ready"
     ],
     "timescale": "1ns/1ps"
   },

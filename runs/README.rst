@@ -300,5 +300,5 @@ is not measured before detailed routing.
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 routed.png is drawn from r22's final database by scripts/layout_picture.py. Records of runs of
-the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_
-and `mutants-yosys <mutants-yosys.rst>`_.
+the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
+`mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.

@@ -14,6 +14,11 @@ module teide_sgw_tb;
   localparam int PW_RANDOM = 1;
   localparam int PW_LOW    = 2;
   localparam int PW_BURSTS = 3;
+  localparam int PW_TOGGLE = 4;
+  localparam int PW_SWEEP  = 5;
+  localparam int PW_PULSE  = 6;
+
+  localparam int TLP_MAX_BEATS = 34;
 
   localparam int SIZE_MIX    = 0;
   localparam int SIZE_SMALL  = 1;
@@ -260,8 +265,12 @@ module teide_sgw_tb;
   logic [66:0] pw_prev_beat = '0;
   logic [2:0]  ready_history = '0;
   int          pw_mode = PW_HIGH;
+  int          ready_percent = 70;
   int          burst_left = 0;
   bit          burst_high = 1'b1;
+  int          sweep_turn [2][TLP_MAX_BEATS + 1];
+  int          sweep_target = -1;
+  bit          eop_taken = 1'b0;
   bit          credit_busy = 1'b0;
   logic [5:0]  credit_stream_driven = '0;
   int          credit_count_driven = 0;
@@ -273,6 +282,35 @@ module teide_sgw_tb;
   realtime     last_beat_ns = 0;
   logic [31:0] tlp_words [$];
   longint      tlps_seen = 0;
+
+  // Open TLP, beat by beat
+  int          tlp_beats = 0;
+  int          tlp_total = 0;
+  int          tlp_header = 0;
+  int          tlp_length = 0;
+  logic [63:0] tlp_address = '0;
+  tb_frame     tlp_frame;
+  logic [63:0] tlp_slot = '0;
+  int          tlp_slot_count = 0;
+  bit          tlp_reported = 1'b0;
+  logic [66:0] last_taken = '0;
+  bit          last_taken_valid = 1'b0;
+
+  // pw_ready low seen at each beat position
+  int          low_at_beat [TLP_MAX_BEATS];
+  int          low_at_sop = 0;
+  int          low_at_eop = 0;
+  int          low_after_eop = 0;
+  int          low_at_start = 0;
+  int          single_high_taken = 0;
+  int          single_low_at_beat [TLP_MAX_BEATS];
+  int          single_low_at_eop = 0;
+  int          single_low_after_eop = 0;
+  int          position_before = -1;
+  bit          eop_before = 1'b0;
+  bit          after_eop_before = 1'b0;
+  longint      beats_taken = 0;
+  longint      beats_compared = 0;
 
   tb_frame     slot_frame;
   tb_ring      slot_ring;
@@ -309,6 +347,14 @@ module teide_sgw_tb;
       host_counter[s] = 0;
     end
     for (int c = 0; c < 16; c++) code_histogram[c] = 0;
+    for (int k = 0; k < TLP_MAX_BEATS; k++) begin
+      low_at_beat[k] = 0;
+      single_low_at_beat[k] = 0;
+    end
+    for (int n = 0; n <= TLP_MAX_BEATS; n++) begin
+      sweep_turn[0][n] = 0;
+      sweep_turn[1][n] = 0;
+    end
   endfunction
 
   // Reference: verdict of a frame
@@ -1094,19 +1140,177 @@ module teide_sgw_tb;
     slot_tlp(address, length);
   endfunction
 
-  function automatic void pw_beat();
-    last_beat_ns = $realtime;
-    if (pw_sop) begin
-      if (tlp_active) fail("pw_sop inside a TLP");
-      tlp_words.delete();
-      tlp_active = 1;
-    end else if (!tlp_active) begin
-      fail("pw_ beat outside a TLP");
+  // Frame whose slot a TLP writes, or null where a reset leaves it in doubt
+  // (the slot checks judge those)
+  function automatic tb_frame tlp_target(logic [63:0] address, output logic [63:0] slot, output int count);
+    tb_ring ring;
+    tb_frame f;
+    slot = '0;
+    count = 0;
+    if (slot_must_restart || slot_may_restart || resend_window) return null;
+    if (slot_frame != null) begin
+      if (slot_frame.uncertain || address != slot_next) return null;
+      slot = slot_frame.slot;
+      count = slot_frame.slot_count;
+      return slot_frame;
+    end
+    ring = find_ring(address);
+    if (ring == null || arrivals[ring.stream].size() == 0) return null;
+    f = arrivals[ring.stream][0];
+    if (f.uncertain || f.ring != ring) return null;
+    slot = ring.slot_address();
+    if (address != slot + 2040 - 8 * f.words()) return null;
+    count = ring.count;
+    return f;
+  endfunction
+
+  // One DW of a slot as the host must receive it
+  function automatic logic [31:0] slot_word(tb_frame f, logic [63:0] slot, int count, logic [63:0] address,
+                                            output logic [31:0] mask);
+    logic [63:0] header;
+    logic [31:0] word;
+    int          offset;
+    int          start;
+    offset = int'(address - slot);
+    start = 2040 - 8 * f.words();
+    mask = '1;
+    if (offset < start || offset >= 2048) begin
+      mask = '0;
+      return '0;
+    end
+    if (offset >= 2040) begin
+      header = {8'd0, 8'(count), 3'd0, f.crc_ok, f.code, 2'd0, f.stream, f.runt ? 16'h0000 : f.counter, 5'd0,
+                11'(f.payload)};
+      if (offset == 2040) return header[31:0];
+      // the recheck bit of a runt is not predicted
+      if (f.runt) mask[12] = 1'b0;
+      return header[63:32];
+    end
+    for (int b = 0; b < 4; b++) word[8 * b +: 8] = f.slot_byte(offset - start + b);
+    return word;
+  endfunction
+
+  // Beat j of the open TLP, from beat 1 on, as the reference sends it
+  function automatic logic [63:0] reference_beat(int j, output logic [63:0] mask);
+    logic [63:0] beat;
+    logic [31:0] word;
+    logic [31:0] word_mask;
+    int          d;
+    beat = '0;
+    mask = '0;
+    for (int half = 0; half < 2; half++) begin
+      d = 2 * j + half;
+      word = '0;
+      word_mask = '0;
+      if (d >= tlp_header + tlp_length) begin
+        // unused half, judged on its own
+      end else if (d >= tlp_header) begin
+        word = slot_word(tlp_frame, tlp_slot, tlp_slot_count, tlp_address + 64'(4 * (d - tlp_header)),
+                         word_mask);
+      end else if (d == 2) begin
+        word = (tlp_header == 3) ? tlp_address[31:0] : tlp_address[63:32];
+        word_mask = '1;
+      end else if (d == 3) begin
+        word = tlp_address[31:0];
+        word_mask = '1;
+      end
+      beat[32 * half +: 32] = word;
+      mask[32 * half +: 32] = word_mask;
+    end
+    return beat;
+  endfunction
+
+  // Each accepted beat must be the next beat of the reference TLP: a beat
+  // taken twice or lost shows at that beat, not only in the slot.
+  function automatic void check_beat(logic [66:0] beat);
+    logic [63:0] expected;
+    logic [63:0] mask;
+    logic [63:0] following;
+    logic [63:0] following_mask;
+    int          j;
+    j = tlp_beats;
+    if (tlp_total == 0 || tlp_reported) return;
+    if (pw_eop && j < tlp_total - 1) begin
+      tlp_reported = 1;
+      fail($sformatf("pw_eop on beat %0d of a TLP whose Length of %0d DWs needs %0d beats, so a beat was lost",
+                     j, tlp_length, tlp_total));
       return;
     end
+    if (!pw_eop && j == tlp_total - 1) begin
+      tlp_reported = 1;
+      fail($sformatf("beat %0d, the last of a TLP of %0d DWs, without pw_eop: a beat taken twice or a TLP too long",
+                     j, tlp_length));
+      return;
+    end
+    if (j == 1) begin
+      tlp_address = (tlp_header == 3) ? {32'd0, pw_data[31:0]} : {pw_data[31:0], pw_data[63:32]};
+      tlp_address[1:0] = 2'b00;
+      tlp_frame = tlp_target(tlp_address, tlp_slot, tlp_slot_count);
+    end
+    if (j == 0 || tlp_frame == null) return;
+    beats_compared++;
+    expected = reference_beat(j, mask);
+    if ((pw_data & mask) == (expected & mask)) return;
+    tlp_reported = 1;
+    following = (j + 1 < tlp_total) ? reference_beat(j + 1, following_mask) : '0;
+    if (last_taken_valid && beat == last_taken) begin
+      fail($sformatf("beat %0d of the TLP at 0x%0h for %s repeats beat %0d: one beat was taken twice", j,
+                     tlp_address, tlp_frame.describe(), j - 1));
+    end else if (j + 1 < tlp_total && (pw_data & mask & following_mask) == (following & mask & following_mask)) begin
+      fail($sformatf("beat %0d of the TLP at 0x%0h for %s holds beat %0d: beat %0d was lost", j, tlp_address,
+                     tlp_frame.describe(), j + 1, j));
+    end else begin
+      fail($sformatf("beat %0d of the TLP at 0x%0h for %s is 0x%016h, expected 0x%016h (mask 0x%016h)", j,
+                     tlp_address, tlp_frame.describe(), pw_data, expected, mask));
+    end
+  endfunction
+
+  function automatic void tlp_open();
+    logic [31:0] dw0;
+    dw0 = pw_data[31:0];
+    case (dw0[31:29])
+      3'b010: tlp_header = 3;
+      3'b011: tlp_header = 4;
+      default: tlp_header = 0;
+    endcase
+    tlp_length = (dw0[9:0] == 0) ? 1024 : int'(dw0[9:0]);
+    tlp_total = (tlp_header == 0) ? 0 : (tlp_header + tlp_length + 1) / 2;
+    tlp_beats = 0;
+    tlp_frame = null;
+    tlp_reported = 0;
+  endfunction
+
+  function automatic void pw_beat();
+    logic [66:0] beat;
+    beat = {pw_sop, pw_eop, pw_empty, pw_data};
+    last_beat_ns = $realtime;
+    if (pw_sop) begin
+      if (tlp_active && last_taken_valid && beat == last_taken) fail("first beat of a TLP taken twice");
+      else if (tlp_active) fail("pw_sop inside a TLP");
+      tlp_words.delete();
+      tlp_active = 1;
+      tlp_open();
+    end else if (!tlp_active) begin
+      if (last_taken_valid && beat == last_taken) begin
+        fail($sformatf("last beat of the TLP at 0x%0h taken twice", tlp_address));
+      end else begin
+        fail("pw_ beat outside a TLP");
+      end
+      last_taken = beat;
+      last_taken_valid = 1;
+      return;
+    end
+    beats_taken++;
+    check_beat(beat);
     tlp_words.push_back(pw_data[31:0]);
     if (!pw_eop && pw_empty) fail("pw_empty on a beat that is not the last");
+    if (pw_empty && pw_data[63:32] != 0) begin
+      fail($sformatf("pw_data[63:32] is 0x%08h on a beat with pw_empty", pw_data[63:32]));
+    end
     if (!pw_eop || !pw_empty) tlp_words.push_back(pw_data[63:32]);
+    tlp_beats++;
+    last_taken = beat;
+    last_taken_valid = 1;
     if (pw_eop) begin
       tlp_active = 0;
       take_tlp();
@@ -1117,6 +1321,9 @@ module teide_sgw_tb;
 
   function automatic void pcie_logic_reset();
     tlp_active = 0;
+    tlp_frame = null;
+    last_taken_valid = 0;
+    eop_taken = 0;
     pcie_refused = 0;
     if (pcie_reset_kind == LONE) begin
       if (slot_frame != null) slot_must_restart = 1;
@@ -1175,9 +1382,42 @@ module teide_sgw_tb;
       if (!pw_valid) fail("pw_valid fell before pw_ready");
       else if (beat != pw_prev_beat) fail("pw_ beat changed while pw_ready was low");
     end
-    if (pcie_low == 0 && tlp_active && !pw_valid && ready_history == 3'b111 && pcyc > pcie_rise + 5) begin
-      fail("idle cycle inside a TLP while pw_ready was high");
+    // A TLP is whole in the crossing before it starts, so no cycle with
+    // pw_ready high may pass without a beat, whatever pw_ready did before.
+    if (pcie_low == 0 && tlp_active && !pw_valid && pw_ready && pcyc > pcie_rise + 5) begin
+      fail($sformatf("idle cycle inside a TLP while pw_ready was high (after beat %0d of %0d, pw_ready %03b)",
+                     tlp_beats, tlp_total, ready_history));
     end
+  endfunction
+
+  // Back-pressure by beat position. A single low cycle is counted at the
+  // next edge, once pw_ready is seen high again.
+  function automatic void ready_coverage();
+    int k;
+    k = !pw_valid ? -1 : (tlp_active && !pw_sop) ? tlp_beats : 0;
+    if (k >= TLP_MAX_BEATS) k = TLP_MAX_BEATS - 1;
+    if (pcyc < 4 || pcie_low != 0 || pcie_in_reset()) begin
+      position_before = -1;
+      eop_before = 0;
+      after_eop_before = 0;
+      return;
+    end
+    if (ready_history == 3'b101) begin
+      if (position_before >= 0) single_low_at_beat[position_before]++;
+      if (eop_before) single_low_at_eop++;
+      if (after_eop_before) single_low_after_eop++;
+    end
+    position_before = k;
+    eop_before = pw_valid && pw_eop;
+    after_eop_before = eop_taken;
+    if (pw_ready) return;
+    if (eop_taken) low_after_eop++;
+    if (ready_history[2:1] == 2'b01 && pw_prev_valid) single_high_taken++;
+    if (k < 0) return;
+    low_at_beat[k]++;
+    if (pw_sop) low_at_sop++;
+    if (pw_eop) low_at_eop++;
+    if (pw_sop && !(pw_prev_valid && !pw_prev_ready)) low_at_start++;
   endfunction
 
   function automatic void credit_step();
@@ -1235,7 +1475,24 @@ module teide_sgw_tb;
     case (pw_mode)
       PW_HIGH: ready = 1;
       PW_LOW: ready = 0;
-      PW_RANDOM: ready = rng.chance(70);
+      PW_RANDOM: ready = rng.chance(ready_percent);
+      PW_TOGGLE: ready = !ready_history[0];
+      PW_SWEEP: begin
+        ready = 1;
+        if (sweep_target >= 0 && sweep_target == tlp_beats) begin
+          ready = 0;
+          sweep_target = -1;
+        end
+      end
+      PW_PULSE: begin
+        if (burst_left <= 0) begin
+          burst_left = rng.range(3, 24);
+          ready = 1;
+        end else begin
+          burst_left--;
+          ready = 0;
+        end
+      end
       default: begin
         if (burst_left <= 0) begin
           burst_high = !burst_high;
@@ -1249,11 +1506,29 @@ module teide_sgw_tb;
     ready_history <= {ready_history[1:0], ready};
   endfunction
 
+  // One low cycle for each TLP, at one of beats 1 to n - 1 or in the cycle
+  // after its last beat (where the next TLP would start), in turn for each
+  // header size and beat count n
+  function automatic void sweep_plan();
+    int n;
+    int format;
+    n = (tlp_total > TLP_MAX_BEATS) ? TLP_MAX_BEATS : tlp_total;
+    format = (tlp_header == 4) ? 1 : 0;
+    if (n < 2) return;
+    sweep_target = 1 + sweep_turn[format][n] % n;
+    sweep_turn[format][n]++;
+  endfunction
+
   function automatic void pcie_step();
+    bit taken;
     pcyc++;
     pcie_reset_step();
     pcie_checks();
-    if (pw_valid && pw_ready && !pcie_in_reset() && pcyc >= 4) pw_beat();
+    ready_coverage();
+    taken = pw_valid && pw_ready && !pcie_in_reset() && pcyc >= 4;
+    if (taken) pw_beat();
+    eop_taken = taken && pw_eop;
+    if (taken && pw_sop && tlp_active && pw_mode == PW_SWEEP) sweep_plan();
     pw_prev_valid = pw_valid;
     pw_prev_ready = pw_ready;
     pw_prev_beat = {pw_sop, pw_eop, pw_empty, pw_data};
@@ -1636,6 +1911,13 @@ module teide_sgw_tb;
     pcie_rst_n <= 1'b1;
   endtask
 
+  function automatic int positions_hit(int counts[TLP_MAX_BEATS]);
+    int hit;
+    hit = 0;
+    for (int k = 0; k < TLP_MAX_BEATS; k++) if (counts[k] > 0) hit++;
+    return hit;
+  endfunction
+
   task automatic finish_test();
     traffic_on = 0;
     pw_mode = PW_HIGH;
@@ -1653,6 +1935,14 @@ module teide_sgw_tb;
              code_histogram[5], code_histogram[6], code_histogram[7]);
     $display("verdicts: UNCONFIGURED %0d, NO_ROOM %0d, APPLIED %0d, REJECTED %0d",
              code_histogram[8], code_histogram[9], code_histogram[10], code_histogram[11]);
+    $display("pw_: %0d beats taken, %0d of them after the first compared with the reference", beats_taken,
+             beats_compared);
+    $display("pw_ready low: %0d of %0d beat positions, first beat %0d, last beat %0d, after the last beat %0d, %s %0d",
+             positions_hit(low_at_beat), TLP_MAX_BEATS, low_at_sop, low_at_eop, low_after_eop,
+             "first cycle of a TLP", low_at_start);
+    $display("pw_ready low for one cycle: %0d of %0d beat positions, last beat %0d, after the last beat %0d",
+             positions_hit(single_low_at_beat), TLP_MAX_BEATS, single_low_at_eop, single_low_after_eop);
+    $display("pw_ready high for one cycle: %0d beats taken", single_high_taken);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -2920,6 +3210,71 @@ module teide_sgw_tb;
     end
   endtask
 
+  // ready: pw_ready patterns against every beat of a TLP
+
+  // twice round the beats of a full TLP for each header size
+  function automatic bit sweep_done();
+    return sweep_turn[0][TLP_MAX_BEATS] >= 2 * TLP_MAX_BEATS && sweep_turn[1][TLP_MAX_BEATS] >= 2 * TLP_MAX_BEATS;
+  endfunction
+
+  task automatic test_ready();
+    int streams[$] = '{4, 13, 22, 37, 45, 62};
+    int percents[$] = '{10, 50, 90};
+    longint mark;
+    int guard;
+    string missing;
+    traffic_setup(streams, 5);
+    cycles(300);
+
+    // random at three densities
+    pw_mode = PW_RANDOM;
+    foreach (percents[i]) begin
+      ready_percent = percents[i];
+      repeat (2500) @(posedge pcie_clk);
+    end
+    ready_percent = 70;
+
+    // toggling, then single high cycles in long low stretches
+    pw_mode = PW_TOGGLE;
+    repeat (2000) @(posedge pcie_clk);
+    pw_mode = PW_PULSE;
+    burst_left = 0;
+    repeat (4000) @(posedge pcie_clk);
+
+    // one low cycle per TLP, swept over its beats
+    pw_mode = PW_SWEEP;
+    sweep_target = -1;
+    mark = tlps_seen;
+    guard = 0;
+    while (!sweep_done() && guard < 40000) begin
+      @(posedge pcie_clk);
+      guard++;
+    end
+    if (!sweep_done()) begin
+      fail($sformatf("sweep unfinished after %0d TLPs: %0d and %0d full TLPs with 3DW and 4DW headers",
+                     tlps_seen - mark, sweep_turn[0][TLP_MAX_BEATS], sweep_turn[1][TLP_MAX_BEATS]));
+    end
+    $display("sweep: %0d TLPs", tlps_seen - mark);
+    traffic_on = 0;
+    pw_mode = PW_HIGH;
+    wait_drain();
+
+    missing = "";
+    for (int k = 0; k < TLP_MAX_BEATS; k++) begin
+      if (low_at_beat[k] == 0) missing = {missing, $sformatf(" %0d", k)};
+    end
+    if (missing != "") fail($sformatf("pw_ready never low at beat positions%s", missing));
+    missing = "";
+    for (int k = 0; k < TLP_MAX_BEATS; k++) begin
+      if (single_low_at_beat[k] == 0) missing = {missing, $sformatf(" %0d", k)};
+    end
+    if (missing != "") fail($sformatf("pw_ready never low for a single cycle at beat positions%s", missing));
+    if (single_low_at_eop == 0) fail("pw_ready never low for a single cycle on a last beat");
+    if (single_low_after_eop == 0) fail("pw_ready never low for a single cycle after a last beat");
+    if (low_at_start == 0) fail("pw_ready never low in the first cycle of a TLP");
+    if (single_high_taken == 0) fail("no beat taken in a one-cycle high of pw_ready");
+  endtask
+
   // stall: stalled streams fill the buffer while others flow
 
   task automatic test_stall();
@@ -2985,6 +3340,7 @@ module teide_sgw_tb;
       "frames":       test_frames();
       "ratio":        test_ratio();
       "stall":        test_stall();
+      "ready":        test_ready();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

@@ -58,7 +58,7 @@ review or a failing test, named in its commit message.
 |---|---|---|---|
 | Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench, 0a87121 | met on RTL |
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 0a87121 | met on RTL |
-| Testbench, eleven runs | 15 of 15 bench items pass | sign-off bench, 0a87121 | met |
+| Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench, runs/bench-ready.rst | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.78% of lines, 99.75% of branches | CI sign-off function run, e1cdd34 | met |
 | Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.047 ns core_clk, +0.025 ns pcie_clk after detailed placement (r21: +0.184 / -0.006); with 1d43130 +0.155 / +0.419 after the placement repair and +0.012 / +0.167 after the tree (r23b) | r22, 18c7c97; r23b | met |
