@@ -145,7 +145,8 @@ holds the byte that comes first on the wire or sits at the lowest address.
      -
      - ``pw_ready``
      - in
-     - Beat accepted when high together with ``pw_valid``.
+     - Beat accepted when high together with ``pw_valid``. Goes straight into
+       one register and drives nothing else.
    * - scan
      - core, pcie
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
@@ -182,6 +183,15 @@ ingress inputs arrive up to 3.4 ns after the clock edge. Credit inputs and
 output must be captured 3.2 ns before the next edge by the neighbour. Test and
 MBIST pins have half the period of their clock. Ports are driven by
 ``sg13g2_buf_4`` and loaded with 15 fF.
+
+On the posted-write port, ``pw_ready`` goes straight into one register, and
+every ``pw_`` output comes from the two registers of the former's output stage
+through a 2:1 multiplexer that this register selects. One stage register holds
+the beat offered in the previous cycle and the other the beat after it. The
+second goes out when ``pw_ready`` was high at the last edge, and the first is
+offered again when it was low. The former thus learns a cycle late whether a
+beat was accepted, and still offers one beat in every cycle while ``pw_ready``
+stays high.
 
 Ingress
 -------
@@ -601,11 +611,12 @@ MBIST
 A rising ``mbist_start`` starts a March C- test with solid backgrounds of all
 fourteen macros through their BIST ports. First the functional ports are
 refused: ``ing_tready`` and ``cr_ready`` go low, and the TLP former finishes
-the TLP it is sending and then holds ``pw_valid`` low. Functional macro enables
-are low for at least one cycle before and after the BIST enables change. The
-core controller tests four groups in turn (banks 0 to 3, banks 4 to 7, the link,
-configuration, state and ring SRAMs, and port A of both crossing SRAMs), then
-the pcie controller tests port B of both crossing SRAMs.
+the TLP whose first beat it has already offered and then holds ``pw_valid``
+low. Functional macro enables are low for at least one cycle before and after
+the BIST enables change. The core controller tests four groups in turn (banks 0
+to 3, banks 4 to 7, the link, configuration, state and ring SRAMs, and port A
+of both crossing SRAMs), then the pcie controller tests port B of both crossing
+SRAMs.
 
 .. list-table:: ``mbist_fail`` bits
    :header-rows: 1

@@ -6,7 +6,8 @@ of the link, configuration, state, ring and crossing memories, the second
 ``crc32p4`` (the recheck) and the MBIST wiring. The eight bank wrappers sit
 inside ``packet_buffer``. Every signal that leaves a unit is driven by a
 register, except the ready signals of the handshakes named below, which may
-come from a register and a single gate.
+come from a register and a single gate, and ``pw_``, which comes from the
+former's output stage through a 2:1 multiplexer.
 
 Conventions
 -----------
@@ -151,6 +152,34 @@ to the builder for the slot header's recheck bit. ``tlp_former`` (pcie) reads
 the FIFO and drives ``pw_``. ``credit_crossing`` registers ``cr_`` and moves
 credits into the core domain through an eight-entry flop FIFO with Gray
 pointers.
+
+The former registers ``pw_ready`` and drives ``pw_`` from a two-entry output
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds
+   * - ``pw_ready_q``
+     - ``pw_ready`` of the previous cycle. It selects the entry on ``pw_``.
+   * - ``offered``
+     - ``pw_valid`` of the previous cycle
+   * - ``current_*``
+     - The beat offered in the previous cycle. When nothing was offered, the
+       next beat, which ``upcoming_*`` then holds as well.
+   * - ``upcoming_*``
+     - The beat after the one offered in the previous cycle
+
+A beat was accepted when ``pw_ready_q`` and ``offered`` are both high. The
+stage takes a new beat from the former unless it is full, which is the case
+when a beat was offered, not accepted and ``upcoming_*`` is valid. A frame is
+counted as sent (``sent_count``) in the cycle after its last beat was accepted.
+The former moves its frame state (``out_active``, ``out_piece``, ``out_words``,
+the next TLP offset and the descriptor) on when it takes beat 1 of a TLP rather
+than the header. A header that waits in ``upcoming_*`` without having been
+offered can then be dropped when ``refuse_pcie`` rises, and the former goes
+back to the start of that TLP.
 
 Crossing FIFO words, in order for one frame: a control word, the W payload
 words, then the slot header. The control word holds the slot address bits 63:11

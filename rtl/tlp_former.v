@@ -1,9 +1,11 @@
 // TLP former. We read the crossing FIFO through port B ahead of the output, take
 // the slot address and payload size of each frame from its control word, and send
 // every committed piece as one Memory Write TLP on pw_. A TLP starts only when its
-// piece is committed, so it never waits on the core side once started. The frame
-// start pointer, its piece count and the sent count survive a lone pcie reset, after
-// which the current frame is sent again from its first TLP.
+// piece is committed, so it never waits on the core side once started. pw_ready only
+// feeds its own register, and pw_ comes from a two-entry output stage that holds the
+// offered beat and the one after it. The frame start pointer, its piece count and the
+// sent count survive a lone pcie reset, after which the current frame is sent again
+// from its first TLP.
 module tlp_former (
   input  wire        clk,
   input  wire        rst_n,
@@ -88,13 +90,24 @@ module tlp_former (
   reg  [31:0] tlp_high;
   reg  [5:0]  words_left;
   reg  [31:0] carry;
-  reg  [63:0] pw_data_q;
-  reg         pw_sop_q;
-  reg         pw_eop_q;
-  reg         pw_empty_q;
-  reg         pw_valid_q;
-  reg         pw_frame_end_q;
+  reg  [63:0] beat_data;
   reg         former_idle_q;
+
+  // output stage
+  reg         pw_ready_q;
+  reg         offered;
+  reg  [63:0] current_data;
+  reg         current_sop;
+  reg         current_eop;
+  reg         current_empty;
+  reg         current_valid;
+  reg         current_frame_end;
+  reg  [63:0] upcoming_data;
+  reg         upcoming_sop;
+  reg         upcoming_eop;
+  reg         upcoming_empty;
+  reg         upcoming_valid;
+  reg         upcoming_frame_end;
 
   function [8:0] from_gray9;
     input [8:0] value;
@@ -174,16 +187,41 @@ module tlp_former (
   wire [31:0] start_dw0 = {2'b01, start_4dw, 5'd0, 14'd0, 3'd0, start_count, 1'b0};
   wire [31:0] start_low = {start_slot[20:0], start_offset, 3'd0};
 
-  wire        advance = ~pw_valid_q | pw_ready;
+  // next beat, taken unless the output stage is full
+  wire        take = pw_ready_q | ~offered | ~upcoming_valid;
   wire        buffer_any = (buffer_count != 3'd0);
   wire [63:0] buffer_head = buffer_data[buffer_read];
-  wire        load_start = advance & (phase == PHASE_START) & can_start;
-  wire        load_beat1 = advance & (phase == PHASE_BEAT1) & (tlp_4dw | buffer_any);
-  wire        load_data = advance & (phase == PHASE_DATA) & buffer_any;
-  wire        load_tail = advance & (phase == PHASE_TAIL);
+  wire        load_start = take & (phase == PHASE_START) & can_start;
+  wire        load_beat1 = take & (phase == PHASE_BEAT1) & (tlp_4dw | buffer_any);
+  wire        load_data = take & (phase == PHASE_DATA) & buffer_any;
+  wire        load_tail = take & (phase == PHASE_TAIL);
+  wire        load_end = load_tail | (load_data & tlp_4dw & (words_left == 6'd1));
+  wire        descriptor_pop = load_beat1 & new_frame;
   wire        pop = (load_beat1 & ~tlp_4dw) | load_data;
   wire        push = issue3 & ~issue_ctrl3;
-  wire        frame_sent = pw_valid_q & pw_ready & pw_eop_q & pw_frame_end_q & warn_n;
+
+  wire        beat_valid = load_start | load_beat1 | load_data | load_tail;
+  wire        beat_sop = load_start;
+  wire        beat_eop = load_end;
+  wire        beat_empty = load_tail;
+  wire        beat_frame_end = load_end & tlp_last;
+
+  always @(*) begin
+    case (phase)
+      PHASE_START: beat_data = {32'h0000_00FF, start_dw0};
+      PHASE_BEAT1: beat_data = tlp_4dw ? {tlp_low, tlp_high} : {buffer_head[31:0], tlp_low};
+      PHASE_DATA: beat_data = tlp_4dw ? buffer_head : {buffer_head[31:0], carry};
+      default: beat_data = {32'd0, carry};
+    endcase
+  end
+
+  // A header that was taken but not yet offered is withdrawn when the refusal
+  // arrives, so no TLP starts on pw_ after it. The stage is full then, so the former
+  // still waits for beat 1 of that TLP and only has to go back to PHASE_START.
+  wire        withdraw = refuse_pcie & ~pw_ready_q & offered & upcoming_sop;
+
+  // pw_ready_q tells a cycle late whether the beat offered before was accepted
+  wire        frame_sent = pw_ready_q & offered & current_frame_end & warn_n;
 
   // crossing state
   always @(posedge clk) begin
@@ -284,12 +322,12 @@ module tlp_former (
       buffer_read <= 3'd0;
       buffer_write <= 3'd0;
     end else begin
-      if (load_start && new_frame) begin
+      if (descriptor_pop) begin
         descriptor_slot0 <= descriptor_slot1;
         descriptor_words0 <= descriptor_words1;
       end
       if (ctrl_arrival) begin
-        if ((descriptor_count == 2'd0) || ((descriptor_count == 2'd1) && load_start && new_frame)) begin
+        if ((descriptor_count == 2'd0) || ((descriptor_count == 2'd1) && descriptor_pop)) begin
           descriptor_slot0 <= xb_dout[63:11];
           descriptor_words0 <= arrival_words;
         end else begin
@@ -297,7 +335,7 @@ module tlp_former (
           descriptor_words1 <= arrival_words;
         end
       end
-      descriptor_count <= descriptor_count + {1'b0, ctrl_arrival} - {1'b0, load_start & new_frame};
+      descriptor_count <= descriptor_count + {1'b0, ctrl_arrival} - {1'b0, descriptor_pop};
 
       if (pop) begin
         buffer_read <= buffer_step(buffer_read);
@@ -330,47 +368,34 @@ module tlp_former (
       tlp_high <= 32'd0;
       words_left <= 6'd0;
       carry <= 32'd0;
-      pw_data_q <= 64'd0;
-      pw_sop_q <= 1'b0;
-      pw_eop_q <= 1'b0;
-      pw_empty_q <= 1'b0;
-      pw_valid_q <= 1'b0;
-      pw_frame_end_q <= 1'b0;
       former_idle_q <= 1'b0;
     end else if (!run) begin
       out_piece <= frame_piece;
     end else begin
-      if (advance) begin
-        pw_valid_q <= load_start | load_beat1 | load_data | load_tail;
-        pw_sop_q <= load_start;
-        pw_eop_q <= 1'b0;
-        pw_empty_q <= 1'b0;
-        pw_frame_end_q <= 1'b0;
-      end
-
       if (load_start) begin
-        pw_data_q <= {32'h0000_00FF, start_dw0};
         phase <= PHASE_BEAT1;
-        out_active <= ~start_last;
         out_slot <= start_slot;
-        next_offset <= start_offset + {2'd0, start_count};
-        out_piece <= out_piece + 9'd1;
         tlp_4dw <= start_4dw;
         tlp_last <= start_last;
         tlp_low <= start_low;
         tlp_high <= start_slot[52:21];
         words_left <= start_count;
+      end
+
+      // The frame moves on with beat 1, not with the header, so that a header still
+      // waiting in the output stage can be withdrawn. It also keeps out_words and
+      // out_piece on the previous frame until that frame's last beat is counted, which
+      // happens at the latest in the cycle that beat 1 is taken.
+      if (load_beat1) begin
+        out_active <= ~tlp_last;
+        next_offset <= start_offset + {2'd0, start_count};
+        out_piece <= out_piece + 9'd1;
         if (new_frame) begin
           out_words <= descriptor_words0;
         end
-      end
-
-      if (load_beat1) begin
         if (tlp_4dw) begin
-          pw_data_q <= {tlp_low, tlp_high};
           phase <= PHASE_DATA;
         end else begin
-          pw_data_q <= {buffer_head[31:0], tlp_low};
           carry <= buffer_head[63:32];
           words_left <= words_left - 6'd1;
           phase <= (words_left == 6'd1) ? PHASE_TAIL : PHASE_DATA;
@@ -380,14 +405,10 @@ module tlp_former (
       if (load_data) begin
         words_left <= words_left - 6'd1;
         if (tlp_4dw) begin
-          pw_data_q <= buffer_head;
           if (words_left == 6'd1) begin
-            pw_eop_q <= 1'b1;
-            pw_frame_end_q <= tlp_last;
             phase <= PHASE_START;
           end
         end else begin
-          pw_data_q <= {buffer_head[31:0], carry};
           carry <= buffer_head[63:32];
           if (words_left == 6'd1) begin
             phase <= PHASE_TAIL;
@@ -395,15 +416,63 @@ module tlp_former (
         end
       end
 
-      if (load_tail) begin
-        pw_data_q <= {32'd0, carry};
-        pw_eop_q <= 1'b1;
-        pw_empty_q <= 1'b1;
-        pw_frame_end_q <= tlp_last;
+      if (load_tail || withdraw) begin
         phase <= PHASE_START;
       end
 
-      former_idle_q <= refuse_pcie & ~tlp_busy & ~pw_valid_q & ~issue1 & ~issue2 & ~issue3;
+      former_idle_q <= refuse_pcie & ~tlp_busy & ~current_valid & ~issue1 & ~issue2 & ~issue3;
+    end
+  end
+
+  // output stage
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pw_ready_q <= 1'b0;
+      offered <= 1'b0;
+      current_data <= 64'd0;
+      current_sop <= 1'b0;
+      current_eop <= 1'b0;
+      current_empty <= 1'b0;
+      current_valid <= 1'b0;
+      current_frame_end <= 1'b0;
+      upcoming_data <= 64'd0;
+      upcoming_sop <= 1'b0;
+      upcoming_eop <= 1'b0;
+      upcoming_empty <= 1'b0;
+      upcoming_valid <= 1'b0;
+      upcoming_frame_end <= 1'b0;
+    end else begin
+      pw_ready_q <= pw_ready;
+      offered <= pw_valid;
+
+      // keep the offered beat, or fill both entries when nothing was offered
+      if (!pw_valid) begin
+        current_data <= beat_data;
+        current_sop <= beat_sop;
+        current_eop <= beat_eop;
+        current_empty <= beat_empty;
+        current_valid <= beat_valid;
+        current_frame_end <= beat_frame_end;
+      end else if (pw_ready_q) begin
+        current_data <= upcoming_data;
+        current_sop <= upcoming_sop;
+        current_eop <= upcoming_eop;
+        current_empty <= upcoming_empty;
+        current_valid <= upcoming_valid;
+        current_frame_end <= upcoming_frame_end;
+      end
+
+      if (take) begin
+        upcoming_data <= beat_data;
+        upcoming_sop <= beat_sop;
+        upcoming_eop <= beat_eop;
+        upcoming_empty <= beat_empty;
+        upcoming_valid <= beat_valid;
+        upcoming_frame_end <= beat_frame_end;
+      end else if (withdraw) begin
+        upcoming_sop <= 1'b0;
+        upcoming_valid <= 1'b0;
+      end
     end
   end
 
@@ -411,11 +480,13 @@ module tlp_former (
   assign xb_men = xb_men_q;
   assign xb_ren = xb_men_q;
   assign xb_addr = xb_addr_q;
-  assign pw_data = pw_data_q;
-  assign pw_sop = pw_sop_q;
-  assign pw_eop = pw_eop_q;
-  assign pw_empty = pw_empty_q;
-  assign pw_valid = pw_valid_q;
+
+  // outputs straight from the stage, selected by the registered ready
+  assign pw_data = pw_ready_q ? upcoming_data : current_data;
+  assign pw_sop = pw_ready_q ? upcoming_sop : current_sop;
+  assign pw_eop = pw_ready_q ? upcoming_eop : current_eop;
+  assign pw_empty = pw_ready_q ? upcoming_empty : current_empty;
+  assign pw_valid = pw_ready_q ? upcoming_valid : current_valid;
   assign former_idle = former_idle_q;
 
 endmodule

@@ -3191,6 +3191,35 @@ module teide_sgw_tb;
     wait_stream(stream);
   endtask
 
+  // A TLP that becomes ready while the last beat of the one before waits for
+  // pw_ready must be offered in the cycle after that beat is accepted.
+  task automatic held_last_beat(int stream);
+    tb_frame f;
+    int guard;
+    wait_drain();
+    pw_mode = PW_LOW;
+    send_wait(mk(stream, 64, 0, 1));
+    guard = 0;
+    @(negedge pcie_clk);
+    while (!(pw_valid && pw_eop && !pw_ready) && guard < 2000) begin
+      pw_mode = PW_HIGH;
+      @(negedge pcie_clk);
+      pw_mode = PW_LOW;
+      repeat (3) @(negedge pcie_clk);
+      guard++;
+    end
+    if (guard == 2000) fail("no last beat waited for pw_ready");
+    f = mk(stream, 64, 0, 1);
+    send_wait(f);
+    cycles(400);
+    @(negedge pcie_clk);
+    pw_mode = PW_HIGH;
+    while (!(pw_valid && pw_ready)) @(negedge pcie_clk);
+    @(negedge pcie_clk);
+    if (!(pw_valid && pw_sop)) fail("idle beat before a ready TLP after the last beat before it waited for pw_ready");
+    wait_stream(stream);
+  endtask
+
   task automatic test_ratio();
     int streams[$] = '{5, 18, 29, 36, 47, 58};
     real periods[$];
@@ -3308,6 +3337,7 @@ module teide_sgw_tb;
       send(mk(streams[i % 5], 1522, rng.chance(50), 1));
     end
     wait_sent();
+    held_last_beat(20);
 
     // exact ring credit on a flowing stream
     credit_probe(21);

@@ -1105,6 +1105,42 @@ module tb_egress;
         refuse_watch = 1'b0;
         $display("refused after TLP %0d, idle after %0d cycles", refused_at_tlp, cut_beat);
       end
+
+      // refusal while a last beat waits for pw_ready and the next header is taken
+      // but not yet offered: that header must never reach pw_
+      for (n = 0; n < 4; n = n + 1) begin
+        add_mixed(8);
+        @(negedge pcie_clk);
+        ready_hold = 1'b1;
+        cut_beat = 0;
+        while (!(pw_valid && pw_eop && !pw_ready && u_former.upcoming_valid && u_former.upcoming_sop) &&
+               cut_beat < 20000) begin
+          ready_hold = 1'b0;
+          @(negedge pcie_clk);
+          ready_hold = 1'b1;
+          repeat (3) @(negedge pcie_clk);
+          cut_beat = cut_beat + 1;
+        end
+        if (cut_beat == 20000) fail("no header waited behind a last beat");
+        refuse_pcie = 1'b1;
+        refused_at_tlp = in_tlp_count;
+        sops_allowed = 0;
+        sops_after = 0;
+        refuse_watch = 1'b1;
+        repeat (4) @(negedge pcie_clk);
+        ready_hold = 1'b0;
+        cut_beat = 0;
+        while (!former_idle && cut_beat < 400) begin
+          @(posedge pcie_clk);
+          cut_beat = cut_beat + 1;
+        end
+        if (!former_idle) fail("former_idle did not rise");
+        repeat (300) @(posedge pcie_clk);
+        @(negedge pcie_clk);
+        refuse_pcie = 1'b0;
+        refuse_watch = 1'b0;
+        $display("refused with a header waiting after TLP %0d, idle after %0d cycles", refused_at_tlp, cut_beat);
+      end
       wait_drained(400000);
     end
 

@@ -24,7 +24,7 @@ figures that scenario measured, and keeps each log beside the binaries.
 | | `core_reset` | Lone core resets that cut a 1,496-byte payload after three pieces, before piece 0, before the ring update and in the cycle of the ring write-back. The slot must be finished with zeros and an ABORTED header, or as an empty ABORTED slot, or be dropped without advancing the ring count. |
 | | `pcie_reset` | Lone pcie resets inside a TLP. A frame that was cut must be sent again from its first TLP. |
 | | `joint_reset` | Pins overlapping by a few cycles, with traffic and with an idle FIFO. After a joint reset every crossing pointer must be zero on both sides. |
-| | `refuse` | `refuse_pcie` in the middle of a TLP. That TLP ends, no TLP starts, and `former_idle` never rises while a TLP or a port B read is in progress. |
+| | `refuse` | `refuse_pcie` in the middle of a TLP, and while a last beat waits for `pw_ready` with the next header taken into the former's output stage but not offered. The TLP in progress ends, no TLP starts (the waiting header never appears), `former_idle` never rises while a TLP or a port B read is in progress, and traffic goes on in order after the refusal is lifted. |
 | | `stall` | `pw_ready` held low with more frames than the FIFO and the frame table hold. |
 | | `throughput` | Builder cycles per frame against W + 3, host frame rate against nine cycles (64-byte frames) and 192 cycles (1,522-byte frames), and no idle beat while committed TLPs are waiting. |
 | `tb_credit` | | Credits arrive in the core domain in order and with their counts. A credit taken before a core reset must never arrive afterwards. Nothing else may be lost except a credit taken just before a pcie reset. `cr_ready` stays low in reset and while refused, and the FIFO never overfills. |
