@@ -78,7 +78,12 @@ export POST_RESIZE_TCL = $(TEIDE_FLOW)/place_repair.tcl
 # Capture flops that legalization moved away from their pins go back
 export POST_DETAIL_PLACE_TCL = $(TEIDE_FLOW)/capture_keep.tcl
 export TEIDE_CAPTURE_KEEP = 30
-export SETUP_SLACK_MARGIN = 0.0
+# Setup is repaired to 0.2 ns at every step. On r22 the global route's
+# estimates read the endpoints that sign-off finds within 0.2 ns of failing
+# up to 0.19 ns better in nine cases of ten, and the ECO's sizing lost
+# 0.17 ns on its worst path between its estimates for the nets it changed
+# and the extraction after its route (runs/r22-correlation.rst).
+export SETUP_SLACK_MARGIN = 0.2
 # Hold is repaired at both corners with some margin, since the extracted
 # parasitics at sign-off read a little worse than the flow's estimates.
 export HOLD_SLACK_MARGIN = 0.08
@@ -145,6 +150,11 @@ export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
 # The ECO takes decap out within this many um of each cell it adds or resizes
 export TEIDE_ECO_DECAP_CLEAR = 10
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# Extraction
+# OpenRCX rules of the kit, the file that sign-off extracts with. The
+# platform sets RCX_RULES after this file is read, hence the override.
+override export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Finishing
 # Metal fill of Metal1, Metal4, Metal5 and TopMetal1, written into the database

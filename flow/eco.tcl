@@ -32,25 +32,34 @@ proc eco_summary {tag} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Constraints after the tree
-set ::clock_tree_built 1
-read_sdc $::env(TEIDE_SDC)
-set_propagated_clock [all_clocks]
-
 # Parasitics of the routed wires
 # extract_parasitics re-encodes the wires that it reads: on 5_3_fillcell.odb
 # of r10 it cut their entries from 7.7 to 3.5 million. The router takes these
 # wires up again, so each extraction runs in an openroad session of its own
-# on the written database, and this session only reads the SPEF.
-proc extract_spef {odb spef} {
+# on the written database, and this session only reads the SPEFs. Each corner
+# reads its own, since the slow corner's capacitance is 12% over the
+# nominal extraction and the fast corner's 12% under it.
+proc extract_spef {odb stem} {
   set ::env(EXTRACT_ODB) $odb
-  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_SPEF_STEM) $stem
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
     [file join $::env(TEIDE_ROOT) flow extract_spef.tcl] >@ stdout 2>@ stderr
-  read_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $stem.$corner.spef
+  }
 }
 
-extract_spef 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
+extract_spef 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before
+
+# Constraints after the tree
+# The SDC is read after the SPEFs, since its port budgets count from the
+# clock arrivals on the extracted wires. Read before them, the fast corner's
+# worst setup (a port path) on r22's 5_3_fillcell.odb came out 26 ps over
+# make timing-report's figure, and 8 ps over when read after.
+set ::clock_tree_built 1
+read_sdc $::env(TEIDE_SDC)
+set_propagated_clock [all_clocks]
+
 eco_summary "before the ECO"
 
 # Repair
@@ -207,5 +216,5 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-extract_spef 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_spef 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after
 eco_summary "after the ECO"

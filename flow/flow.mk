@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan floorplan-size place place-checks place-checks-bad detail-place place-congestion flow-all \
 	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco finish gds layout \
-	views check-views check-views-bad
+	views check-views check-views-bad timing-report
 
 # Synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/config.mk constraints/func.sdc
@@ -92,6 +92,30 @@ route:
 # left (r21: 194 after nine). It runs on the router's thread count.
 eco:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Worst setup and hold of every mode at every corner, each in an openroad
+# session of its own on the extracted parasitics of TIMING_ODB, as sign-off
+# times them. TIMING_SPEF_STEM names an existing extraction (STEM.slow.spef,
+# STEM.typ.spef, STEM.fast.spef) in place of a fresh one.
+TIMING_ODB ?= 6_final.odb
+TIMING_DIR = $(FLOW_WORK)/timing
+TIMING_CORNERS = slow typ fast
+TIMING_STEM = $(or $(TIMING_SPEF_STEM),$(TIMING_DIR)/$(basename $(notdir $(TIMING_ODB))))
+
+timing-report:
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(foreach mode,$(FLOW_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode).$(corner).*))
+	$(if $(TIMING_SPEF_STEM),,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=timing_extract \
+	  EXTRACT_ODB=$(TIMING_ODB) EXTRACT_SPEF_STEM=$(TIMING_STEM))
+	@for mode in $(FLOW_MODES); do for corner in $(TIMING_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	    TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_ODB=$(TIMING_ODB) \
+	    TIMING_SPEF=$(TIMING_STEM).$$corner.spef TIMING_OUT=$(TIMING_DIR)/$$mode.$$corner.tsv || exit 1; \
+	done; done
+	@printf 'mode\tcorner\tcheck\tslack_ns\tstartpoint\tendpoint\n' > $(TIMING_DIR)/timing.tsv
+	@cat $(foreach mode,$(FLOW_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode).$(corner).tsv)) \
+	  >> $(TIMING_DIR)/timing.tsv
+	@cat $(TIMING_DIR)/timing.tsv
 
 # Metal fill of Metal1, Metal4, Metal5 and TopMetal1 by the platform's rules
 # (scripts/fill.mk). The platform sets FILL_CONFIG over the design's, so it
