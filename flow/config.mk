@@ -111,15 +111,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # A trial's global routing goes on with overflow left, so that it always
 # reaches the end; its congestion report is read before its results are used.
-# A sign-off build (make signoff sets TEIDE_SIGNOFF_BUILD=1) routes without
-# -allow_congestion, so that overflow left after the congestion iterations,
-# or after an incremental route of the repair, stops the build.
+# In a sign-off build (make signoff sets TEIDE_SIGNOFF_BUILD=1) the last
+# incremental route of flow/global_route.tcl goes without -allow_congestion,
+# so that overflow left at the end of the step stops the build.
 export TEIDE_SIGNOFF_BUILD ?= 0
-ifeq ($(TEIDE_SIGNOFF_BUILD),1)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-else
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-endif
+# Antenna diodes at global route (flow/antenna_grt.tcl). A gate whose
+# cumulative ratio on the global route reaches this with no diffusion counted
+# gets a diode beside it. The limit is 20% under the rule's 200, and on r22's
+# global route it takes 36 of the 44 gates that broke the rule after routing
+# (runs/r28-antenna-grt.rst).
+export TEIDE_ANTENNA_GRT_RATIO = 160
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Global routing is the project's own step (flow/global_route.tcl, make grt),
 # without the flow's incremental routes, which stop on the overflow left.

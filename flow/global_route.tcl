@@ -3,8 +3,9 @@
 # after power recovery) that are not given -allow_congestion: with overflow
 # left they stop the run (GRT-0116, r10) or did not end in 70 minutes (r9).
 # This step keeps only what the block needs: pin access, the global route with
-# GLOBAL_ROUTE_ARGS, a repair at global-route parasitics with one incremental
-# route, and the guides. Detailed routing repairs antennas.
+# GLOBAL_ROUTE_ARGS, a repair at global-route parasitics, antenna diodes
+# (flow/antenna_grt.tcl) and a second repair, each with one incremental route,
+# and the guides.
 # Run with: make grt
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -42,21 +43,49 @@ log_cmd global_route -end_incremental \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 log_cmd estimate_parasitics -global_routing
 timing_summary "after design repair at global route"
-repair_timing_helper -setup
-repair_timing_helper -hold
-log_cmd global_route -start_incremental
-log_cmd detailed_placement
-log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+proc repair_timing_and_route {congestion_report {route_args {}}} {
+  if {$route_args eq ""} {
+    set route_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -congestion_report_file $congestion_report \
+    {*}$route_args
+}
+
+repair_timing_and_route $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Antenna diodes
+# In r10 the repair put in 279 diodes and its reroute of 1,046 nets, over
+# 1,579 overflow, had not ended after 15 minutes. Over r22's overflow of 30
+# the reroute of 2,356 nets took two minutes (r28), so the diodes go in here,
+# where the detailed router finds them in place and its own antenna round is
+# left with little to do. They must go in before parasitics are estimated
+# again. From estimate_parasitics on, the estimator follows database edits
+# until the next repair, and edits made there stopped the repair below with
+# EST-0104 (inconsistent parasitics state).
+source [file join $::env(TEIDE_ROOT) flow antenna_grt.tcl]
+global_connect
+log_cmd estimate_parasitics -global_routing
+timing_summary "after repair and antenna diodes at global route"
+
+# Every net with a new diode is routed again, which on r22's tree database
+# took hold from -0.003 to -0.131 ns (6 endpoints) and core_clk setup from
+# -0.138 to -0.285 ns. Setup and hold are therefore repaired once more.
+# A sign-off build's last incremental route goes without -allow_congestion,
+# so that overflow left at the end of the step stops the build (GRT-0116)
+set final_args $::env(GLOBAL_ROUTE_ARGS)
+if {[info exists ::env(TEIDE_SIGNOFF_BUILD)] && $::env(TEIDE_SIGNOFF_BUILD) eq "1"} {
+  set final_args [lsearch -all -inline -not -exact $final_args -allow_congestion]
+}
+repair_timing_and_route $::env(REPORTS_DIR)/congestion_post_antenna_repair.rpt $final_args
 global_connect
 log_cmd estimate_parasitics -global_routing
 timing_summary "after repair at global route"
 
-# Antennas are left to detailed routing, which repairs them on its own
-# wires. Here the repair put in 279 diodes and its reroute of 1,046 nets, an
-# incremental route over the overflow left, had not ended after 15 minutes
-# (r10). check_antennas still reports what the global route would break.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
