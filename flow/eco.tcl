@@ -60,6 +60,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TEIDE_SDC)
 set_propagated_clock [all_clocks]
 
+# Timing runs on one thread, the router on NUM_CORES. On r25's routed
+# database the first timing update crashed twice on ten threads (signal 11 in
+# ArrivalVisitor::enqueueRefPinInputDelays, the port delays that count from a
+# reference pin) and passed on four.
+set_thread_count 1
 eco_summary "before the ECO"
 
 # Repair
@@ -182,6 +187,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) \
   -drc_report_iter_step 5 -verbose 1]
 
+set_thread_count $::env(NUM_CORES)
+
 # An ECO route can stop at pin access with DRT-1231 on a net that the ECO did
 # not touch. The wires of that net are taken up too and the route runs again,
 # up to three times.
@@ -217,4 +224,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 extract_spef 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after
+set_thread_count 1
 eco_summary "after the ECO"

@@ -1,0 +1,77 @@
+r25: make signoff of 1750970, the baseline of the closure
+========================================================
+
+r25 is ``make signoff`` from a clean clone of 1750970, the first full run
+with the changes since r22: MBIST fail flops beside their compares and
+channel buffers beside their pins (1d43130), the ECO's design repair
+(3a30eb1), clock buffers no longer held by the tree's dummy loads
+(337f1ff) and the Metal2 and Metal3 fill in the GDS (ab1b9f7). It ran on ten
+router threads and eight for the other stages, beside trials at low priority
+on the same machine.
+
+The run stopped in the ECO. Its first openroad session crashed with signal 11
+right after the extraction of 5_3_fillcell.odb, while it propagated arrivals
+for the first timing summary::
+
+   2# sta::dbNetwork::vertexId(sta::Pin const*) const
+   4# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+   8# sta::DispatchQueue::dispatch_thread_handler(unsigned long)
+   make[2]: *** [flow/flow.mk:94: eco] Error 2
+
+The crash sits in the seeding of the port delays that count from a
+reference pin (the SDC's at_mean_arrival), on ten threads, with the SDC read
+before the SPEF. r22 ran the same script to its end. Since 21a6f18 the ECO
+reads the SDC after the SPEFs, for the correlation of runs/r22-correlation.rst.
+Whether that also avoids the crash is not known: the crash was seen once and
+not reproduced.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r25
+     - r22
+   * - placement repair, core / pcie (ns)
+     - +0.155 / +0.419
+     - not in the record
+   * - detailed placement
+     - -0.013 / +0.346
+     - -0.047 / +0.025
+   * - after the tree and repair
+     - -0.025 / +0.175, 1,090 hold buffers
+     - not in the record
+   * - global route overflow: first route, after design repair, after repair
+     - 0, 1, 1
+     - 29, 30, 30
+   * - setup at global route, before and after repair (ns)
+     - -0.858 / -1.105, then -0.348 / +0.082
+     - not in the record
+   * - router violations after iterations 0 to 10
+     - 50,636, 24,282, 22,015, 1,177, 439, 151, 96, 14, 2, 2, 2
+     - 29 after iteration 10
+   * - antenna round
+     - 341 antenna violations, 719 diodes, then 15,935 down to 5
+     - 755 diodes, 73 violations left
+   * - antenna nets after routing (check_antennas)
+     - 27
+     - 34
+   * - detailed routing time
+     - 3 h 01 min on ten threads (loaded machine)
+     - 2 h 20 min
+
+After its antenna round the router was left with 5 violations instead of
+r22's 73. The antenna nets fell from 34 to 27. At global route the worst
+setup paths were the reset handshake's request (u_reset_control.request,
+whose hold fans out to every unit) into u_tlp_builder.xa_din_q and the
+pw_ready port into the tlp former's output register. 0c8954a moves the
+latter's cause into a register.
+
+Not run
+-------
+
+The ECO, the finish, the GDS and sign-off of this run did not run, so r25
+gives no sign-off figure. What was taken from its databases is in
+runs/r25-eco.rst.
