@@ -286,6 +286,16 @@ is not measured before detailed routing.
      - kit density deck: every Metal1 to Metal5 and TopMetal1 item passes (Metal2 36.81%, Metal3 38.57%; 25.68% and 30.35% in r22's own GDS), TM2.c open; metal filler table clean
      - 55,761
      - 4,770,130
+   * - `r25-baseline <r25-baseline.rst>`_
+     - 1750970, make signoff from a clean clone
+     - detailed routing; the ECO crashed (signal 11 on ten threads)
+     - -0.348 / +0.082 after repair at global route; -2.217 at slow with sign-off's parasitic corners before the ECO
+     - -52.854 (slow, before the ECO)
+     - +0.027 at fast before the ECO
+     - 0 at the first global route, 1 after repair
+     - router 2 after eleven iterations, 5 after the antenna round; 27 antenna nets
+     - 55,713
+     - 4,770,130
    * - `r26-clock-slew <r26-clock-slew.rst>`_
      - this record's commit, on r25's placement (4 threads)
      - clock tree, then a first global route without repair for measurement
@@ -295,6 +305,26 @@ is not measured before detailed routing.
      - not read
      - register clock slew at typ at the first global route 130.0 ps, none over 150 (r25: 628.0 ps, 42 pins); BIST inputs over the typ limit 0 (r25: 108)
      - 55,713
+     - 4,770,130
+   * - `r27-grt <r27-grt.rst>`_
+     - 21a6f18 to the tree, f602432 for global route, sign-off build
+     - global route
+     - -0.134 / -0.510 after repair and antenna diodes
+     - not read
+     - not read
+     - 17 at the first route, 21 at the end, all at one channel exit
+     - 312 antenna nets before the diodes, 3,810 diodes
+     - not counted
+     - 4,770,130
+   * - `r28-antenna-grt <r28-antenna-grt.rst>`_
+     - f602432's global route step, on r22's tree database (4 threads)
+     - global route
+     - -0.006 / +0.072 (r22: -0.138 / -0.214)
+     - not read
+     - +0.080 (r22: -0.003)
+     - 31 (r22: 30)
+     - antenna nets at global route 1 (r22: 402), 4,162 diodes
+     - 55,761
      - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers

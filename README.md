@@ -24,48 +24,69 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 ## Status
 
 The design is **not signed off**. It is built at full size (every unit, all
-14 SRAM macros). Run r22 is a `make signoff` from a clean clone of 18c7c97,
-the first with the ECO after routing: synthesis to the filled GDS in 3 h
-54 min, then `signoff run` in every mode and corner and the own checks
-(runs/r22-signoff.rst, runs/signoff.csv). r21 (6d24c85) was the first such
-run. r22's verdict was SIGNOFF FAIL on a stale pending row alone (the one
-for r21's missing runs/signoff.csv, now removed), with routing, antenna,
-DRC, LVS, slack, clocks and electrical open and every other group passing.
-Every miss of the sign-off command stands in signoff/pending with its figure
-and cause.
+14 SRAM macros). The last run through sign-off is r22, a `make signoff` from a
+clean clone of 18c7c97 (runs/r22-signoff.rst, runs/signoff.csv); its verdict
+was SIGNOFF FAIL on a stale pending row alone, with routing, antenna, DRC,
+LVS, slack, clocks and electrical open. Every miss of the sign-off command
+stands in signoff/pending with r22's figure and cause.
 
-In r22 the router came to 29 violations after its eleven iterations (r21:
-161) and 73 after its antenna round (r21: 579), and the ECO's route took
-them to 2, one Metal4 short between a hold buffer's output and a VSS strap,
-which is the one routing and LVS miss left. Hold passes everywhere. Setup
-misses by 1.29 ns at the MBIST compare of the high crossing SRAM, whose fail
-flop the placer had put 1.55 mm from its macro, beside the MBIST controller.
+r25, `make signoff` of 1750970 from a clean clone, took the changes since r22
+through detailed routing and stopped in the ECO, which crashed in its first
+timing update on ten threads (runs/r25-baseline.rst). Its global route had
+no overflow (r22: 29) and its router came to 2 violations after eleven
+iterations and 5 after the antenna round (r22: 29 and 73), with 27 antenna
+nets (r22: 34). Timed with sign-off's parasitic corners before the ECO, its
+routed database read -2.217 ns of setup at slow on 284 endpoints (the MBIST
+controller's functional block into every packet bank's enable), +0.027 ns of
+hold at fast, and 135 slew and 49 capacitance misses. The ECO now times on
+one thread (4125e1d) and was rerun on r25's database on four threads
+(runs/r25-baseline.rst).
 
-Since r22, on r22's databases and not yet through a full run: each SRAM's
-MBIST fail flop is placed beside its compare logic and the channel buffers
-beside the pins they drive (1d43130; the first global route fell from 29 to 1
-overflow, and detailed routing of that trial came to 5 violations after
-eleven iterations and 7 after its antenna round, runs/r23-mouth-compare.rst); the ECO repairs slew and
-capacitance (runs/r24-eco-design.rst); the clock tree's dummy loads no longer
-hold a clock buffer away from its registers (337f1ff); Metal2 and Metal3 are
-filled in the GDS to the kit's density limits (runs/r22-fill.rst).
+Since r25, not yet through a full run:
 
-**RTL freeze**: the RTL is frozen at commit 0a87121, the last commit that
-changed rtl/. From there on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+- The flow's extraction makes sign-off's parasitic corners (capacitance
+  times 1.12 at slow and 0.88 at fast). On r22's final database every mode
+  and corner of `make timing-report` equals sign-off's within 0.1 ps, where
+  the ECO had read -0.535 ns against sign-off's -1.292 (runs/r22-correlation.rst).
+  The repairs keep a setup margin of 0.2 ns.
+- pw_ready goes straight into a flop and pw_ comes from a two-entry output
+  stage (0c8954a, an RTL change after freeze for the registered-port rule).
+- The clock tree step moves clock buffers to the side of their registers
+  when an SRAM stands between them, and each SRAM's BIST inputs get buffers
+  beside the pins: register clock slew at typ at the first global route
+  628 ps -> 130 ps, BIST inputs over the macro's limit 108 -> 0
+  (runs/r26-clock-slew.rst).
+- Antenna diodes go in at global route beside every gate at a cumulative
+  ratio of 160 or more: on r22's tree database antenna nets at global route
+  402 -> 1 (runs/r28-antenna-grt.rst).
+- A sign-off build stops on global-route overflow left at the end of the
+  step and on any router violation left after the antenna round.
+- The outline is frozen in flow/config.mk.
+
+Trial r27 took these changes to global route (runs/r27-grt.rst): 17
+overflow at its first route and 21 at the end of the step, all at the one
+exit of the channel between the ring SRAM and the low crossing SRAM, where
+buffers and hold cells stand on the wrong side of a macro from their loads;
+setup -0.134 / -0.510 ns after repair, the pcie path now from the pw_ready
+register round the high crossing SRAM.
+
+**RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
+rtl/tlp_former.v after it, for the specification's rule that block ports are
+registered and for r22's slack report (pw_ready into the posted-write output
+register, -0.582 ns); the bench, mutants and coverage pass on it.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
 | Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench, 0a87121 | met on RTL |
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 0a87121 | met on RTL |
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench, runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | runs/mutants-yosys.rst | met |
-| Coverage of lines and branches at least 90% | 99.78% of lines, 99.75% of branches | CI sign-off function run, e1cdd34 | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a; runs/mutants-yosys.rst | met |
+| Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a | met |
 | Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.047 ns core_clk, +0.025 ns pcie_clk after detailed placement (r21: +0.184 / -0.006); with 1d43130 +0.155 / +0.419 after the placement repair and +0.012 / +0.167 after the tree (r23b) | r22, 18c7c97; r23b | met |
 | No overflow hotspot in the bank channels | global route after the tree: 29 overflow, all at the west end of the channel between the ring table and the low crossing SRAM, none in a bank channel (r22); with 1d43130, 1 (r23b). The router's violations after its antenna round still sat at two bank channel mouths in r22 (271 and 110 of 595 at its fifth iteration), beside the channel buffers that 1d43130 spreads | r22; r23b | met at global route |
 | Setup and hold at slow and fast, every mode, extracted | setup -1.292 ns at slow in func and mbist (the MBIST compare of the high crossing SRAM; 67 of 24,268 endpoints, 11.48 ns in all); hold met at every corner and mode; clock slew 330.81 ps at typ on 26 of 10,971 register clock pins (at most 150); 148 slew and 30 capacitance misses at slow, 22 slew at typ (SRAM BIST inputs). r21 had -2.395 ns, 101 endpoints, and hold -0.017 ns | r22 sign-off, 18c7c97 | not met (signoff/pending) |
-| Outline 1.5:1, long edge north, 54% start | 2,692.80 x 1,806.84 um die, 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area | CI placement, check_floorplan, e1cdd34 | met |
-| Planned size about 31,000 cells | 55,761 logic cells at 16 entries (the nearest in 16 to 48; 60,016 at 32) | r1, r6 | over the plan, under the 62,000 limit |
+| Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
+| Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
 | Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails (run by hand on r22's netlist after 41dd6ab, since the bad case could not break r22's netlist in the run itself) | r22 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
@@ -80,14 +101,12 @@ review or a failing test, named in its commit message.
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: the full run of the changes since r22 (compare flops, channel buffers,
-the ECO's design repair, the clock dummy loads, the Metal2 and Metal3 fill);
-the setup misses that sign-off reads 0.5 to 0.8 ns worse than the flow's own
-extraction, which takes the rules' capacitance as it is where sign-off takes
-it times 1.12 at the slow corner; the antenna round, which raised r22's
-router violations from 29 to 73 and left 36 antenna nets; the Metal4 short
-that the ECO's route kept; slew at the SRAM BIST inputs; the clock slew at
-typ after routing; the strict antenna check's 91 nets.
+Open: a full `make signoff` with the changes above; the overflow at the
+channel exit beside the low crossing SRAM and the cells on the wrong side of
+a macro from their loads (runs/r27-grt.rst); setup at slow after the ECO with
+sign-off's parasitic corners; the antenna round's violations; the Metal4
+short that r22's ECO route kept (placement of the ECO's cells); every figure
+of r22's pending rows through a new sign-off run.
 
 ## Own checks
 
@@ -139,6 +158,8 @@ SDC of the project limits slew on clock paths.
 | `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route); part of `make layout` between route and finish since 4785a11 (first run in full by r22) |
 | `make views` | the hand-off views from the final database into build/flow/views/: filled GDS, LEF abstract with antenna figures, Liberty at slow, typ and fast (one corner a session), netlists with and without supply pins, SPEF at each corner from sign-off's extraction, and the SDC of each mode with the port delays as numbers |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
+| `make timing-report` | worst setup and hold of every mode at every corner on a database, each in a session of its own, with sign-off's parasitic corners (flow/timing_report.tcl) |
+| `make release` | `signoff run --release` on the build of `make signoff`, in build/signoff-release |
 
 ## Tools
 
