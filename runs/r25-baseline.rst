@@ -69,9 +69,33 @@ whose hold fans out to every unit) into u_tlp_builder.xa_din_q and the
 pw_ready port into the tlp former's output register. 0c8954a moves the
 latter's cause into a register.
 
+Fill of the routed database before the ECO
+-------------------------------------------
+
+With the ECO crashed, ``make finish gds`` ran on r25's routed database as it
+left the router (5 violations), to measure the fill and to give sign-off a
+layout. The fill step's own measurement passed every density target
+(``PASS  Activ, GatPoly and metal density targets met``, 15 min 28 s)::
+
+   AFil.g        >= 35%    35.97%    35.97%  global Activ
+   AFil.g2       >= 25%    32.00%    32.00%  lowest 800 um window
+   GFil.g        >= 15%    21.92%    21.92%  global GatPoly
+   M2.j          >= 35%    19.54%    36.85%  global Metal2
+   M2Fil.h       >= 25%     8.43%    26.38%  lowest 800 um window of Metal2
+   M3.j          >= 35%    24.78%    38.59%  global Metal3
+   M3Fil.h       >= 25%    12.88%    30.72%  lowest 800 um window of Metal3
+   M4.j          >= 35%    37.81%    37.81%  global Metal4
+   M5.j          >= 35%    38.29%    38.29%  global Metal5
+   TM1.c         >= 25%    40.45%    40.45%  global TopMetal1
+
+The margins are small: global Activ 0.97 points and the lowest Metal2 window
+1.38 points over their limits.
+
 Not run
 -------
 
-The ECO, the finish, the GDS and sign-off of this run did not run, so r25
-gives no sign-off figure. What was taken from its databases is in
-runs/r25-eco.rst.
+The ECO of the run did not run, and ``make signoff``'s sign-off step and own
+scripts did not start. The ECO of 4125e1d's flow was started again on a copy
+of r25's routed database on four threads, and sign-off's routing, lvs,
+antenna, slack, clocks and electrical groups on the pre-ECO layout; what
+each gave by the end of the session is in the README.
