@@ -40,6 +40,15 @@ Figures
      - 3,810 (2,270 within 5 um of their gate)
      - none
 
+The step's last incremental route, which a sign-off build runs without
+-allow_congestion, found the overflow left and stopped the build, as it
+should, so no 5_1_grt.odb was written (2 h 16 min from synthesis)::
+
+   [INFO RSZ-0040] Inserted 31 buffers.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   make: *** [flow/flow.mk:79: grt] Error 2
+
 Cause of the overflow
 ---------------------
 
@@ -86,6 +95,6 @@ pw_valid in flow/pin_order.txt.
 Not run
 -------
 
-The analysis read the tree database and the global route's log, not the
-global route's database. Detailed routing, the ECO and sign-off were not run
+The analysis read the tree database and the global route's log; the global
+route's database was not written. Detailed routing, the ECO and sign-off were not run
 on r27.
