@@ -7,7 +7,7 @@ in the ECO after detailed routing on an OpenRCX extraction (flow/eco.tcl).
 After r22's ECO the flow read -0.535 ns of setup at the slow corner, and
 sign-off read -1.292 ns on the same path (u_xing_hi.a_cmp_bit_q to
 u_xing_hi.a_fail_q), so the ECO stopped repairing 0.76 ns too early. We timed
-r22's databases again to find where the two part.
+r22's databases again to find the difference.
 
 Cause
 -----
@@ -172,21 +172,41 @@ direction that hides misses. The typical corner was right all along.
 The ECO on r22's routed database
 --------------------------------
 
-``make eco`` on a copy of r22's 5_3_fillcell.odb (4 threads, setup margin
-0 ns, SDC still read before the SPEFs) now starts from::
+``make eco`` on a copy of r22's 5_3_fillcell.odb (4 threads, with the
+0.2 ns setup margin below, whole run in 2 h 11 min) now starts from::
 
-   [INFO FLW-0981] before the ECO: slow setup worst -2.826 ns, 75 endpoints failing, total -20.160 ns, u_xing_hi.a_cmp_bit_q$_DFF_PN0_/Q to u_xing_hi.a_fail_q$_DFFE_PN0P_/D
+   [INFO FLW-0981] before the ECO: slow setup worst -2.826 ns, 76 endpoints failing, total -20.198 ns, u_xing_hi.a_cmp_bit_q$_DFF_PN0_/Q to u_xing_hi.a_fail_q$_DFFE_PN0P_/D
+   [INFO FLW-0981] before the ECO: fast setup worst 2.815 ns, 0 endpoints failing, total 0.000 ns, pw_ready to _214871_/D
    [INFO FLW-0981] before the ECO: fast hold worst -0.024 ns, 2 endpoints failing, total -0.026 ns, u_packet_buffer.bank[3].slot0_data[0]$_DFF_PN0_/Q to u_packet_buffer.bank[3].u_bank.u_macro/A_DIN[0]
    [INFO FLW-0987] before the ECO: 144 slew and 30 capacitance violations
 
 r22's own ECO had read -1.898 ns with 9 endpoints failing. ``make
-timing-report`` on the same database and SPEFs gave -2.825 ns at slow and
--0.024 ns of hold at fast, and 2.807 ns of setup at fast against the ECO's
-2.833 ns (the SDC order above). Sizing took the slow corner to -1.099 ns
-on estimates for the nets it changed; 102 hold buffers, 55 buffers of the
-design repair and 66 resized cells gave 499 nets to route again.
+timing-report`` on the same database and SPEFs gave -2.825 ns of setup at
+slow, -0.024 ns of hold at fast and 2.807 ns of setup at fast. Sizing then
+took the slow corner to -1.099 ns on estimates for the nets it changed
+(read in a run with ``ECO_SKIP_ROUTE=1``, whose repair was the same), as it
+did with no margin, but it worked on 500 endpoints instead of 92 and
+resized 114 cells instead of 66. After the route and a fresh extraction::
 
-ECO_AFTER_PLACEHOLDER
+   [INFO FLW-0980] ECO: 144 cells added (88 sg13g2_dlygate4sd3_1, 55 sg13g2_buf_1, 1 sg13g2_buf_2), 2142 removed, 114 resized, 0 moved, 504 pins reconnected; 639 nets to route again.
+   [INFO FLW-0984] ECO route: 36 violations left.
+   [INFO FLW-0981] after the ECO: slow setup worst -1.306 ns, 189 endpoints failing, total -29.724 ns, u_xing_hi.a_cmp_bit_q$_DFF_PN0_/Q to u_xing_hi.a_fail_q$_DFFE_PN0P_/D
+   [INFO FLW-0981] after the ECO: fast hold worst 0.080 ns, 0 endpoints failing, total 0.000 ns, u_packet_buffer.bank[3].slot1_addr[8]$_DFF_PN0_/Q to u_packet_buffer.bank[3].u_bank.u_macro/A_ADDR[8]
+   [INFO FLW-0987] after the ECO: 94 slew and 23 capacitance violations
+
+A single-corner timing of the written 5_route.odb on its slow SPEF also
+read -1.306 ns. The worst path came up 1.52 ns, and lost 0.21 ns between
+the repair's estimates and the extraction. The count of failing endpoints,
+however, went from 76 to 189 (r22's sign-off: 67). 168 of them passed
+before the ECO, and all start at one of two flops: 130 at
+u_release_scoreboard.grant_stream[1] (up to 0.42 ns lost) and 38 at
+u_core_mbist.bist_bit_q, whose paths to bank 0's A_BIST_DIN lost 1.19 ns.
+On both paths the design repair's fanout buffers are sg13g2_buf_1 cells
+(fanout36756, fanout36763) that drive 192 and 137 fF after routing at
+slews of 1.2 and 0.9 ns, and the bist_bit_q path also gained two hold delay
+cells (1.41 ns at slow). The design repair was the same with no margin
+(55 buffers in both runs), so the margin did not bring these buffers in.
+The ECO's repair, not the extraction, is where to look next.
 
 Setup margin
 ------------
@@ -223,11 +243,12 @@ endpoint with sign-off's slack on 6_final.odb:
      - 1.522
 
 We set SETUP_SLACK_MARGIN to 0.2 ns. It covers nine in ten of the
-endpoints that end within 0.2 ns of failing, and the 0.17 ns that r22's ECO
-lost on its worst path between the estimates of its repair (-0.362 ns,
-runs/r24-eco-design.rst) and the extraction after its route (-0.535 ns).
-The margin applies to every repair_timing of the flow (placement, the tree,
-global route and the ECO), so these steps will take longer. The tail above
+endpoints that end within 0.2 ns of failing, and what the ECO loses on its
+worst path between the estimates of its repair and the extraction after
+its route: 0.17 ns in r22 (-0.362 to -0.535 ns on the nominal SPEF,
+runs/r24-eco-design.rst) and 0.21 ns in the run above. The margin applies
+to every repair_timing of the flow (placement, the tree, global route and
+the ECO), so these steps will take longer. The tail above
 0.2 ns is not a margin's to cover. The compare paths of both crossing SRAMs
 lead it: at global route the a221oi_1 and nand2b_1 above drove 105 and
 177 fF, after routing 185 and 271 fF at the slow corner, and the
@@ -258,11 +279,11 @@ From the project root, on copies of r22's 6_final.odb, 5_3_fillcell.odb,
    make timing-report NUM_CORES=4
    make timing-report NUM_CORES=4 TIMING_DIR=$PWD/build/flow/timing_before \
      TIMING_SPEF_STEM=$PWD/build/flow/timing_before/6_final
-   make eco ROUTE_CORES=4 NUM_CORES=4
    make timing-report NUM_CORES=4 TIMING_ODB=5_3_fillcell.odb \
      TIMING_DIR=$PWD/build/flow/timing_fillcell \
      TIMING_SPEF_STEM=$PWD/build/flow/results/ihp-sg13g2/teide_sgw/base/5_4_eco_before
    make eco ROUTE_CORES=4 NUM_CORES=4 ECO_SKIP_ROUTE=1
+   make eco ROUTE_CORES=4 NUM_CORES=4
 
 For the before column, 1750970's extract_spef.tcl was run on 6_final.odb
 and its one SPEF linked as 6_final.slow.spef, typ and fast. The comparison
@@ -283,8 +304,13 @@ Not run
 
 Sign-off itself was not run; its figures are r22's. No full layout run has
 used the new extraction or the 0.2 ns setup margin, so what they cost in
-cells and run time is not known. The ECO's whole run above had the margin
-at 0 ns and the SDC before the SPEFs; the run with the final eco.tcl
-stopped before detailed routing (ECO_SKIP_ROUTE=1). The estimate's
-optimism on long nets (setRC.tcl against OpenRCX) was measured only
-through slack, not net by net.
+cells and run time over a whole flow is not known, and the ECO's run above
+is the only one with both. An earlier whole ECO run (no margin, SDC before
+the SPEFs) stopped after its detailed route with a Tcl parse error, because
+eco.tcl was edited while it ran and openroad reads its script as it goes.
+Its figures up to the route are those quoted for the margin of 0 ns. The
+ECO's new misses (fanout buffers and hold cells on two nets) were not
+repaired or traced further. The estimate's optimism on long nets
+(setRC.tcl against OpenRCX) was measured through slack only, not net by
+net. make timing-report was not run on the ECO's 5_route.odb, only its
+func mode at the slow corner.
