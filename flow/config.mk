@@ -80,8 +80,8 @@ export POST_DETAIL_PLACE_TCL = $(TEIDE_FLOW)/capture_keep.tcl
 export TEIDE_CAPTURE_KEEP = 30
 # Setup is repaired to 0.2 ns at every step. On r22 the global route's
 # estimates read the endpoints that sign-off finds within 0.2 ns of failing
-# up to 0.19 ns better in nine cases of ten, and the ECO's sizing lost
-# 0.17 ns on its worst path between its estimates for the nets it changed
+# up to 0.19 ns better in nine cases of ten, and the ECO lost 0.17 to
+# 0.21 ns on its worst path between its estimates for the nets it changed
 # and the extraction after its route (runs/r22-correlation.rst).
 export SETUP_SLACK_MARGIN = 0.2
 # Hold is repaired at both corners with some margin, since the extracted
