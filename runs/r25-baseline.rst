@@ -91,6 +91,48 @@ layout. The fill step's own measurement passed every density target
 The margins are small: global Activ 0.97 points and the lowest Metal2 window
 1.38 points over their limits.
 
+Sign-off on the layout before the ECO
+-------------------------------------
+
+``signoff run --only routing,lvs,antenna,slack,clocks,electrical`` on that
+layout, ten threads. Sign-off's worst setup equals the flow's figure before
+the ECO, read with sign-off's parasitic corners on the same routed
+database (-2.217 ns), which confirms the correlation of 21a6f18 on a second
+database::
+
+   fail setup/func/slow_1p08V_125C: -2.2164 ns (at least 0), u_core_mbist.func_block_q$_DFFE_PN0P_/Q to u_packet_buffer.bank[0].u_bank.u_macro/A_MEN; 284 of 24269 endpoints miss
+   fail slew/func/slow_1p08V_125C: 135 pins over; worst _214438_/B1 3.907 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 45 pins over; worst place31696/X 457.1 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 17 pins over; worst u_packet_buffer.bank[4].u_bank.u_macro/A_BIST_ADDR[0] 0.7288 ns (at most 0.476)
+   fail slew/func/typ_1p20V_25C: 288.46 ps (at most 150), u_e2e_checker.older_q[174]$_DFFE_PN0P_/CLK; 4 of 10971 pins over
+   fail nets: 27 nets break an antenna rule: net30090 on Metal3 at channel_buffer_57/A (ratio 209.33, at most 200.00) ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r25 before the ECO
+     - r22 after its ECO
+   * - slack
+     - 55 of 57, setup -2.216 ns on 284 endpoints, hold met
+     - 55 of 57, setup -1.292 ns on 67 endpoints, hold met
+   * - clocks
+     - 21 of 24, 288.46 ps at typ on 4 pins
+     - 330.81 ps at typ on 26 pins
+   * - electrical
+     - 9 of 28, 135 slew and 45 capacitance pins at slow, 17 slew at typ
+     - 148 slew and 30 capacitance pins at slow
+   * - antenna
+     - 27 nets
+     - 36 nets
+   * - routing, lvs
+     - routing 4 of 7 and lvs 12 of 13: two shorts left by the router (VSS with clknet_leaf_558_core_clk_regs on Metal4 at 2,297.76, 1,277.06 um, beside the ring SRAM, and net29330 with net29689 on Metal5 at 776.66, 1,282.68 um)
+     - 4 of 6 and 12 of 13, one short
+
+The worst clock pin is the one that the tree step of 4d64caa moves (628 ps
+at r25's first global route, 130 ps in trial r26), and the BIST inputs over
+their limit are those that its BIST buffers drive from beside the pins.
+
 Not run
 -------
 
