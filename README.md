@@ -38,9 +38,12 @@ iterations and 5 after the antenna round (r22: 29 and 73), with 27 antenna
 nets (r22: 34). Timed with sign-off's parasitic corners before the ECO, its
 routed database read -2.217 ns of setup at slow on 284 endpoints (the MBIST
 controller's functional block into every packet bank's enable), +0.027 ns of
-hold at fast, and 135 slew and 49 capacitance misses. The ECO now times on
-one thread (4125e1d) and was rerun on r25's database on four threads
-(runs/r25-baseline.rst).
+hold at fast, and 135 slew and 49 capacitance misses. Sign-off's slack,
+clocks, electrical, antenna, routing and lvs groups on that layout before an
+ECO gave the same setup figure (-2.2164 ns), hold met, clock slew 288.46 ps
+at typ on 4 pins, 27 antenna nets and two router shorts. The ECO now times
+on one thread (4125e1d); its rerun on r25's database on four threads had not
+ended at this commit (runs/r25-baseline.rst).
 
 Since r25, not yet through a full run:
 
