@@ -204,8 +204,8 @@ bit order.
      - 16
      - pcie_clk
      - 1,448.64 to 1,668.00
-   * - ``pw_valid``, ``pw_sop``, ``pw_eop``, ``pw_empty``,
-       ``pw_data[63:0]``, ``pw_ready``
+   * - ``pw_valid``, ``pw_ready``, ``pw_sop``, ``pw_eop``, ``pw_empty``,
+       ``pw_data[63:0]``
      - 69
      - pcie_clk
      - 1,682.40 to 2,676.00

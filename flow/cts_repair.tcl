@@ -119,42 +119,7 @@ source [file join $::env(TEIDE_ROOT) flow bist_buffers.tcl]
 # An SRAM's own pins lie just inside its edge, so each box is a micron
 # shorter at both pin edges: a clock pin on the far edge of its own SRAM
 # counts as across it.
-set ::macro_boxes {}
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend ::macro_boxes [list [$box xMin] [expr {[$box yMin] + $micron}] [$box xMax] [expr {[$box yMax] - $micron}]]
-  }
-}
-
-proc macro_between {x0 y0 x1 y1} {
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {min($x0, $x1) >= $left && max($x0, $x1) <= $right && $bottom >= min($y0, $y1) && $top <= max($y0, $y1)} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Middle of a group of loads, or the load nearest it when it falls in a macro
-proc loads_centre {loads} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-      set nearest [lindex [lsort -integer -index 0 [lmap load $loads {
-        list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] [lindex $load 0] [lindex $load 1]
-      }]] 0]
-      return [lrange $nearest 1 2]
-    }
-  }
-  return [list $x $y]
-}
+source [file join $::env(TEIDE_ROOT) flow macro_side.tcl]
 
 proc clock_buffers_to_loads {limit} {
   set block [ord::get_db_block]
@@ -288,6 +253,9 @@ proc clock_loads_across {} {
 
 lassign [clock_loads_across] sinks buffers
 utl::info FLW 964 "Clock loads with an SRAM between them and their driver: $sinks clock pins, $buffers tree buffers."
+# The BIST buffers leave the placement's buffers of those nets with loads
+# beside the macros only: they follow them here (flow/macro_side.tcl)
+signal_cells_side_pass "after the BIST buffers"
 foreach pass {1 2} {
   lassign [clock_buffers_to_loads 100] moved copies
   utl::info FLW 958 "Clock buffers moved to their loads, pass $pass: [llength $moved] ([lrange $moved 0 9])"
@@ -314,6 +282,8 @@ if {[llength $chain_cells]} {
   timing_summary "after the second repair"
 }
 
+# Hold cells and repair buffers of this step on the side of their loads
+signal_cells_side_pass "after the repair"
 detailed_placement
 check_placement -verbose
 

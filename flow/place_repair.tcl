@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 source [file join [file dirname [info script]] channel_buffers.tcl]
 source [file join [file dirname [info script]] capture_flops.tcl]
+source [file join [file dirname [info script]] macro_side.tcl]
 
 # The SRAM capture and compare flops were held FIRM beside their pins through global
 # placement (capture_place.tcl); legalization and repair may move them now.
@@ -38,6 +39,11 @@ repair_timing_helper -setup
 estimate_parasitics -placement
 timing_summary "after the second repair_timing"
 utl::info FLW 955 "[llength [rebuffer_chains 4]] cells left in rebuffer chains of four or more."
+
+# Buffers on the side of their loads (flow/macro_side.tcl): r27's
+# placement left 9 buffers of the low crossing SRAM's A_DIN pins in the
+# channel south of it, with their pins 150 to 200 um north across the macro
+signal_cells_side_pass "after the placement repair"
 
 # Supplies of the new buffers
 global_connect
