@@ -13,6 +13,36 @@ erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
+# Metal4 over the SRAMs
+# An SRAM's LEF blocks Metal4 over the macro except on its VDD!, VDDARRAY!
+# and VSS! pins, which run upright on Metal4 to the macro's edge; its signal
+# pins are on Metal2. The router took those supply pins for free track: in
+# r25, before and after the ECO, it ran Metal4 a micron or two into the ring
+# SRAM over its VSS! pin (clknet_leaf_558 at 2,297.3, 1,277 um) and into the
+# state SRAM over its VDD! pin (net31693 at 778.1, 1,344 um), and r22's
+# short (hold36397's output with VSS at 659.04, 1,344 um) lies on the same
+# edge. Each SRAM gets a Metal4 obstruction over its whole outline, so that
+# no signal wire enters it on Metal4; the grid's shapes are in place already.
+set m4 [[ord::get_db_tech] findLayer Metal4]
+set sram_obstructions 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set found 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set obox [$obstruction getBBox]
+    if {[$obox getTechLayer] eq $m4 && [$obox xMin] == [$box xMin] && [$obox yMin] == [$box yMin] \
+          && [$obox xMax] == [$box xMax] && [$obox yMax] == [$box yMax]} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    odb::dbObstruction_create [ord::get_db_block] $m4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr sram_obstructions
+  }
+}
+utl::info FLW 969 "Metal4 obstructions over $sram_obstructions SRAMs."
+
 log_cmd pin_access
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
