@@ -225,7 +225,12 @@ tied or driven.
 Port timing
 -----------
 
-Every port is registered inside the block. The budgets below are the
+Every output comes straight from a flop. Every input goes into flops
+through at most its own handshake's qualification, that is valid and the
+block's registered ready into the capture enables and the next ready
+(``ing_tvalid`` and ``ing_tlast`` into ``ing_tready``'s register, ``cr_valid``
+into the credit FIFO's fill count and ``cr_ready``'s register), and
+``pw_ready`` goes into one flop alone. The budgets below are the
 specification's, set in each mode's SDC (constraints/func.sdc, shift.sdc and
 mbist.sdc).
 

@@ -133,11 +133,54 @@ The worst clock pin is the one that the tree step of 4d64caa moves (628 ps
 at r25's first global route, 130 ps in trial r26), and the BIST inputs over
 their limit are those that its BIST buffers drive from beside the pins.
 
+The ECO on four threads
+-----------------------
+
+The ECO of 4125e1d (timing on one thread) ran to its end on a copy of r25's
+routed database, with the router on four threads, in 1 h 57 min, of which
+the detailed route of the changed nets took 1 h 41 min. It took out every
+fill cell and 2,469 decap cells beside the cells that it added or resized,
+so the route began from 5,224 violations and came down to 4 in 17
+iterations::
+
+   [INFO FLW-0980] ECO: 134 cells added (91 sg13g2_dlygate4sd3_1, 43 sg13g2_buf_1), 2469 removed, 153 resized, 0 moved, 451 pins reconnected; 722 nets to route again.
+   [INFO FLW-0984] ECO route: 4 violations left.
+   [INFO FLW-0981] after the ECO: slow setup worst -0.481 ns, 20 endpoints failing, total -2.105 ns, pw_ready to _214856_/D
+   [INFO FLW-0981] after the ECO: fast hold worst 0.075 ns, 0 endpoints failing, total 0.000 ns, u_packet_buffer.bank[7].slot1_data[26]$_DFF_PN0_/Q to u_packet_buffer.bank[7].u_bank.u_macro/A_DIN[26]
+   [INFO FLW-0987] after the ECO: 41 slew and 34 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, sign-off's parasitic corners)
+     - before the ECO
+     - after the ECO
+   * - slow setup, worst and failing endpoints
+     - -2.217 ns, 284
+     - -0.481 ns, 20
+   * - fast hold
+     - +0.027 ns
+     - +0.075 ns
+   * - slew and capacitance violations
+     - 135 and 49
+     - 41 and 34
+   * - router violations
+     - 5
+     - 4
+
+The worst path left is pw_ready into the posted-write output register, which
+0c8954a has since replaced by a register and an output stage. The four
+router violations are two Metal4 shorts, each a signal wire that runs a
+micron or two into an SRAM over its supply pin: clknet_leaf_558_core_clk_regs
+with VSS at 2,297.3, 1,276 um over the ring SRAM's VSS! pin (the short of the
+run's own route), and net31693 with VDD at 778.1, 1,344 um over the state
+SRAM's VDD! pin. The SRAM LEFs block Metal4 over the whole macro except on
+those pins. 72ee346 puts a Metal4 obstruction over each SRAM from the
+global route on. The ECO's design repair left most slew and capacitance
+misses in place, which is the next thing to fix in the ECO.
+
 Not run
 -------
 
-The ECO of the run did not run, and ``make signoff``'s sign-off step and own
-scripts did not start. The ECO of 4125e1d's flow was started again on a copy
-of r25's routed database on four threads, and sign-off's routing, lvs,
-antenna, slack, clocks and electrical groups on the pre-ECO layout; what
-each gave by the end of the session is in the README.
+``make signoff``'s sign-off step and own scripts did not start. Sign-off was
+not run on the ECO's database.
