@@ -140,7 +140,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 else
 export DETAILED_ROUTE_END_ITERATION = 10
 endif
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna rounds after detailed routing: each runs only while a net breaks
+# the rule. In r29 the one round put in 57 diodes and left 2 nets (13 min).
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/route_gate.tcl
 # Decap goes in before detailed routing (flow/decap.tcl), in about seven
 # free sites of ten, so that the antenna round finds room for its diodes.
