@@ -153,6 +153,10 @@ export POST_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/route_gate.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
 # The ECO takes decap out within this many um of each cell it adds or resizes
 export TEIDE_ECO_DECAP_CLEAR = 10
+# Hold margin of the ECO, which times on sign-off's parasitics. It covers the
+# nets that the ECO routes again: r25's ECO repaired hold to 0.080 ns and
+# read 0.075 ns after its route.
+export TEIDE_ECO_HOLD_MARGIN = 0.02
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Extraction

@@ -19,13 +19,22 @@ proc eco_summary {tag} {
       set to [get_full_name [get_property $worst endpoint]]
       set failing 0
       set total 0.0
+      set starts [dict create]
       foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
                       -group_path_count 1000000 -endpoint_path_count 1] {
         incr failing
         set total [expr {$total + [get_property $path slack]}]
+        dict incr starts [get_full_name [get_property $path startpoint]]
       }
       utl::info FLW 981 [format "%s: %s %s worst %.3f ns, %d endpoints failing, total %.3f ns, %s to %s" \
         $tag $corner $check $slack $failing $total $from $to]
+      if {$failing} {
+        set counts {}
+        foreach {start count} [lsort -stride 2 -index 1 -integer -decreasing $starts] {
+          lappend counts "$start $count"
+        }
+        utl::info FLW 992 "$tag: $corner $check failing endpoints by start point: [join [lrange $counts 0 9] {, }]"
+      }
     }
   }
   utl::info FLW 987 [format "%s: %d slew and %d capacitance violations" $tag \
@@ -84,19 +93,71 @@ set snapshot [instance_snapshot]
 # Placed cells are LOCKED through the repair and legalization, so that only
 # new and resized cells move and the routing of the rest stands.
 set locked [lock_placed [[ord::get_db_block] getInsts]]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
-# Slew, capacitance and fanout are repaired first, on the extracted
-# parasitics, since the routed wires break limits that the repair at global
-# route met on its estimates (r22: 84 slew and 10 capacitance misses before
-# the ECO, 48 and 9 after this repair). Setup is repaired by sizing and pin
-# swaps alone. The other moves build a net's tree from its global route,
-# which on a routed database need not reach every pin (RSZ-0074 on the r10
-# database, even with -skip_buffering); the design repair's buffering did not
-# meet it on r22's. Hold repair runs after it and gives up no setup slack.
+# The router follows every change from here on. Sizing ahead of this
+# crashed in its database callback (signal 11 in GlobalRouter::addDirtyNet).
 global_route -start_incremental
+
+# Drivers over a limit
+# The design repair finds a miss on the SPEF but mends it on its own Steiner
+# estimate at the platform's 0.173 fF/um, where r25's extracted wires carry
+# 0.24 fF/um at slow (median) and up to 0.63 near the SRAMs. It left 29
+# placement buffers (sg13g2_buf_1) at 0.31 to 0.39 pF in r25's ECO. Drivers
+# are therefore sized on the SPEFs first, to 90% of each limit, since the
+# nets of a resized cell are routed again (runs/r30-eco-repair.rst).
+set limit_nets_left [size_limit_drivers 0.1 "ECO, extracted parasitics"]
+
+# Setup
+# Sizing alone, on the SPEFs. Pin swaps are left out, since a swapped pin no
+# longer matches the SPEF read again below. The other moves build a net's
+# tree from its global route, which on a routed database need not reach
+# every pin (RSZ-0074 on the r10 database, even with -skip_buffering).
+repair_timing_helper -setup -sequence sizeup -skip_last_gasp
+
+# Estimates for the nets that change
+# With the SPEFs alone the repair times a net that it adds or splits on its
+# pin loads (EST-0027): r25's ECO buffers were all sg13g2_buf_1, and
+# wire36169 left 3.22 ns at an SRAM pin. New nets get placement estimates at
+# the extraction's median per corner (0.214 fF/um nominal, times 1.12 and
+# 0.88), and the SPEFs are read again over every other net. Sizing changed
+# no net's pins, so those still time exactly as extracted. A net on which a
+# later repair resizes a cell is estimated from then on.
+set_wire_rc -signal -corner slow -resistance 2.07259E-03 -capacitance 2.4E-04
+set_wire_rc -signal -corner fast -resistance 2.07259E-03 -capacitance 1.9E-04
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.$corner.spef
+}
+
+# Buffers
+# sg13g2_buf_1 is kept out: it drove 0.32 to 0.37 pF after routing in r25's
+# ECO, and 137 and 192 fF in r22's. Nets that no size brought within their
+# limits get an sg13g2_buf_4 (gates with no stronger size, and SRAM inputs
+# whose wire alone is too slow).
+set_dont_use sg13g2_buf_1
+buffer_limit_nets $limit_nets_left sg13g2_buf_4
 repair_design_helper
-repair_timing_helper -setup -sequence sizeup,swap -skip_last_gasp
+
+# Setup once more, since the design repair's fanout buffers ignore timing.
+# On r25's database fanout36202 took the pw_ready paths from +0.148 to
+# -0.286 ns.
+repair_timing_helper -setup -sequence sizeup -skip_last_gasp
+
+# Hold
+# The ECO times hold on sign-off's parasitics, so it takes a margin of its
+# own for the nets it routes again, in place of the flow's margin for
+# estimates. With the flow's 0.08 ns r25's ECO put 91 delay cells on
+# endpoints that met hold by 0.027 ns or more.
+set ::env(HOLD_SLACK_MARGIN) $::env(TEIDE_ECO_HOLD_MARGIN)
 repair_timing_helper -hold
+
+# Drivers left over a limit, on the estimates
+# No repair command may follow: replace_cell outside a repair leaves the
+# estimates of its nets pending, and the next repair stops on them (EST-0104).
+size_limit_drivers 0.1 "ECO, after repair"
 
 # Legalization
 foreach inst $locked {
@@ -210,6 +271,15 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 utl::info FLW 984 "ECO route: [drt::detailed_route_num_drvs] violations left."
+
+# Antenna rounds
+# The nets routed again can break the antenna rule, and the route stage's
+# rounds may have left a few (r29: 2 nets after one round of 57 diodes).
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+  utl::info FLW 993 "ECO antenna round $round: [drt::detailed_route_num_drvs] router violations left."
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill, as in the flow's step after routing

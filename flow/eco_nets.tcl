@@ -118,3 +118,174 @@ proc changed_nets {snapshot} {
     [tcl::mathop::+ 0 {*}[dict values $added]] [join $added_text ", "] $removed $resized $moved $reconnected [llength $nets]]
   return $nets
 }
+
+# Pin name, limit and value of each pin that report_check_types lists
+proc limit_report {args} {
+  sta::redirect_string_begin
+  report_check_types {*}$args -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} \
+           $line -> name limit value slack]} {
+      lappend pins [list $name $limit $value]
+    } elseif {[string match *VIOLATED* $line] || [string match *(MET)* $line]} {
+      error "limit_report: cannot read '$line'"
+    }
+  }
+  return $pins
+}
+
+# Worst ratio of value to limit over the pins of a net at every corner
+proc net_limit_ratio {net} {
+  set worst 0.0
+  foreach scene $::env(CORNERS) {
+    foreach entry [limit_report -max_slew -max_capacitance -net $net -scenes $scene -max_count 1000] {
+      lassign $entry name limit value
+      set worst [expr {max($worst, $value / $limit)}]
+    }
+  }
+  return $worst
+}
+
+# Nets with a pin over its slew or capacitance limit at any corner, as a
+# dict of net name to its driver pin, whether the driver is over, and the
+# other pins over
+proc limit_nets {} {
+  set count 2000
+  set nets [dict create]
+  foreach scene $::env(CORNERS) {
+    foreach check {max_slew max_capacitance} {
+      set entries [limit_report -$check -scenes $scene -max_count $count]
+      if {![llength $entries]} {
+        error "limit_nets: no $check pins reported at $scene"
+      }
+      lassign [lindex $entries end] name limit value
+      if {[llength $entries] == $count && $value > $limit} {
+        error "limit_nets: more than $count pins over their $check limit at $scene"
+      }
+      foreach entry $entries {
+        lassign $entry name limit value
+        if {$value <= $limit} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach net_iterm [$net getITerms] {
+          if {[$net_iterm isOutputSignal]} {
+            set driver $net_iterm
+          }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        set key [$net getName]
+        if {![dict exists $nets $key]} {
+          dict set nets $key [dict create driver $driver driver_over 0 over {}]
+        }
+        if {$iterm eq $driver} {
+          dict set nets $key driver_over 1
+        } else {
+          dict with nets $key {
+            if {$iterm ni $over} {
+              lappend over $iterm
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Stronger cells of the same family (sg13g2_buf_1 to _2, _4, _8, _16),
+# weakest first, without the cells that the flow does not use
+proc stronger_cells {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    return {}
+  }
+  set cells {}
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> size] || $size <= $drive} continue
+    if {[lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} continue
+    dict set cells $size $name
+  }
+  set ordered {}
+  foreach size [lsort -integer [dict keys $cells]] {
+    lappend ordered [dict get $cells $size]
+  }
+  return $ordered
+}
+
+# Sizes up the driver of each net over a limit to the weakest cell that
+# brings the net within 1 - margin of its limits, on the parasitics in place.
+# Returns the nets that no size brings within.
+proc size_limit_drivers {margin tag} {
+  set sized 0
+  set left {}
+  dict for {name entry} [limit_nets] {
+    set driver [dict get $entry driver]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set net [get_nets -of_objects [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]]
+    set fixed 0
+    foreach cell [stronger_cells $master] {
+      replace_cell [$inst getName] $cell
+      if {[net_limit_ratio $net] <= 1.0 - $margin} {
+        set fixed 1
+        incr sized
+        break
+      }
+    }
+    if {!$fixed} {
+      replace_cell [$inst getName] $master
+      lappend left $name
+    }
+  }
+  utl::info FLW 988 "$tag: $sized drivers sized up, [llength $left] nets left over a limit."
+  return $left
+}
+
+# Buffers the pins over a limit on each net: all loads beside the driver
+# when the driver itself is over, else the pins over at their centre.
+# insert_buffer crashed (signal 11 in makeNewInstName) without -load_pins,
+# and the names are given for the same reason.
+proc buffer_limit_nets {names cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets [limit_nets]
+  set inserted 0
+  foreach name $names {
+    if {![dict exists $nets $name]} continue
+    set driver [dict get $nets $name driver]
+    set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set net [get_nets -of_objects $driver_pin]
+    if {[dict get $nets $name driver_over] || ![llength [dict get $nets $name over]]} {
+      set pins {}
+      foreach pin [get_pins -of_objects $net] {
+        if {$pin ne $driver_pin} {
+          lappend pins $pin
+        }
+      }
+      lassign [$driver getAvgXY] ok x y
+    } else {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm [dict get $nets $name over] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set sum_x [expr {$sum_x + $pin_x}]
+        set sum_y [expr {$sum_y + $pin_y}]
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set x [expr {$sum_x / [llength $pins]}]
+      set y [expr {$sum_y / [llength $pins]}]
+    }
+    incr inserted
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name limit_buffer_$inserted -net_name limit_net_$inserted
+  }
+  utl::info FLW 989 "ECO: $inserted $cell inserted on nets that no driver size brings within their limits."
+}

@@ -326,6 +326,16 @@ is not measured before detailed routing.
      - antenna nets at global route 1 (r22: 402), 4,162 diodes
      - 55,761
      - 4,770,130
+   * - `r30-eco-repair <r30-eco-repair.rst>`_
+     - this record's commit, on r25's routed database with the Metal4 obstructions over the SRAMs (4 threads)
+     - ECO with its detailed route and extraction
+     - -0.005 at slow after the ECO's route and extraction, 1 endpoint (-2.217 before, -0.481 after r25's own ECO)
+     - -0.005 (slow, after the ECO)
+     - +0.026 at fast after the ECO, no hold cells (r25's ECO: 91)
+     - not run
+     - router 5 after the ECO's route; pins over a limit at slow 8 slew and 1 capacitance (r25's ECO: 41 and 34), 1 fanout
+     - 55,713
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture

@@ -65,6 +65,12 @@ Since r25, not yet through a full run:
 - A sign-off build stops on global-route overflow left at the end of the
   step and on any router violation left after the antenna round.
 - The outline is frozen in flow/config.mk.
+- The ECO sizes drivers over a slew or capacitance limit on the extraction,
+  buffers new nets on estimates and without sg13g2_buf_1, and keeps a hold
+  margin of its own. On r25's routed database its pins over a limit at slow
+  went from 41 slew and 34 capacitance (r25's own ECO) to 8 and 1, and setup
+  at slow to -0.005 ns on one endpoint; its route left 5 router violations
+  (runs/r30-eco-repair.rst).
 
 Trial r27 took these changes to global route (runs/r27-grt.rst): 17
 overflow at its first route and 21 at the end of the step, all at the one
