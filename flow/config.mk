@@ -16,6 +16,15 @@ export FLOW_SCAN_ENABLE_FREE = 1
 export NUM_CORES = 8
 export OR_SEED = 42
 
+# Cells
+# sg13g2_buf_1 is kept out of every step (the platform adds its own list).
+# The repairs size their buffers on wire estimates that come out a third
+# lighter than the extracted wires, so the buf_1 cells that they chose were
+# overloaded once routed: in r29 before its ECO, 80 of the 93 pins over the
+# capacitance limit at slow were buf_1 outputs (up to 567.5 fF against 300),
+# and the worst setup path ran through four of them.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # SRAM macros
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
