@@ -326,6 +326,16 @@ is not measured before detailed routing.
      - antenna nets at global route 1 (r22: 402), 4,162 diodes
      - 55,761
      - 4,770,130
+   * - `r29-signoff <r29-signoff.rst>`_
+     - 4389188, global route on from 72ee346 (8 threads, 10 for routing and the ECO)
+     - ECO; finish and sign-off groups by hand on the layout before the ECO
+     - -0.191 / +0.835 placed, +0.108 / +0.326 at global route; -1.4617 at slow before the ECO (sign-off), -2.816 after r29's own ECO
+     - -21.29 before the ECO (sign-off)
+     - met before the ECO (sign-off); +0.080 at global route
+     - 0 at every route
+     - router 0 after its first round and after the antenna round; 2 antenna nets; clocks pass
+     - not counted
+     - 4,770,130
    * - `r30-eco-repair <r30-eco-repair.rst>`_
      - this record's commit, on r25's routed database with the Metal4 obstructions over the SRAMs (4 threads)
      - ECO with its detailed route and extraction
@@ -339,6 +349,6 @@ is not measured before detailed routing.
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from r22's final database by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from the final database of r29 before its ECO by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.

@@ -1,0 +1,108 @@
+r29: make signoff of 4389188 (global route on from 72ee346)
+===========================================================
+
+r29 is ``make signoff`` from a clean clone of 4389188 on this machine's
+pinned thread counts (eight, ten for the router). It is the first full run
+with the registered pw_ready and its output stage (0c8954a), the clock
+buffer moves and BIST buffers (4d64caa), sign-off's parasitic corners in the
+ECO with a setup margin of 0.2 ns (21a6f18), the antenna diodes at global
+route (f602432), the signal cells moved to their loads' side of the SRAMs and
+the pw_ready pin beside pw_valid (4389188). The clone was brought to 72ee346
+while its clock tree step ran: that commit changes only
+flow/global_route.tcl (a Metal4 obstruction over each SRAM), which no stage
+before the global route reads, so the run is the same as one of 72ee346.
+
+To global route
+---------------
+
+The channel between the ring SRAM and the low crossing SRAM, where r27
+overflowed, no longer holds cells whose loads stand across a macro, and the
+global route came out with no overflow at any of its five routes. It took
+15 minutes, against 2 h 16 min to r27's stop (its congestion iterations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - r29
+     - r27
+   * - signal cells moved to their loads' side (placement repair, BIST buffers, tree repair)
+     - 248, 36, 13
+     - none
+   * - detailed placement, setup core / pcie (ns)
+     - -0.191 / +0.835
+     - -0.023 / +0.343
+   * - after the tree and repair (ns)
+     - +0.207 / +0.770, hold +0.078
+     - +0.171 / +0.270
+   * - register clock pin slew at slow after the tree
+     - 0.120 ns worst
+     - not read
+   * - first global route: overflow, setup core / pcie (ns)
+     - 0, -1.110 / -0.455
+     - 17, -1.627 / -0.981
+   * - after repair and antenna diodes (ns)
+     - 0, +0.108 / +0.326, hold +0.080
+     - 21 (stopped), -0.134 / -0.510
+   * - antenna nets on the global route before the diodes, diodes
+     - 310, 3,765
+     - 312, 3,810
+   * - antenna nets at the end of the step
+     - 0
+     - not reached
+
+The worst pcie_clk path at global route no longer starts at pw_ready's
+register, which now stands beside its pin near the take logic.
+
+Detailed routing
+----------------
+
+The router converged in its first round for the first time at this size:
+53,974 violations after its first pass, 2,100 after the fourth, 194 after
+the ninth and none after the fifteenth (1 h 25 min on ten threads). The
+violations that lasted longest sat in two places, both at an SRAM's pin
+edge: west of bank 6's north-west corner (x 1,780 to 1,900 um, y 760 um, the
+bank's output nets, 225 of 506 at the fifth pass) and east of the state
+SRAM's east end (x 780 to 860 um, y 1,300 to 1,360 um, the configuration
+unit's entry clocks, at a local cell density of 0.73). The antenna round put
+in 57 diodes and its route came back to none in seven passes (14 min)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0015] Inserted 57 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO FLW-0997] detailed routing: 0 violations left
+
+The step took 1 h 46 min (r25: 3 h 1 min, 5 violations left). Two nets
+still broke the antenna rule after the one round that flow/config.mk
+allowed (net32300, cumulative ratio 261.34 on Metal5 at four buf_1 inputs,
+and u_buffer_manager.wr_data[47], 209.93 on Metal3); 2209a85 allows up to
+three rounds, and 62b1136 gives the ECO rounds of its own.
+
+The ECO of 4389188
+------------------
+
+Timed with sign-off's parasitic corners, the routed database read -1.462 ns
+of setup at slow on 87 endpoints, hold met (+0.015 ns at fast), and 237
+slew and 94 capacitance misses. The ECO of 4389188 (flow/eco.tcl before
+62b1136) made setup worse. Its design repair put in 123 sg13g2_buf_1 cells,
+which its timing saw only on their pin loads, and after its route and a new
+extraction the worst path ran from the MBIST address register into a bank's
+A_BIST_ADDR through them::
+
+   [INFO FLW-0980] ECO: 190 cells added (67 sg13g2_dlygate4sd3_1, 123 sg13g2_buf_1), 2274 removed, 86 resized, 0 moved, 920 pins reconnected; 614 nets to route again.
+   [INFO FLW-0984] ECO route: 0 violations left.
+   [INFO FLW-0981] after the ECO: slow setup worst -2.816 ns, 703 endpoints failing, total -205.868 ns, u_core_mbist.bist_addr_q[0]$_DFFE_PN0P_/Q to u_packet_buffer.bank[1].u_bank.u_macro/A_BIST_ADDR[0]
+   [INFO FLW-0981] after the ECO: fast hold worst 0.004 ns, 0 endpoints failing, total 0.000 ns, u_credit_crossing.cred_stream_q[4]$_DFFE_PN0P_/Q to u_release_scoreboard.stream[2].credit_q[2]$_DFF_PN0_/SCD
+   [INFO FLW-0987] after the ECO: 157 slew and 81 capacitance violations
+
+Its route needed 2 h 22 min on ten threads, most of it in single-threaded
+tails of up to 40 minutes a pass. The ECO takes out every fill cell and
+legalizes its new cells into sites under existing wires, so its first pass
+starts from thousands of violations (8,738) on nets that it did not change.
+
+The run was stopped in its finish step, since this ECO's result is worse
+than the database before it and the machine's memory was needed: the
+sign-off run beside it had been killed by the kernel's out-of-memory killer
+(11.5 GB). The ECO of 62b1136 (runs/r30-eco-repair.rst) was started on a
+copy of r29's routed database instead (r29b below).

@@ -11,8 +11,8 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r22 (`make signoff` of 18c7c97): SRAM macros in
-blue, standard-cell density in grey (fill and decap left out), signal pins in
+The routed block of run r29 before its ECO (`make signoff` of 4389188): SRAM
+macros in blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
 The specification is in doc/: [plan](doc/plan.rst) (design, budgets,
@@ -24,60 +24,41 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 ## Status
 
 The design is **not signed off**. It is built at full size (every unit, all
-14 SRAM macros). The last run through sign-off is r22, a `make signoff` from a
-clean clone of 18c7c97 (runs/r22-signoff.rst, runs/signoff.csv); its verdict
-was SIGNOFF FAIL on a stale pending row alone, with routing, antenna, DRC,
-LVS, slack, clocks and electrical open. Every miss of the sign-off command
-stands in signoff/pending with r22's figure and cause.
+14 SRAM macros). The last full run is r29, `make signoff` from a clean clone
+of 4389188 (global route on from 72ee346, runs/r29-signoff.rst). Every miss
+of the sign-off command stands in signoff/pending with its figure and cause.
 
-r25, `make signoff` of 1750970 from a clean clone, took the changes since r22
-through detailed routing and stopped in the ECO, which crashed in its first
-timing update on ten threads (runs/r25-baseline.rst). Its global route had
-no overflow (r22: 29) and its router came to 2 violations after eleven
-iterations and 5 after the antenna round (r22: 29 and 73), with 27 antenna
-nets (r22: 34). Timed with sign-off's parasitic corners before the ECO, its
-routed database read -2.217 ns of setup at slow on 284 endpoints (the MBIST
-controller's functional block into every packet bank's enable), +0.027 ns of
-hold at fast, and 135 slew and 49 capacitance misses. Sign-off's slack,
-clocks, electrical, antenna, routing and lvs groups on that layout before an
-ECO gave the same setup figure (-2.2164 ns), hold met, clock slew 288.46 ps
-at typ on 4 pins, 27 antenna nets and two router shorts. The ECO now times
-on one thread (4125e1d); its rerun on r25's database on four threads had not
-ended at this commit (runs/r25-baseline.rst).
+r29 is the first run whose layout routes clean. Its global route had no
+overflow at any of its five routes (r27: 21, at the one exit of the channel
+between the ring SRAM and the low crossing SRAM, which the moves of signal
+cells to their loads' side of an SRAM emptied), with setup +0.108 / +0.326
+ns and hold +0.080 ns at the end of the step and no antenna net left on the
+global route. Detailed routing reached 0 violations in its first round (15
+passes, 1 h 25 min) and again after its antenna round. Sign-off on r29's
+layout before the ECO (finish and GDS by hand, `signoff run --only`):
+clocks pass in every mode and corner (r25: 288.46 ps at typ on 4 pins), as
+do structure, placement, crossings, equivalence, grid, parasitics, corners,
+power, macros, the SDC groups and gate-level simulation; setup -1.4617 ns at
+slow on 87 endpoints (four sg13g2_buf_1 placement buffers on the worst
+path), hold met; 237 slew and 93 capacitance pins at slow, 80 of the 93 on
+sg13g2_buf_1 outputs; 2 antenna nets.
 
-Since r25, not yet through a full run:
+r29's own ECO, flow/eco.tcl of 4389188, made setup worse (-1.462 to -2.816
+ns, its new buffers being sg13g2_buf_1 again), so the run was stopped in its
+finish step. Since r29, not yet through a full run:
 
-- The flow's extraction makes sign-off's parasitic corners (capacitance
-  times 1.12 at slow and 0.88 at fast). On r22's final database every mode
-  and corner of `make timing-report` equals sign-off's within 0.1 ps, where
-  the ECO had read -0.535 ns against sign-off's -1.292 (runs/r22-correlation.rst).
-  The repairs keep a setup margin of 0.2 ns.
-- pw_ready goes straight into a flop and pw_ comes from a two-entry output
-  stage (0c8954a, an RTL change after freeze for the registered-port rule).
-- The clock tree step moves clock buffers to the side of their registers
-  when an SRAM stands between them, and each SRAM's BIST inputs get buffers
-  beside the pins: register clock slew at typ at the first global route
-  628 ps -> 130 ps, BIST inputs over the macro's limit 108 -> 0
-  (runs/r26-clock-slew.rst).
-- Antenna diodes go in at global route beside every gate at a cumulative
-  ratio of 160 or more: on r22's tree database antenna nets at global route
-  402 -> 1 (runs/r28-antenna-grt.rst).
-- A sign-off build stops on global-route overflow left at the end of the
-  step and on any router violation left after the antenna round.
-- The outline is frozen in flow/config.mk.
 - The ECO sizes drivers over a slew or capacitance limit on the extraction,
-  buffers new nets on estimates and without sg13g2_buf_1, and keeps a hold
-  margin of its own. On r25's routed database its pins over a limit at slow
-  went from 41 slew and 34 capacitance (r25's own ECO) to 8 and 1, and setup
-  at slow to -0.005 ns on one endpoint; its route left 5 router violations
-  (runs/r30-eco-repair.rst).
+  buffers without sg13g2_buf_1, repairs setup by sizing before and after its
+  design repair, and keeps a hold margin of 0.02 ns of its own (62b1136). On
+  r25's routed database: setup at slow -0.481 -> -0.005 ns (20 -> 1
+  endpoint), pins over a limit at slow 41 / 34 -> 8 / 1, hold cells 91 -> 0
+  (runs/r30-eco-repair.rst). After its route it runs up to three antenna
+  rounds.
+- Up to three antenna rounds after detailed routing (2209a85).
+- sg13g2_buf_1 is kept out of every step (d446217).
 
-Trial r27 took these changes to global route (runs/r27-grt.rst): 17
-overflow at its first route and 21 at the end of the step, all at the one
-exit of the channel between the ring SRAM and the low crossing SRAM, where
-buffers and hold cells stand on the wrong side of a macro from their loads;
-setup -0.134 / -0.510 ns after repair, the pcie path now from the pw_ready
-register round the high crossing SRAM.
+The ECO of 62b1136 was started on a copy of r29's routed database (r29b);
+its result was not in at this commit.
 
 **RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
 rtl/tlp_former.v after it, for the specification's rule that block ports are
@@ -91,9 +72,9 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench, runs/bench-ready.rst | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a; runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.047 ns core_clk, +0.025 ns pcie_clk after detailed placement (r21: +0.184 / -0.006); with 1d43130 +0.155 / +0.419 after the placement repair and +0.012 / +0.167 after the tree (r23b) | r22, 18c7c97; r23b | met |
-| No overflow hotspot in the bank channels | global route after the tree: 29 overflow, all at the west end of the channel between the ring table and the low crossing SRAM, none in a bank channel (r22); with 1d43130, 1 (r23b). The router's violations after its antenna round still sat at two bank channel mouths in r22 (271 and 110 of 595 at its fifth iteration), beside the channel buffers that 1d43130 spreads | r22; r23b | met at global route |
-| Setup and hold at slow and fast, every mode, extracted | setup -1.292 ns at slow in func and mbist (the MBIST compare of the high crossing SRAM; 67 of 24,268 endpoints, 11.48 ns in all); hold met at every corner and mode; clock slew 330.81 ps at typ on 26 of 10,971 register clock pins (at most 150); 148 slew and 30 capacitance misses at slow, 22 slew at typ (SRAM BIST inputs). r21 had -2.395 ns, 101 endpoints, and hold -0.017 ns | r22 sign-off, 18c7c97 | not met (signoff/pending) |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.191 ns core_clk, +0.835 ns pcie_clk after detailed placement; +0.207 / +0.770 ns after the tree and its repair (r22: -0.047 / +0.025 and -0.018 / +0.021) | r29, 4389188 | met |
+| No overflow hotspot in the bank channels | global route: 0 overflow at each of its five routes (r22: 29, r27: 21, at the exit of the channel between the ring SRAM and the low crossing SRAM); the router reached 0 violations in its first round and after its antenna round, its last violations at the north-west corner of bank 6 and the east end of the state SRAM | r29, 72ee346 for the global route | met |
+| Setup and hold at slow and fast, every mode, extracted | on r29's layout before the ECO: setup -1.4617 ns at slow in func and mbist (87 of 24,410 endpoints, 21.29 ns in all; sg13g2_buf_1 placement buffers on the worst path), hold met at every corner and mode; clocks pass in every mode and corner (r22: 330.81 ps at typ on 26 pins); 237 slew and 93 capacitance misses at slow, 5 and 73 at typ, 1 and 37 at fast. r29's own ECO read -2.816 ns after its route and was not signed off | r29 sign-off groups before the ECO | not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
 | Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails (run by hand on r22's netlist after 41dd6ab, since the bad case could not break r22's netlist in the run itself) | r22 final netlist, scan shift simulation | met |
@@ -102,20 +83,19 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.18% on VSS at 126.51 mW (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r22 sign-off | met |
 | Antenna, DRC and LVS clean | antenna 36 nets (worst cumulative ratio 668.62, limit 200); routing 4 of 6, one Metal4 short between a hold buffer's output net and VSS at (659.04, 1344.00) um; LVS 12 of 13 with the same short; the kit's DRC deck 3 of 8, with only its density items failing (M2.j, M3.j, M2Fil.h 12 windows, M3Fil.h 2, and TM2.c, TopMetal2 being the chip's); no spacing or width item; strict antenna check 417 markers (Ant.b on Metal4 and above 91 each, Metal3 51, Metal2 2) | r22 sign-off, 18c7c97 | not met (signoff/pending) |
 | Decap in half the free sites, spares 2% within 150 um | decap in 59.1% of the free sites (512,507 of 867,564); 2,112 spare cells in 176 groups, 2.63% of 80,362 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r22, check_decap_spares | met |
-| Metal and active fill, no TopMetal2 (TM2.bR) | Metal2 and Metal3 filled in the GDS at the kit's filler rules, the other metals by the platform's rules less TopMetal2. On a copy of r22's routed database the kit's density deck passes every Metal1 to Metal5 and TopMetal1 item, with Metal2 at 36.81% and Metal3 at 38.57% over the die (25.68% and 30.35% in r22's own GDS with the previous fill) and at 26.25% and 30.71% in their lowest 800 um windows (12 and 2 windows under 25% before). Activ and GatPoly targets met by fill_active; TM2.bR PASS on r21 (no TopMetal2 drawn) | runs/r22-fill.rst; r21, check_tm2 | met on r22's database, not yet through sign-off; the r21 sign-off deck's result: see DRC row |
+| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r29's GDS before the ECO: Activ 36.03% (lowest window 32.01%), GatPoly 21.75%, Metal1 36.04%, Metal2 36.65% (lowest window 26.95%), Metal3 38.42% (30.94%), Metal4 37.92%, Metal5 38.35%, TopMetal1 40.45%, every target met (FILL PASS); TM2.bR PASS on r21 (no TopMetal2 drawn) | r29 before the ECO; r21, check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
 | MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r22 final netlist, MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on the routed layout of r22, and the early check of CI on the current SDC | r22 sign-off, CI at 41dd6ab | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r29's layout before the ECO, and the early check of CI on the current SDC | r29 sign-off groups before the ECO, CI | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: a full `make signoff` with the changes above; the overflow at the
-channel exit beside the low crossing SRAM and the cells on the wrong side of
-a macro from their loads (runs/r27-grt.rst); setup at slow after the ECO with
-sign-off's parasitic corners; the antenna round's violations; the Metal4
-short that r22's ECO route kept (placement of the ECO's cells); every figure
-of r22's pending rows through a new sign-off run.
+Open: a full `make signoff` with the ECO of 62b1136 and the changes after
+r29; setup at slow and the slew and capacitance misses after that ECO; the
+two antenna nets; the ECO's route time (single-threaded tails, since it
+legalizes new cells under existing wires); every pending row through a new
+sign-off run.
 
 ## Own checks
 
