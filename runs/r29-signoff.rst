@@ -106,3 +106,64 @@ than the database before it and the machine's memory was needed: the
 sign-off run beside it had been killed by the kernel's out-of-memory killer
 (11.5 GB). The ECO of 62b1136 (runs/r30-eco-repair.rst) was started on a
 copy of r29's routed database instead (r29b below).
+
+Sign-off on the layout before the ECO
+-------------------------------------
+
+Since r29's ECO result was worse than its input, we took the routed
+database before the ECO (5_3_fillcell.odb as 5_route.odb) through ``make
+finish gds`` in a clone of 62b1136 (the finish and fill steps have not
+changed since 4389188) and ran sign-off's layout groups on it with ``signoff
+run --only``. The first such run was killed by the kernel's out-of-memory
+killer at 11.5 GB, beside two ECOs, the strict antenna check and CI, after
+its first groups had reported; routing, antenna, ir, drc and lvs ran again
+on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r29 before the ECO
+     - r25 before its ECO
+   * - slack
+     - 55 of 57: setup -1.4617 ns at slow in func and mbist, 87 of 24,410
+       endpoints, 21.29 ns in all; hold met
+     - -2.2164 ns, 284 endpoints
+   * - clocks
+     - every item passes; only the stale pending row fails
+     - 288.46 ps at typ on 4 pins
+   * - electrical
+     - 9 of 28: 237 slew and 93 capacitance pins at slow, 5 and 73 at typ,
+       1 and 37 at fast
+     - 135 and 45 at slow, 17 slew at typ
+   * - antenna
+     - 2 nets
+     - 27 nets
+   * - routing, lvs
+     - every item passes; only the stale pending rows fail
+     - routing 4 of 7, lvs 12 of 13, two router shorts
+   * - own strict antenna check
+     - 32 markers (Ant.b on Metal3 to TopMetal2 at 6 each, Metal2 2; 47 min)
+     - not run (r22: 417)
+   * - size, structure, placement, crossings, equiv, grid, parasitics,
+       corners, constrained, exceptions, sdc, gatesim, power, macros
+     - pass
+     - not run
+
+The flow's ECO read -1.462 ns before its repair on the same database, so
+flow and sign-off agree on a third database. The worst path runs from
+u_tlp_former.buffer_read[2] through four sg13g2_buf_1 placement buffers that
+drive 65 to 263 fF once routed (1.1 to 1.5 ns each)::
+
+     7   65.2700    0.4170    0.5362    2.7977 ^ place30103/X (sg13g2_buf_1)
+     8  262.6768    1.6527    1.3713    4.1690 ^ place30102/X (sg13g2_buf_1)
+     7  167.8042    1.0609    1.1461    5.3151 ^ place30100/X (sg13g2_buf_1)
+     4  253.9956    1.5955    1.4628    6.7779 ^ place30099/X (sg13g2_buf_1)
+                                       -1.4617   slack (VIOLATED)
+
+Of the 93 pins over the capacitance limit at slow, 80 are sg13g2_buf_1
+outputs (place31844/X 567.5 fF against 300). The repairs size their buffers
+on estimates that come out a third lighter than the extracted wires
+(runs/r30-eco-repair.rst), so d446217 keeps sg13g2_buf_1 out of every step.
+The slew misses at typ are no longer the SRAM BIST inputs (r25: 17) but
+u_xing_hi's A_DIN[7] and A_ADDR pins (0.705 ns against 0.476).
