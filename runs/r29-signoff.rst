@@ -167,3 +167,14 @@ on estimates that come out a third lighter than the extracted wires
 (runs/r30-eco-repair.rst), so d446217 keeps sg13g2_buf_1 out of every step.
 The slew misses at typ are no longer the SRAM BIST inputs (r25: 17) but
 u_xing_hi's A_DIN[7] and A_ADDR pins (0.705 ns against 0.476).
+
+Not run
+-------
+
+Sign-off's drc and ir groups on the layout before the ECO had not ended
+when this record was written (after 46 minutes two of the deck's six parts
+had finished, with no marker). Sign-off was not run on a database after an
+ECO. The ECO of 62b1136 on a copy of r29's routed database (r29b, six
+threads) had routed to 0 violations and was in its antenna rounds; its
+finish, GDS, sign-off and own scripts follow in that clone. The views were
+not built from r29.
