@@ -67,7 +67,7 @@ signoff-run:
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out build/signoff-release
 
-SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad \
+SIGNOFF_SCRIPTS = scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad mbist-sim-skip \
 	check-decap-spares check-decap-spares-bad check-tm2 check-tm2-bad fill-gds-bad \
 	views check-views check-views-bad check-antenna-strict-bad check-antenna-strict
 

@@ -585,6 +585,14 @@ PASS). With data bit 21 of packet bank 3 stuck at one, the same run read
 MBIST mode misses setup at the slow corner in r22 (see Open items), so MBIST at
 118 MHz is not yet met there.
 
+The simulation also counts the accesses at the BIST pins of every macro, so
+the run fails if a macro is left out, even with clean fail bits. On
+r29's final netlist before its ECO the run again took 20,391 cycles, and each
+port of all fourteen macros was written and read at every one of its
+addresses, five times each (``make mbist-sim``). A run with the ring SRAM held
+off and its fail bit cleared failed on that macro alone (``make
+mbist-sim-skip``).
+
 Scan
 ----
 

@@ -23,7 +23,9 @@ module mbist_tb;
   wire        pw_valid;
   wire [7:0]  scan_out;
   wire        mbist_done;
+  wire [15:0] mbist_fail_pins;
   wire [15:0] mbist_fail;
+  reg  [15:0] fail_mask = 16'd0;
 
   teide_sgw dut (
     .core_clk(core_clk),
@@ -55,8 +57,12 @@ module mbist_tb;
     .scan_out(scan_out),
     .mbist_start(mbist_start),
     .mbist_done(mbist_done),
-    .mbist_fail(mbist_fail)
+    .mbist_fail(mbist_fail_pins)
   );
+
+  // +mbist_mask=HEX clears fail bits, which together with a macro held off
+  // stands for a controller that skips the macro and its compare
+  assign mbist_fail = mbist_fail_pins & ~fail_mask;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   initial begin
@@ -73,6 +79,7 @@ module mbist_tb;
 
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    if ($value$plusargs("mbist_mask=%h", fail_mask)) $display("mbist: fail bits masked with %b", fail_mask);
 
     // Joint reset, then time for the core domain to leave it
     repeat (20) @(posedge core_clk);

@@ -13,10 +13,12 @@ RESET_BAD_FILE = rtl/ingress_port.v
 RESET_BAD_OUTPUT = ing_tready
 MBIST_BAD_FAULT = tests/fault/faulty_sram_1p_512x64.sv +stuck_512x64=21 +stuck_path=bank[3]
 MBIST_BAD_BIT = 3
+MBIST_SKIP_MACRO = u_ring_sram.u_macro
+MBIST_SKIP_BIT = 11
 
-.PHONY: netsim netsim-netlist netsim-race scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad
+.PHONY: netsim netsim-netlist netsim-race scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad mbist-sim-skip
 
-netsim: netsim-race scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad
+netsim: netsim-race scan-sim scan-sim-bad reset-sim reset-sim-bad mbist-sim mbist-sim-bad mbist-sim-skip
 
 # Netlist of a database that has no written netlist yet, such as the placement
 NETSIM_ODB ?= build/flow/results/ihp-sg13g2/teide_sgw/base/3_4_place_resized.odb
@@ -100,4 +102,20 @@ mbist-sim-bad:
 	  echo "mbist-sim failed without reporting bit $(MBIST_BAD_BIT) alone, mbist_fail $$expected (see $$log)"; exit 1; \
 	else \
 	  echo "mbist-sim rejected the faulty macro: $$(grep -m1 '^mbist: mbist_fail' $$log), $$(grep -m1 '^mbist: failing macro ports' $$log)"; \
+	fi
+
+# The ring SRAM held off through its BIST memory enable, with its fail bit
+# cleared as by a controller that skips the macro and its compare, must be the
+# one macro that the run leaves unexercised while the fail bits read clean
+mbist-sim-skip:
+	@log=$(NETSIM_BUILD)/mbist_skip.log; \
+	if NETSIM_SKIP="$(MBIST_SKIP_MACRO) $(MBIST_SKIP_BIT)" bash tests/netsim/mbist_sim.sh $(MBIST_NETLIST) $(NETSIM_BUILD)/mbist_skip > $$log 2>&1; then \
+	  echo "mbist-sim passed with $(MBIST_SKIP_MACRO) held off (see $$log)"; exit 1; \
+	elif ! grep -qF "watch: $(MBIST_SKIP_MACRO) held off" $$log || \
+	     [ "$$(grep -c '^mbist: .* not exercised in full' $$log)" != 1 ] || \
+	     ! grep -qF "mbist: $(MBIST_SKIP_MACRO) port A not exercised in full" $$log || \
+	     ! grep -q '^mbist: mbist_fail 0000000000000000$$' $$log || ! grep -q '^MBIST FAIL' $$log; then \
+	  echo "mbist-sim failed without reporting $(MBIST_SKIP_MACRO) alone behind clean fail bits (see $$log)"; exit 1; \
+	else \
+	  echo "mbist-sim rejected the skipped macro: $$(grep -m1 '^mbist: .* not exercised in full' $$log)"; \
 	fi
