@@ -168,13 +168,56 @@ on estimates that come out a third lighter than the extracted wires
 The slew misses at typ are no longer the SRAM BIST inputs (r25: 17) but
 u_xing_hi's A_DIN[7] and A_ADDR pins (0.705 ns against 0.476).
 
+drc and ir
+----------
+
+Sign-off's drc and ir groups ran again on their own on the same layout
+(``signoff run --only drc,ir -j 4 --out build/signoff-pre-eco3``), since the
+earlier run had been stopped with the session before its end::
+
+   PASS  ir           2 of 2 items passed, 3505 s
+   FAIL  drc          3 of 4 items passed, 4299 s
+           fail pending/*: nothing fails under the pending row teide_sgw:drc: remove the row
+           note: density was not checked
+
+The kit's deck ran 862 rules on 6_filled.gds with no marker, and the GDS
+holds every shape and cell of the database. r22's density misses (Metal2 and
+Metal3) were on its own fill; the density deck itself is the chip's now, and
+fill_active measures density in the flow (Metal2 36.65%, lowest window
+26.95%). The drc pending row is removed. The static drop from the six taps
+per rail is 1.2758% on VDD (15.3 mV at clkbuf_leaf_84_pcie_clk_regs) and
+1.2154% on VSS (r22: 1.27% and 1.18%), against 1.6%.
+
+The 32 markers of the own strict antenna check all lie on the two nets of
+sign-off's antenna group: four gate shapes of u_buffer_manager.wr_data[47]
+at (1115.2 to 1115.8, 771.7 to 774.3) with a cumulative ratio of 210.19
+from Metal3 up, and two of net32300 at (991.7 to 991.9, 492.0 to 494.4) with
+262.06 from Metal2 up. Each is counted once on every layer from the one that
+breaks the rule to TopMetal2.
+
+The ECO of 62b1136 on r29's routed database
+-------------------------------------------
+
+The ECO of 62b1136 was run on copies of r29's routed database twice: r29b on
+six threads, stopped with the session in its first antenna round, and r29c
+of efae5d9 (the same eco.tcl) on four. Both made the same changes::
+
+   [INFO FLW-0987] before the ECO: 237 slew and 94 capacitance violations
+   [INFO FLW-0988] ECO, extracted parasitics: 119 drivers sized up, 19 nets left over a limit.
+   [INFO FLW-0989] ECO: 19 sg13g2_buf_4 inserted on nets that no driver size brings within their limits.
+   [INFO FLW-0980] ECO: 113 cells added (2 sg13g2_dlygate4sd3_1, 89 sg13g2_buf_2, 1 sg13g2_buf_8, 21 sg13g2_buf_4), 2263 removed, 199 resized, 0 moved, 725 pins reconnected; 683 nets to route again.
+   [INFO FLW-0984] ECO route: 0 violations left.
+   [INFO ANT-0002] Found 16 net violations.
+
+The ECO route started from 12,154 violations, nearly all shorts and
+spacing on Metal2 to Metal5 between the 683 nets routed again and the wires
+around them, and reached 0 in 15 passes (1 h 30 min on six threads). The
+683 nets then broke the antenna rule on 16 nets, for which the first ECO
+antenna round put in 30 diodes and routed again from 1,080 violations.
+
 Not run
 -------
 
-Sign-off's drc and ir groups on the layout before the ECO had not ended
-when this record was written (after 46 minutes two of the deck's six parts
-had finished, with no marker). Sign-off was not run on a database after an
-ECO. The ECO of 62b1136 on a copy of r29's routed database (r29b, six
-threads) had routed to 0 violations and was in its antenna rounds; its
-finish, GDS, sign-off and own scripts follow in that clone. The views were
-not built from r29.
+Sign-off was not run on a database after an ECO of 62b1136 at the time of
+this section: r29c's antenna rounds, finish, GDS and sign-off follow in
+its clone. The views were not built from r29.

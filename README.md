@@ -80,8 +80,8 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails (run by hand on r22's netlist after 41dd6ab, since the bad case could not break r22's netlist in the run itself) | r22 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD, 1.18% on VSS at 126.51 mW (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 | r22 sign-off | met |
-| Antenna, DRC and LVS clean | on r29's layout before the ECO: routing and LVS pass every item, their stale pending rows aside (no short, open or port miss; r22 and r25 had router shorts into SRAM supply pins); antenna 2 nets (cumulative ratios 261.34 and 209.93, limit 200); strict antenna check 32 markers (r22: 417); DRC: see runs/r29-signoff.rst | r29 before the ECO | antenna not met (signoff/pending) |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2758% on VDD, 1.2154% on VSS (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 (r22: 1.27% and 1.18% at 126.51 mW) | r29 sign-off before the ECO | met |
+| Antenna, DRC and LVS clean | on r29's layout before the ECO: routing and LVS pass every item, their stale pending rows aside (no short, open or port miss; r22 and r25 had router shorts into SRAM supply pins); antenna 2 nets (cumulative ratios 261.34 and 209.93, limit 200); strict antenna check 32 markers, all on the same two nets (r22: 417); the kit's DRC deck: 862 rules, no marker (r22: density items only, now the chip's) | r29 before the ECO | antenna not met (signoff/pending) |
 | Decap in half the free sites, spares 2% within 150 um | decap in 59.1% of the free sites (512,507 of 867,564); 2,112 spare cells in 176 groups, 2.63% of 80,362 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r22, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r29's GDS before the ECO: Activ 36.03% (lowest window 32.01%), GatPoly 21.75%, Metal1 36.04%, Metal2 36.65% (lowest window 26.95%), Metal3 38.42% (30.94%), Metal4 37.92%, Metal5 38.35%, TopMetal1 40.45%, every target met (FILL PASS); TM2.bR PASS on r21 (no TopMetal2 drawn) | r29 before the ECO; r21, check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
