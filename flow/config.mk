@@ -162,6 +162,10 @@ export POST_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/route_gate.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
 # The ECO takes decap out within this many um of each cell it adds or resizes
 export TEIDE_ECO_DECAP_CLEAR = 10
+# A cell that the ECO resizes and the legalizer then moves farther than this
+# (um) goes back to its old size and place. 30 um of routed wire is about
+# 7 fF at slow.
+export TEIDE_ECO_MOVE_LIMIT = 30
 # Hold margin of the ECO, which times on sign-off's parasitics. It covers the
 # nets that the ECO routes again: r25's ECO repaired hold to 0.080 ns and
 # read 0.075 ns after its route.

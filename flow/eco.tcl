@@ -218,7 +218,37 @@ utl::info FLW 986 "ECO: $decap_cleared decap cells taken out beside [llength $ch
 
 set locked [lock_placed [unchanged_instances $snapshot]]
 detailed_placement
-foreach inst $locked {
+
+# Resized cells taken far by the legalizer
+# Where no site beside a resized cell is free, the legalizer takes it to the
+# nearest room. In r29c five u_frame_parser.st_data flops sized up to
+# sg13g2_sdfrbpq_2 went 104 to 353 um, and the wires to them broke the slew
+# limit at slow (to 3.38 ns against 2.51). Such a cell takes back its old size
+# and place, held there, and the legalizer runs again for the new cells.
+set move_limit [expr {$::env(TEIDE_ECO_MOVE_LIMIT) * $dbu}]
+set restored {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $snapshot $name]} continue
+  lassign [lindex [dict get $snapshot $name] 0] master location orient
+  if {[[$inst getMaster] getName] eq $master} continue
+  lassign $location x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  if {$distance <= $move_limit} continue
+  utl::info FLW 995 [format "ECO: %s back to %s, the legalizer had moved it %.1f um." \
+    $name $master [expr {double($distance) / $dbu}]]
+  replace_cell $name $master
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  lappend restored $inst
+}
+if {[llength $restored]} {
+  detailed_placement
+}
+utl::info FLW 994 "ECO: [llength $restored] resized cells back to their old size and place."
+foreach inst [concat $locked $restored] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
