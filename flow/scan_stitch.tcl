@@ -205,3 +205,36 @@ dict for {chain order} $chain_flops {
   utl::info FLW 943 [format "Chain %d: %d flops, %s to %s" $chain [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+
+# Input ports without a buffer
+# buffer_ports leaves out the inputs that the placement's SDC holds constant,
+# but mbist_start switches in the mbist mode and sign-off asks for a buffer at
+# every port that switches (r29c: mbist_start straight into
+# u_core_mbist.start_q). Every signal input whose loads are not one buffer
+# gets one here, beside its pin.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+  set name [string map {\[ _ \] {}} [$bterm getName]]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  foreach term $loads {
+    $term disconnect
+    $term connect $inner
+  }
+  set buffer [port_buffer $block $buffer_master "${name}_buffer" $bterm $net $inner]
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  if {[$pin yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set y [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
+  } else {
+    set y [$core yMin]
+  }
+  $buffer setLocation $x $y
+  utl::info FLW 944 "Port [$bterm getName]: buffer ${name}_buffer before [llength $loads] loads."
+}
