@@ -212,12 +212,76 @@ of efae5d9 (the same eco.tcl) on four. Both made the same changes::
 The ECO route started from 12,154 violations, nearly all shorts and
 spacing on Metal2 to Metal5 between the 683 nets routed again and the wires
 around them, and reached 0 in 15 passes (1 h 30 min on six threads). The
-683 nets then broke the antenna rule on 16 nets, for which the first ECO
-antenna round put in 30 diodes and routed again from 1,080 violations.
+683 nets then broke the antenna rule on 16 nets. r29c's first ECO antenna
+round put in 30 diodes and routed again from 1,080 violations to 0, after
+which no net broke the rule::
+
+   [INFO FLW-0993] ECO antenna round 1: 0 router violations left.
+   [INFO FLW-0981] after the ECO: slow setup worst -0.175 ns, 6 endpoints failing, total -0.441 ns, u_tlp_builder.head_slot$_DFFE_PN0P_/Q to u_tlp_builder.xa_din_q[49]$_DFFE_PN0P_/D
+   [INFO FLW-0981] after the ECO: fast hold worst 0.020 ns, 0 endpoints failing, total 0.000 ns, u_tlp_builder.xa_din_q[31]$_DFFE_PN0P_/Q to u_xing_lo.u_macro/A_DIN[31]
+   [INFO FLW-0987] after the ECO: 21 slew and 7 capacitance violations
+
+Sign-off after the ECO (r29c)
+-----------------------------
+
+r29c went on through ``make finish gds`` and sign-off's layout groups
+(``signoff run --only slack,clocks,electrical,antenna,routing,lvs,drc -j 6
+--out build/signoff-r29c``), with the own strict antenna check beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r29c, after the ECO
+     - r29, before the ECO
+   * - slack
+     - setup -0.17481 ns at slow in func and mbist, 6 endpoints, 0.441 ns in
+       all; hold met
+     - -1.4617 ns, 87 endpoints
+   * - electrical
+     - 21 slew and 7 capacitance pins at slow, none at typ and fast;
+       port_buffers fails on mbist_start
+     - 237 and 93 at slow, 5 and 73 at typ, 1 and 37 at fast
+   * - clocks
+     - 202.79 ps at typ on 2 register clock pins
+     - every item passes
+   * - antenna
+     - no net breaks a rule
+     - 2 nets
+   * - routing, lvs
+     - every item passes
+     - every item passes
+   * - own strict antenna check
+     - ANTENNA_STRICT PASS, no marker (32 min)
+     - 32 markers
+
+The flow's figure after the ECO equals sign-off's (-0.175 against
+-0.17481 ns). The worst path runs from u_tlp_builder.head_slot through five
+sg13g2_buf_1 placement buffers of r29's placement and an sg13g2_nand2_1 that
+drives 222 fF (1.78 ns); d446217 keeps sg13g2_buf_1 out of the placement
+from the next full run on.
+
+Most of the slew misses and both clock pins come from the ECO's
+legalization. It sized five u_frame_parser.st_data flops up to
+sg13g2_sdfrbpq_2 for setup, found no free site beside them and took them
+104 to 353 um away (st_data[37] from (512.2, 1519.6) to (405.1, 1273.9)).
+The nets of their D pins, 6 fF before the ECO, came to 200 fF, and their
+sg13g2_o21ai_1 drivers to 3.37 ns of slew against 2.51, while the clock
+leaf of st_data[38] came to 202.79 ps at typ. a4a34aa puts such a cell back
+to its old size and place (on r29's routed database the ECO then restores
+these five). The capacitance misses are fanout buffers that the ECO's design
+repair put on the MBIST control nets along a bank column (fanout35798, an
+sg13g2_buf_2, drives 1,010 um of net and 647 fF against 600): the repair
+sizes them on placement estimates at the extraction's median, and these
+nets route at about 0.56 fF per um of their bounding box. mbist_start went
+straight from its pin into u_core_mbist.start_q since the first placement,
+because buffer_ports leaves out inputs that the placement's SDC holds
+constant, so sign-off's port buffer item failed; b0d9c68 buffers every
+switching input after global placement.
 
 Not run
 -------
 
-Sign-off was not run on a database after an ECO of 62b1136 at the time of
-this section: r29c's antenna rounds, finish, GDS and sign-off follow in
-its clone. The views were not built from r29.
+The drc group on r29c's GDS had not ended when this record was written.
+Neither a4a34aa's ECO nor b0d9c68's port buffers have been through a full
+run. The views were not built from r29 or r29c.
