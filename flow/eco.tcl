@@ -10,6 +10,7 @@ source [file join $::env(TEIDE_ROOT) flow eco_nets.tcl]
 set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
 set eco_stem [expr {[env_var_exists_and_non_empty ECO_STEM] ? $::env(ECO_STEM) : "5_4_eco"}]
 load_design $eco_input 5_1_grt.sdc
+file delete -force $::env(RESULTS_DIR)/${eco_stem}_left.txt
 
 # Worst slack and failing endpoints at each corner
 proc eco_summary {tag} {
