@@ -346,9 +346,29 @@ is not measured before detailed routing.
      - router 5 after the ECO's route; pins over a limit at slow 8 slew and 1 capacitance (r25's ECO: 41 and 34), 1 fanout
      - 55,713
      - 4,770,130
+   * - `r29-signoff <r29-signoff.rst>`_ (r29c)
+     - efae5d9's ECO on r29's routed database (4 threads)
+     - ECO, finish, GDS, sign-off's layout groups
+     - -0.17481 at slow after the ECO (sign-off), 6 endpoints
+     - -0.441
+     - met (sign-off)
+     - not run
+     - routing, lvs and antenna pass; 21 slew and 7 capacitance pins at slow, 202.79 ps clock slew at typ on 2 pins (flops moved up to 353 um by the ECO's legalizer)
+     - not counted
+     - 4,770,130
+   * - `r31-signoff <r31-signoff.rst>`_
+     - efae5d9 (8 threads, 10 for routing and the ECO)
+     - make signoff; its sign-off run killed for memory, layout groups run again
+     - +0.051 / +1.005 placed, +0.146 / +0.635 at global route; -1.163 before the ECO, -0.06494 after (sign-off)
+     - -0.089 (slow, sign-off)
+     - met (sign-off); -0.048 at fast before the ECO
+     - 0 at every route
+     - router 0 after its first round, each antenna round and the ECO; no antenna net; clocks pass; 7 slew and 3 capacitance pins at slow
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from the final database of r29 before its ECO by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from the final database of r31 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.

@@ -11,7 +11,7 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r29 before its ECO (`make signoff` of 4389188): SRAM
+The routed block of run r31 after its ECO (`make signoff` of efae5d9): SRAM
 macros in blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
@@ -24,41 +24,34 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 ## Status
 
 The design is **not signed off**. It is built at full size (every unit, all
-14 SRAM macros). The last full run is r29, `make signoff` from a clean clone
-of 4389188 (global route on from 72ee346, runs/r29-signoff.rst). Every miss
-of the sign-off command stands in signoff/pending with its figure and cause.
+14 SRAM macros). The last full run is r31, `make signoff` from a clean clone
+of efae5d9 (runs/r31-signoff.rst). Every miss of the sign-off command stands
+in signoff/pending with its figure and cause.
 
-r29 is the first run whose layout routes clean. Its global route had no
-overflow at any of its five routes (r27: 21, at the one exit of the channel
-between the ring SRAM and the low crossing SRAM, which the moves of signal
-cells to their loads' side of an SRAM emptied), with setup +0.108 / +0.326
-ns and hold +0.080 ns at the end of the step and no antenna net left on the
-global route. Detailed routing reached 0 violations in its first round (15
-passes, 1 h 25 min) and again after its antenna round. Sign-off on r29's
-layout before the ECO (finish and GDS by hand, `signoff run --only`):
-clocks pass in every mode and corner (r25: 288.46 ps at typ on 4 pins), as
-do structure, placement, crossings, equivalence, grid, parasitics, corners,
-power, macros, the SDC groups and gate-level simulation; setup -1.4617 ns at
-slow on 87 endpoints (four sg13g2_buf_1 placement buffers on the worst
-path), hold met; 237 slew and 93 capacitance pins at slow, 80 of the 93 on
-sg13g2_buf_1 outputs; 2 antenna nets.
+r31 routed clean and its ECO nearly closed timing. The global route had no
+overflow at any route, the router reached 0 violations in its first round
+(22 passes) and after each of its two antenna rounds, and no net breaks an
+antenna rule. The ECO took setup at slow from -1.163 to -0.065 ns (44 to 2
+endpoints), hold at fast from -0.048 ns to met, and slew and capacitance
+misses from 89 and 33 to 7 and 4, with its route in 30 minutes (r29's ECO:
+1 h 30 min to 2 h 22 min). Sign-off on r31: clocks pass in every mode and
+corner, as do structure, placement, crossings, equivalence, grid, parasitics,
+corners, power, macros, gate-level simulation and the SDC groups; setup
+-0.06494 ns at slow on 2 endpoints, hold met; electrical 7 slew and 3
+capacitance pins at slow, none at typ and fast, and mbist_start without a
+port buffer. The sign-off run in make signoff was killed by the
+out-of-memory killer before its layout groups, which ran again on their own.
 
-r29's own ECO, flow/eco.tcl of 4389188, made setup worse (-1.462 to -2.816
-ns, its new buffers being sg13g2_buf_1 again), so the run was stopped in its
-finish step. Since r29, not yet through a full run:
+Since r31, not yet through a full run:
 
-- The ECO sizes drivers over a slew or capacitance limit on the extraction,
-  buffers without sg13g2_buf_1, repairs setup by sizing before and after its
-  design repair, and keeps a hold margin of 0.02 ns of its own (62b1136). On
-  r25's routed database: setup at slow -0.481 -> -0.005 ns (20 -> 1
-  endpoint), pins over a limit at slow 41 / 34 -> 8 / 1, hold cells 91 -> 0
-  (runs/r30-eco-repair.rst). After its route it runs up to three antenna
-  rounds.
-- Up to three antenna rounds after detailed routing (2209a85).
-- sg13g2_buf_1 is kept out of every step (d446217).
-
-The ECO of 62b1136 was started on a copy of r29's routed database (r29b);
-its result was not in at this commit.
+- a resized cell that the ECO's legalizer takes more than 30 um goes back to
+  its old size and place (a4a34aa; in r29c five flops went up to 353 um and
+  broke the slew limit);
+- every switching input gets a port buffer after global placement, mbist_start
+  among them (b0d9c68);
+- the ECO runs a second pass on its own result when the extraction still
+  shows a miss (67b4b49); on a copy of r31's database it sized 6 drivers and
+  put in one buffer, and routed them to 0 violations.
 
 **RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
 rtl/tlp_former.v after it, for the specification's rule that block ports are
@@ -72,30 +65,28 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench, runs/bench-ready.rst | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a; runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS -0.191 ns core_clk, +0.835 ns pcie_clk after detailed placement; +0.207 / +0.770 ns after the tree and its repair (r22: -0.047 / +0.025 and -0.018 / +0.021) | r29, 4389188 | met |
-| No overflow hotspot in the bank channels | global route: 0 overflow at each of its five routes (r22: 29, r27: 21, at the exit of the channel between the ring SRAM and the low crossing SRAM); the router reached 0 violations in its first round and after its antenna round, its last violations at the north-west corner of bank 6 and the east end of the state SRAM | r29, 72ee346 for the global route | met |
-| Setup and hold at slow and fast, every mode, extracted | on r29's layout before the ECO: setup -1.4617 ns at slow in func and mbist (87 of 24,410 endpoints, 21.29 ns in all; sg13g2_buf_1 placement buffers on the worst path), hold met at every corner and mode; clocks pass in every mode and corner (r22: 330.81 ps at typ on 26 pins); 237 slew and 93 capacitance misses at slow, 5 and 73 at typ, 1 and 37 at fast. r29's own ECO read -2.816 ns after its route and was not signed off | r29 sign-off groups before the ECO | not met (signoff/pending) |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.051 ns core_clk, +1.005 ns pcie_clk after detailed placement; +0.198 / +0.923 ns after the tree and its repair (r29: -0.191 / +0.835 and +0.207 / +0.770) | r31, efae5d9 | met |
+| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (22 passes) and after each of its two antenna rounds | r31, efae5d9 | met |
+| Setup and hold at slow and fast, every mode, extracted | setup -0.06494 ns at slow in func and mbist (2 of 24,410 endpoints, 0.089 ns in all; -1.163 ns on 44 endpoints before the ECO), hold met at every corner and mode; clocks pass in every mode and corner; 7 slew and 3 capacitance pins over at slow, none at typ and fast | r31 sign-off | not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,107, each shifted whole at 40 ns (SCAN PASS); a broken chain fails (run by hand on r22's netlist after 41dd6ab, since the bad case could not break r22's netlist in the run itself) | r22 final netlist, scan shift simulation | met |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r31 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.2758% on VDD, 1.2154% on VSS (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 (r22: 1.27% and 1.18% at 126.51 mW) | r29 sign-off before the ECO | met |
 | Antenna, DRC and LVS clean | on r29's layout before the ECO: routing and LVS pass every item, their stale pending rows aside (no short, open or port miss; r22 and r25 had router shorts into SRAM supply pins); antenna 2 nets (cumulative ratios 261.34 and 209.93, limit 200); strict antenna check 32 markers, all on the same two nets (r22: 417); the kit's DRC deck: 862 rules, no marker (r22: density items only, now the chip's) | r29 before the ECO | antenna not met (signoff/pending) |
-| Decap in half the free sites, spares 2% within 150 um | decap in 59.1% of the free sites (512,507 of 867,564); 2,112 spare cells in 176 groups, 2.63% of 80,362 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r22, check_decap_spares | met |
-| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r29's GDS before the ECO: Activ 36.03% (lowest window 32.01%), GatPoly 21.75%, Metal1 36.04%, Metal2 36.65% (lowest window 26.95%), Metal3 38.42% (30.94%), Metal4 37.92%, Metal5 38.35%, TopMetal1 40.45%, every target met (FILL PASS); TM2.bR PASS on r21 (no TopMetal2 drawn) | r29 before the ECO; r21, check_tm2 | met |
+| Decap in half the free sites, spares 2% within 150 um | decap in 58.0% of the free sites (489,340 of 843,151); 2,112 spare cells in 176 groups, 2.62% of 80,467 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r31, check_decap_spares | met |
+| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r31's GDS: Activ 36.11% (lowest window 31.99%), GatPoly 21.69%, Metal1 36.02%, Metal2 36.76% (lowest window 27.09%), Metal3 38.82% (31.23%), Metal4 37.73%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r31, fill_active and check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS); a stuck bit in bank 3 sets fail bit 3 alone | r22 final netlist, MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r29's layout before the ECO, and the early check of CI on the current SDC | r29 sign-off groups before the ECO, CI | met |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r31 final netlist, MBIST simulation | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r31, and the early check of CI on the current SDC | r31 sign-off, CI | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: a full `make signoff` with the ECO of 62b1136 and the changes after
-r29; setup at slow and the slew and capacitance misses after that ECO; the
-two antenna nets; the ECO's route time (single-threaded tails, since it
-legalizes new cells under existing wires); every pending row through a new
-sign-off run.
+Open: a full `make signoff` with a4a34aa, b0d9c68 and 67b4b49; setup at
+slow (-0.06494 ns) and the electrical misses after it; the rtl proof, which
+r31's sign-off did not reach; every pending row through a new sign-off run.
 
 ## Own checks
 
