@@ -5,16 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(TEIDE_ROOT) flow eco_nets.tcl]
 
 # The stage variables are not erased: the repair needs the margins of the
-# tree step, and the router the settings of detailed routing. A second pass
-# (make eco) starts from the first one's database.
-set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
-set eco_stem [expr {[env_var_exists_and_non_empty ECO_STEM] ? $::env(ECO_STEM) : "5_4_eco"}]
-load_design $eco_input 5_1_grt.sdc
-file delete -force $::env(RESULTS_DIR)/${eco_stem}_left.txt
+# tree step, and the router the settings of detailed routing.
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 # Worst slack and failing endpoints at each corner
 proc eco_summary {tag} {
-  set misses 0
   foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
       # A path from find_timing_paths is freed by the next call, so each is read at once
@@ -40,13 +35,10 @@ proc eco_summary {tag} {
         }
         utl::info FLW 992 "$tag: $corner $check failing endpoints by start point: [join [lrange $counts 0 9] {, }]"
       }
-      incr misses $failing
     }
   }
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  utl::info FLW 987 [format "%s: %d slew and %d capacitance violations" $tag $slew $capacitance]
-  return [expr {$misses + $slew + $capacitance}]
+  utl::info FLW 987 [format "%s: %d slew and %d capacitance violations" $tag \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Parasitics of the routed wires
@@ -66,7 +58,7 @@ proc extract_spef {odb stem} {
   }
 }
 
-extract_spef $eco_input $::env(RESULTS_DIR)/${eco_stem}_before
+extract_spef 5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before
 
 # Constraints after the tree
 # The SDC is read after the SPEFs, since its port budgets count from the
@@ -137,7 +129,7 @@ set_wire_rc -signal -corner slow -resistance 2.07259E-03 -capacitance 2.4E-04
 set_wire_rc -signal -corner fast -resistance 2.07259E-03 -capacitance 1.9E-04
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${eco_stem}_before.$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.$corner.spef
 }
 
 # Buffers
@@ -146,7 +138,7 @@ foreach corner $::env(CORNERS) {
 # limits get an sg13g2_buf_4 (gates with no stronger size, and SRAM inputs
 # whose wire alone is too slow).
 set_dont_use sg13g2_buf_1
-buffer_limit_nets $limit_nets_left sg13g2_buf_4 limit_${eco_stem}
+buffer_limit_nets $limit_nets_left sg13g2_buf_4
 repair_design_helper
 
 # Setup once more, since the design repair's fanout buffers ignore timing.
@@ -264,7 +256,7 @@ global_connect
 
 # Global routes of what changed
 set changed [changed_nets $snapshot]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_stem}_congestion.rpt \
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Development runs on a database with many router violations stop here,
@@ -282,7 +274,7 @@ foreach net $changed {
   }
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) \
   -drc_report_iter_step 5 -verbose 1]
 
@@ -318,7 +310,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
   utl::info FLW 993 "ECO antenna round $round: [drt::detailed_route_num_drvs] router violations left."
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # Fill, as in the flow's step after routing
 filler_placement $::env(FILL_CELLS)
@@ -331,10 +323,6 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-extract_spef 5_route.odb $::env(RESULTS_DIR)/${eco_stem}_after
+extract_spef 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after
 set_thread_count 1
-
-# Misses left, read by make eco
-set left [open $::env(RESULTS_DIR)/${eco_stem}_left.txt w]
-puts $left [eco_summary "after the ECO"]
-close $left
+eco_summary "after the ECO"

@@ -252,7 +252,7 @@ proc size_limit_drivers {margin tag} {
 # when the driver itself is over, else the pins over at their centre.
 # insert_buffer crashed (signal 11 in makeNewInstName) without -load_pins,
 # and the names are given for the same reason.
-proc buffer_limit_nets {names cell prefix} {
+proc buffer_limit_nets {names cell} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets [limit_nets]
   set inserted 0
@@ -285,7 +285,7 @@ proc buffer_limit_nets {names cell prefix} {
     incr inserted
     insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${prefix}_buffer_$inserted -net_name ${prefix}_net_$inserted
+      -buffer_name limit_buffer_$inserted -net_name limit_net_$inserted
   }
   utl::info FLW 989 "ECO: $inserted $cell inserted on nets that no driver size brings within their limits."
 }

@@ -89,19 +89,9 @@ route:
 # an incremental route of what it changed. It writes 5_route.odb and
 # 5_route.sdc over route's copies, which finish then takes. Its detailed
 # route also goes on with the violations that the router's eleven iterations
-# left (r21: 194 after nine). It runs on the router's thread count. A second
-# pass starts from the first one's result when the extraction after it still
-# shows a miss, since the first sizes its new nets on placement estimates
-# (in r29c fanout buffers on long MBIST control nets came to 647 fF against
-# 600 once routed).
+# left (r21: 194 after nine). It runs on the router's thread count.
 eco:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@left=$$(cat $(FLOW_RESULTS)/5_4_eco_left.txt) || exit 1; \
-	if [ "$$left" != 0 ]; then \
-	  echo "ECO: $$left misses left on the extraction after the first pass, a second pass"; \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	    ECO_INPUT=5_route.odb ECO_STEM=5_5_eco || exit 1; \
-	fi
 
 # Worst setup and hold of every mode at every corner, each in an openroad
 # session of its own on the extracted parasitics of TIMING_ODB, as sign-off
