@@ -96,7 +96,9 @@ has no copy of the locked limits beside it.
        at typ and fast; port_buffers fails on mbist_start
    * - antenna
      - no net breaks a rule; only the stale pending row fails
-   * - routing, lvs, drc, ir
+   * - routing, lvs
+     - every item passes (6 of 6, 13 of 13)
+   * - drc, ir
      - see below
    * - rtl
      - not run (the run was killed before it reported)
@@ -105,15 +107,25 @@ Own scripts in make signoff: check_floorplan on the final layout, SCAN,
 RESET, MBIST (20,391 cycles, all 14 macros written and read at every
 address, and the faulty and skipped macro cases rejected), DECAP_SPARES
 (58.0%, reach 138.37 um), TM2.bR, the fill measurement (Activ 36.11%, Metal2
-36.76% with its lowest window at 27.09%, Metal3 38.82%) and VIEWS (89
-checks, 19 damaged copies rejected) pass.
+36.76% with its lowest window at 27.09%, Metal3 38.82%), VIEWS (89
+checks, 19 damaged copies rejected) and the strict antenna check (no marker
+in 31 rules, ANTENNA_STRICT PASS) pass.
 
 What is left
 ------------
 
-The ECO of efae5d9 finishes on estimates for the nets it changes, so its
+The ECO finishes on placement estimates for the nets it changes, so its
 extraction after the route still shows 7 slew and 4 capacitance pins and
--0.065 ns. 67b4b49 runs a second pass when that extraction shows a miss;
-on a copy of r31's database after its ECO the second pass sized 6 drivers
-and put in one sg13g2_buf_4 (8 cells added, 12 resized, 44 nets) and routed
-them to 0 violations. mbist_start's buffer (b0d9c68) needs a new placement.
+-0.065 ns. A second ECO pass on the extraction was tried on a copy of r31's
+database after its ECO (r31b, 67b4b49, four threads): it sized 6 drivers
+and put in one sg13g2_buf_4 (8 cells added, 12 resized, 44 nets), routed
+them to 0 violations and needed one antenna round (3 nets)::
+
+   [INFO FLW-0981] after the ECO: slow setup worst -0.227 ns, 9 endpoints failing, total -0.793 ns, u_core_mbist.func_block_q$_DFFE_PN0P_/Q to _215150_/D
+   [INFO FLW-0987] after the ECO: 3 slew and 0 capacitance violations
+
+Slew and capacitance improved, but setup got worse, from paths of
+u_core_mbist.func_block_q that the pass did not set out to change. Its
+changed nets are sized on the same estimates as the first pass's, so the
+second pass was taken out again (2da93dd); the paths it moved were not
+read. mbist_start's buffer (b0d9c68) needs a new placement.

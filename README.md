@@ -48,10 +48,11 @@ Since r31, not yet through a full run:
   its old size and place (a4a34aa; in r29c five flops went up to 353 um and
   broke the slew limit);
 - every switching input gets a port buffer after global placement, mbist_start
-  among them (b0d9c68);
-- the ECO runs a second pass on its own result when the extraction still
-  shows a miss (67b4b49); on a copy of r31's database it sized 6 drivers and
-  put in one buffer, and routed them to 0 violations.
+  among them (b0d9c68).
+
+A second ECO pass on the extraction, tried on a copy of r31's database,
+took the slew and capacitance misses at slow to 3 and 0 but setup to -0.227
+ns, so it is not in the flow (runs/r31-signoff.rst).
 
 **RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
 rtl/tlp_former.v after it, for the specification's rule that block ports are
@@ -74,7 +75,7 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
 | Static IR drop 2% at 1.25 x workload power | worst static drop 1.2758% on VDD, 1.2154% on VSS (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 (r22: 1.27% and 1.18% at 126.51 mW) | r29 sign-off before the ECO | met |
-| Antenna, DRC and LVS clean | on r29's layout before the ECO: routing and LVS pass every item, their stale pending rows aside (no short, open or port miss; r22 and r25 had router shorts into SRAM supply pins); antenna 2 nets (cumulative ratios 261.34 and 209.93, limit 200); strict antenna check 32 markers, all on the same two nets (r22: 417); the kit's DRC deck: 862 rules, no marker (r22: density items only, now the chip's) | r29 before the ECO | antenna not met (signoff/pending) |
+| Antenna, DRC and LVS clean | on r31: routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, the strict antenna check finds no marker (r22: 36 nets and 417 markers); the kit's DRC deck on r29's layout before its ECO: 862 rules, no marker (r31's had not ended at this commit) | r31 sign-off, check_antenna_strict; r29 drc | met on r31 but for DRC, not yet read |
 | Decap in half the free sites, spares 2% within 150 um | decap in 58.0% of the free sites (489,340 of 843,151); 2,112 spare cells in 176 groups, 2.62% of 80,467 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r31, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r31's GDS: Activ 36.11% (lowest window 31.99%), GatPoly 21.69%, Metal1 36.02%, Metal2 36.76% (lowest window 27.09%), Metal3 38.82% (31.23%), Metal4 37.73%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r31, fill_active and check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
@@ -84,7 +85,7 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
-Open: a full `make signoff` with a4a34aa, b0d9c68 and 67b4b49; setup at
+Open: a full `make signoff` with a4a34aa and b0d9c68; setup at
 slow (-0.06494 ns) and the electrical misses after it; the rtl proof, which
 r31's sign-off did not reach; every pending row through a new sign-off run.
 
