@@ -582,14 +582,14 @@ cells, ``mbist_done`` rose 20,391 ``core_clk`` cycles (172.8 us) after
 ``mbist_start``, with all sixteen fail bits at 0 (``make mbist-sim``, MBIST
 PASS). With data bit 21 of packet bank 3 stuck at one, the same run read
 ``mbist_fail`` 0000000000001000, bit 3 alone (``make mbist-sim-bad``). The
-MBIST mode misses setup at the slow corner in r22 (see Open items), so MBIST at
-118 MHz is not yet met there.
+MBIST mode misses setup at the slow corner by 0.065 ns in r31 (see Open
+items), so MBIST at 118 MHz is not yet met there.
 
 The simulation also counts the accesses at the BIST pins of every macro, so
-the run fails if a macro is left out, even with clean fail bits. On
-r29's final netlist before its ECO the run again took 20,391 cycles, and each
-port of all fourteen macros was written and read at every one of its
-addresses, five times each (``make mbist-sim``). A run with the ring SRAM held
+the run fails if a macro is left out, even with clean fail bits. On the final
+netlists of r29 (before its ECO) and r31 the run again took 20,391 cycles,
+and each port of all fourteen macros was written and read at every one of
+its addresses, five times each (``make mbist-sim``). A run with the ring SRAM held
 off and its fail bit cleared failed on that macro alone (``make
 mbist-sim-skip``).
 
@@ -607,7 +607,7 @@ their capture registers are. The spare flops are not on any chain.
    * - Chain
      - Clock
      - Ports
-     - Flops (r22)
+     - Flops (r31)
    * - 0
      - core_clk
      - ``scan_in[0]``, ``scan_out[0]``
@@ -619,7 +619,7 @@ their capture registers are. The spare flops are not on any chain.
    * - 7
      - pcie_clk
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,107
+     - 1,178
 
 Hold ``test_mode`` high for the whole test and ``mbist_start`` low, and raise
 ``scan_en`` to shift. In ``test_mode`` each reset pin reaches its flops
@@ -726,45 +726,33 @@ files must be compared before such a release.
 Open items
 ----------
 
-The block is not signed off. r22 (``make signoff`` of 18c7c97) ended with
-SIGNOFF FAIL, failing only on a stale row of ``signoff/pending`` that has since
-been removed. These items are open, each with its row in ``signoff/pending``:
+The block is not signed off. The last full run, r31 (``make signoff`` of
+efae5d9, runs/r31-signoff.rst), routed clean and passed clocks, routing,
+LVS, antenna and the project's own checks. These items are open, each with
+its row in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - r22
+     - r31
    * - setup (slack)
-     - -1.292 ns at the slow corner in the functional and MBIST modes, at the
-       MBIST compare of the high crossing SRAM, 67 of 24,268 endpoints and
-       11.48 ns in all, ``pw_ready`` to ``u_tlp_former.pw_data_q`` (-0.582 ns)
-       among them. Hold is met at every corner and mode.
-   * - clock slew (clocks)
-     - 330.81 ps at typical on 26 of 10,971 register clock pins (at most 150 ps)
+     - -0.06494 ns at the slow corner in the functional and MBIST modes, 2 of
+       24,410 endpoints, ``u_frame_parser.st_stream[2]`` to the page register
+       of stream 50 in the release scoreboard. Hold is met at every corner
+       and mode.
    * - slew and capacitance (electrical)
-     - 148 slew and 30 capacitance misses at slow, and slew at the SRAM BIST
-       inputs at typical and fast
-   * - antenna
-     - 36 nets, worst cumulative ratio 668.62 (at most 200). The project's
-       stricter check (``antenna_strict``) finds 417 markers.
-   * - routing and LVS
-     - one Metal4 short between a hold buffer's output and VSS at
-       (659.04, 1,344.00) um
-   * - DRC
-     - the kit's deck fails its density items alone: M2.j, M3.j, M2Fil.h in
-       12 windows, M3Fil.h in 2, and TM2.c. With the Metal2 and Metal3 fill of
-       ab1b9f7, a copy of r22's routed database passes every Metal1 to
-       TopMetal1 density item (runs/r22-fill.rst).
+     - 7 slew and 3 capacitance pins over their limits at slow, none at
+       typical and fast; ``mbist_start`` reaches its register with no port
+       buffer
 
 Not run, or not yet through a full run:
 
-- No ``make signoff`` has run since r22. These fixes were tried on r22's
-  databases only: the MBIST fail flops beside their compares and the channel
-  buffers beside their pins (1d43130, runs/r23-mouth-compare.rst), the ECO's
-  slew and capacitance repair (3a30eb1, runs/r24-eco-design.rst), the clock
-  buffers freed from their dummy loads (337f1ff) and the Metal2 and Metal3
-  fill in the GDS (ab1b9f7, runs/r22-fill.rst).
+- The port buffer of ``mbist_start`` (b0d9c68) and the ECO's return of cells
+  that its legalizer moved far (a4a34aa) have not been through a full run.
+- The kit's DRC deck on r31's GDS and the formal check of the RTL (sign-off's
+  rtl group) had not ended when this was written; the deck found no marker on
+  r29's layout.
 - ``make release`` (the release bars of sign-off, in build/signoff-release)
   has not been run. With the items above open it fails.
 - Only static IR drop has been analysed.
