@@ -494,6 +494,10 @@ down to the taps is not in these figures and adds to them. If the 2% is to hold
 from the chip's supply, the chip's share at 1.25 times the workload's power is
 0.41% on VDD and 0.53% on VSS.
 
+On r31's layout the same analysis gave 1.2837% on VDD (15.4 mV at
+``clkbuf_leaf_49_pcie_clk_regs``) and 1.175% on VSS (14.1 mV), which scale to
+1.60% and 1.47% at 1.25 times. The chip's share on VDD is then 0.40%.
+
 The chip's TopMetal2 straps over the block must keep the kit's TM2.bR rule,
 which asks for 5 um between two lines where one is wider than 5 um and they
 run side by side for more than 50 um. ``scripts/check_tm2.py`` measures it on
@@ -728,7 +732,7 @@ Open items
 
 The block is not signed off. The last full run, r31 (``make signoff`` of
 efae5d9, runs/r31-signoff.rst), routed clean and passed clocks, routing,
-LVS, antenna and the project's own checks. These items are open, each with
+LVS, DRC, IR, antenna and the project's own checks. These items are open, each with
 its row in ``signoff/pending``:
 
 .. list-table::
@@ -750,9 +754,8 @@ Not run, or not yet through a full run:
 
 - The port buffer of ``mbist_start`` (b0d9c68) and the ECO's return of cells
   that its legalizer moved far (a4a34aa) have not been through a full run.
-- The kit's DRC deck on r31's GDS and the formal check of the RTL (sign-off's
-  rtl group) had not ended when this was written; the deck found no marker on
-  r29's layout.
+- The formal check of the RTL (sign-off's rtl group) was not run on r31. The
+  kit's DRC deck found no marker on r31's GDS.
 - ``make release`` (the release bars of sign-off, in build/signoff-release)
   has not been run. With the items above open it fails.
 - Only static IR drop has been analysed.

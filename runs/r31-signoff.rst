@@ -72,7 +72,9 @@ out-of-memory killer (14.6 GB) after 22 groups had reported, beside two
 trial ECOs on other clones. Those groups are below as the run printed them.
 The layout groups that had not reported ran again on their own
 (``signoff run --only routing,lvs,drc,ir,antenna -j 8 --out
-build/signoff-r31-layout``). The lock group reads N/A in the clone, which
+build/signoff-r31-layout``), whose verdict line reads SIGNOFF FAIL on the
+stale antenna row alone (removed since). The rtl group was started by hand
+afterwards and had not ended at this record. The lock group reads N/A in the clone, which
 has no copy of the locked limits beside it.
 
 .. list-table::
@@ -98,8 +100,12 @@ has no copy of the locked limits beside it.
      - no net breaks a rule; only the stale pending row fails
    * - routing, lvs
      - every item passes (6 of 6, 13 of 13)
-   * - drc, ir
-     - see below
+   * - ir
+     - 2 of 2: static drop 1.2837% on VDD (15.4 mV at
+       clkbuf_leaf_49_pcie_clk_regs) and 1.175% on VSS (14.1 mV) against 1.6%
+   * - drc
+     - 3 of 3: the kit's deck, 862 rules, no marker (4,141 s); the GDS holds
+       every shape and cell of the database
    * - rtl
      - not run (the run was killed before it reported)
 

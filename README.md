@@ -36,7 +36,8 @@ endpoints), hold at fast from -0.048 ns to met, and slew and capacitance
 misses from 89 and 33 to 7 and 4, with its route in 30 minutes (r29's ECO:
 1 h 30 min to 2 h 22 min). Sign-off on r31: clocks pass in every mode and
 corner, as do structure, placement, crossings, equivalence, grid, parasitics,
-corners, power, macros, gate-level simulation and the SDC groups; setup
+corners, power, macros, gate-level simulation, the SDC groups, routing, LVS,
+the kit's DRC deck and IR; setup
 -0.06494 ns at slow on 2 endpoints, hold met; electrical 7 slew and 3
 capacitance pins at slow, none at typ and fast, and mbist_start without a
 port buffer. The sign-off run in make signoff was killed by the
@@ -74,8 +75,8 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r31 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2758% on VDD, 1.2154% on VSS (limit 1.6%, the 2% at 1.25 times); ir 2 of 2 (r22: 1.27% and 1.18% at 126.51 mW) | r29 sign-off before the ECO | met |
-| Antenna, DRC and LVS clean | on r31: routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, the strict antenna check finds no marker (r22: 36 nets and 417 markers); the kit's DRC deck on r29's layout before its ECO: 862 rules, no marker (r31's had not ended at this commit) | r31 sign-off, check_antenna_strict; r29 drc | met on r31 but for DRC, not yet read |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2837% on VDD (15.4 mV), 1.175% on VSS (14.1 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r29 before its ECO: 1.2758% and 1.2154%) | r31 sign-off | met |
+| Antenna, DRC and LVS clean | on r31: the kit's DRC deck passes (862 rules, no marker, the GDS holds every shape and cell of the database), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r22: 36 nets and 417 markers) | r31 sign-off, check_antenna_strict | met |
 | Decap in half the free sites, spares 2% within 150 um | decap in 58.0% of the free sites (489,340 of 843,151); 2,112 spare cells in 176 groups, 2.62% of 80,467 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r31, check_decap_spares | met |
 | Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r31's GDS: Activ 36.11% (lowest window 31.99%), GatPoly 21.69%, Metal1 36.02%, Metal2 36.76% (lowest window 27.09%), Metal3 38.82% (31.23%), Metal4 37.73%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r31, fill_active and check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
