@@ -43,6 +43,20 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
+# Wire estimates before routing
+# The platform's setRC.tcl gives Metal5 0.086 fF/um and Steiner trees 0.173
+# fF/um, where r31's slow-corner extraction (the kit's OpenRCX rules times
+# 1.12, as sign-off takes them) carries 0.239 on Metal5 and 0.231 per um of
+# Steiner tree. On r31's placed and clock-built database a global route
+# estimated with the platform's figures put u_tlp_former.upcoming_data[21]
+# at +1.217 ns and with the fitted ones at -1.006 ns; routed and extracted
+# it was -1.163 ns (a 1.1 mm Metal5 detour round the high crossing SRAM that
+# the platform's Metal5 figure made light). The placement, tree and global
+# route repairs therefore mended nothing there, and the ECO, which only
+# sizes, was left with -1.163 ns. flow/parasitics.tcl holds the fitted
+# capacitance per corner (scripts/fit_parasitics.py, make fit-parasitics).
+export LAYER_PARASITICS_FILE = $(TEIDE_ROOT)/flow/parasitics.tcl
+
 # Synthesis
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1

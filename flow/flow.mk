@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_RTL="$(FLOW_RTL)"
 
 .PHONY: synth floorplan floorplan-size place place-checks place-checks-bad detail-place place-congestion flow-all \
-	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco finish gds layout \
+	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco finish gds layout fit-parasitics \
 	views check-views check-views-bad timing-report
 
 # Synthesis
@@ -116,6 +116,16 @@ timing-report:
 	@cat $(foreach mode,$(FLOW_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode).$(corner).tsv)) \
 	  >> $(TIMING_DIR)/timing.tsv
 	@cat $(TIMING_DIR)/timing.tsv
+
+# Wire estimates before routing (flow/parasitics.tcl), fitted on the routed
+# database of this build and its slow extraction; FIT_RUN names the run in
+# the file's header.
+fit-parasitics:
+	@test -n "$(FIT_RUN)" || { echo "fit-parasitics: set FIT_RUN to the run's name"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/estimate_spef.tcl RUN_LOG_NAME_STEM=fit_estimate \
+	  FIT_ODB=6_final.odb FIT_SDC=6_final.sdc FIT_ESTIMATE_STEM=$(FLOW_WORK)/fit_estimate
+	$(PYTHON) scripts/fit_parasitics.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_4_eco_after.slow.spef \
+	  $(FLOW_WORK)/fit_estimate_slow.spef flow/parasitics.tcl "$(FIT_RUN)"
 
 # Metal fill of Metal1, Metal4, Metal5 and TopMetal1 by the platform's rules
 # (scripts/fill.mk). The platform sets FILL_CONFIG over the design's, so it
