@@ -366,6 +366,16 @@ is not measured before detailed routing.
      - router 0 after its first round, each antenna round and the ECO; no antenna net; clocks pass; 7 slew and 3 capacitance pins at slow
      - not counted
      - 4,770,130
+   * - `r31-estimates <r31-estimates.rst>`_
+     - 0603bba's flow/parasitics.tcl on r31's 5_1_grt.odb (fresh global route, 4 threads)
+     - global route estimate against r31 routed before its ECO
+     - -1.567 estimated with the fitted file, -0.428 with the platform's setRC.tcl; -1.163 routed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
