@@ -73,8 +73,8 @@ trial ECOs on other clones. Those groups are below as the run printed them.
 The layout groups that had not reported ran again on their own
 (``signoff run --only routing,lvs,drc,ir,antenna -j 8 --out
 build/signoff-r31-layout``), whose verdict line reads SIGNOFF FAIL on the
-stale antenna row alone (removed since). The rtl group was started by hand
-afterwards and had not ended at this record. The lock group reads N/A in the clone, which
+stale antenna row alone (removed since). The rtl group ran by hand afterwards
+(``signoff run --only rtl -j 3 --out build/signoff-r31-rtl``) and passed. The lock group reads N/A in the clone, which
 has no copy of the locked limits beside it.
 
 .. list-table::
@@ -107,7 +107,9 @@ has no copy of the locked limits beside it.
      - 3 of 3: the kit's deck, 862 rules, no marker (4,141 s); the GDS holds
        every shape and cell of the database
    * - rtl
-     - not run (the run was killed before it reported)
+     - 6 of 6 (6,213 s, run on its own with -j 3); sign-off's notes: compared
+       only with scan_en = 0 and test_mode = 0, and the eight scan_out ports
+       not compared
 
 Own scripts in make signoff: check_floorplan on the final layout, SCAN,
 RESET, MBIST (20,391 cycles, all 14 macros written and read at every

@@ -87,8 +87,9 @@ Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
 
 Open: a full `make signoff` with a4a34aa and b0d9c68; setup at
-slow (-0.06494 ns) and the electrical misses after it; the rtl proof, which
-r31's sign-off did not reach; every pending row through a new sign-off run.
+slow (-0.06494 ns) and the electrical misses after it; every pending row
+through a new sign-off run. The rtl proof, which r31's sign-off run did not
+reach, passed on r31 when run on its own (6 of 6, runs/r31-signoff.rst).
 
 ## Own checks
 
