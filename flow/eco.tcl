@@ -6,7 +6,15 @@ source [file join $::env(TEIDE_ROOT) flow eco_nets.tcl]
 
 # The stage variables are not erased: the repair needs the margins of the
 # tree step, and the router the settings of detailed routing.
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The design is loaded with the placement's SDC, written before the tree,
+# whose port delays have no reference pin. The SDC of global route holds
+# port delays that count from a register's clock pin (at_mean_arrival), and
+# reading the constraints again below replaced them; OpenSTA then crashes
+# some time later (signal 11 in ArrivalVisitor::enqueueRefPinInputDelays,
+# as the sign-off command's sdc.tcl warns). r33's ECO crashed there twice at
+# its first timing update, on one thread; r25's crash in the same place had
+# been put down to the thread count.
+load_design 5_3_fillcell.odb 3_place.sdc
 
 # Worst slack and failing endpoints at each corner
 proc eco_summary {tag} {
@@ -69,10 +77,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TEIDE_SDC)
 set_propagated_clock [all_clocks]
 
-# Timing runs on one thread, the router on NUM_CORES. On r25's routed
-# database the first timing update crashed twice on ten threads (signal 11 in
-# ArrivalVisitor::enqueueRefPinInputDelays, the port delays that count from a
-# reference pin) and passed on four.
+# Timing runs on one thread, the router on NUM_CORES.
 set_thread_count 1
 eco_summary "before the ECO"
 
