@@ -496,7 +496,9 @@ from the chip's supply, the chip's share at 1.25 times the workload's power is
 
 On r31's layout the same analysis gave 1.2837% on VDD (15.4 mV at
 ``clkbuf_leaf_49_pcie_clk_regs``) and 1.175% on VSS (14.1 mV), which scale to
-1.60% and 1.47% at 1.25 times. The chip's share on VDD is then 0.40%.
+1.60% and 1.47% at 1.25 times. The chip's share on VDD is then 0.40%. On
+r33's layout it gave 1.27% on VDD (15.2 mV) and 1.16% on VSS (14.0 mV),
+1.59% and 1.45% at 1.25 times.
 
 The chip's TopMetal2 straps over the block must keep the kit's TM2.bR rule,
 which asks for 5 um between two lines where one is wider than 5 um and they
@@ -586,12 +588,12 @@ cells, ``mbist_done`` rose 20,391 ``core_clk`` cycles (172.8 us) after
 ``mbist_start``, with all sixteen fail bits at 0 (``make mbist-sim``, MBIST
 PASS). With data bit 21 of packet bank 3 stuck at one, the same run read
 ``mbist_fail`` 0000000000001000, bit 3 alone (``make mbist-sim-bad``). The
-MBIST mode misses setup at the slow corner by 0.065 ns in r31 (see Open
-items), so MBIST at 118 MHz is not yet met there.
+MBIST mode meets setup at every corner in r33 (+0.2662 ns at slow; r31
+missed it by 0.065 ns), so MBIST runs at 118 MHz.
 
 The simulation also counts the accesses at the BIST pins of every macro, so
 the run fails if a macro is left out, even with clean fail bits. On the final
-netlists of r29 (before its ECO) and r31 the run again took 20,391 cycles,
+netlists of r29 (before its ECO), r31 and r33 the run again took 20,391 cycles,
 and each port of all fourteen macros was written and read at every one of
 its addresses, five times each (``make mbist-sim``). A run with the ring SRAM held
 off and its fail bit cleared failed on that macro alone (``make
@@ -611,7 +613,7 @@ their capture registers are. The spare flops are not on any chain.
    * - Chain
      - Clock
      - Ports
-     - Flops (r31)
+     - Flops (r31, r33)
    * - 0
      - core_clk
      - ``scan_in[0]``, ``scan_out[0]``
@@ -730,34 +732,29 @@ files must be compared before such a release.
 Open items
 ----------
 
-The block is not signed off. The last full run, r31 (``make signoff`` of
-efae5d9, runs/r31-signoff.rst), routed clean and passed clocks, routing,
-LVS, DRC, IR, antenna and the project's own checks. These items are open, each with
-its row in ``signoff/pending``:
+The block is not signed off. The last full run, r33 (``make signoff`` of
+0603bba, its ECO and the steps after it from 202b91c, runs/r33-signoff.rst),
+meets setup and hold in every mode and corner (setup +0.2662 ns at slow, hold
++0.0023 ns at fast) and passes clocks, routing, LVS, the kit's DRC deck, IR,
+antenna and the project's own checks. This item is open, with its row in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - r31
-   * - setup (slack)
-     - -0.06494 ns at the slow corner in the functional and MBIST modes, 2 of
-       24,410 endpoints, ``u_frame_parser.st_stream[2]`` to the page register
-       of stream 50 in the release scoreboard. Hold is met at every corner
-       and mode.
+     - r33
    * - slew and capacitance (electrical)
-     - 7 slew and 3 capacitance pins over their limits at slow, none at
-       typical and fast; ``mbist_start`` reaches its register with no port
-       buffer
+     - At the slow corner in every mode: the slew at ``A_MEN`` of both crossing
+       SRAMs is 0.6002 ns against the macro's 0.5952, and three buffer outputs
+       drive 606 to 620 fF against 600. None at typical and fast.
 
 Not run, or not yet through a full run:
 
-- The port buffer of ``mbist_start`` (b0d9c68) and the ECO's return of cells
-  that its legalizer moved far (a4a34aa) have not been through a full run.
-- The formal check of the RTL (sign-off's rtl group) was not run on r31. The
-  kit's DRC deck found no marker on r31's GDS.
 - ``make release`` (the release bars of sign-off, in build/signoff-release)
-  has not been run. With the items above open it fails.
+  was started on r33's build beside its sign-off run and stopped when the two
+  runs together filled the memory; it has not run to its end. With the item
+  above open it fails.
 - Only static IR drop has been analysed.
 - No capture cycle of scan has been simulated, no ATPG has been run and no
   metal-only fix has been tried.

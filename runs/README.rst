@@ -376,9 +376,29 @@ is not measured before detailed routing.
      - not run
      - not counted
      - 4,770,130
+   * - `r33-signoff <r33-signoff.rst>`_ (r32)
+     - c2d13ca (8 threads, 10 for routing; routed beside r33)
+     - make signoff, stopped in its ECO once r33's figures were read
+     - +0.094 / +0.932 placed, +0.201 / +0.724 at global route; -1.130 before the ECO (128 endpoints)
+     - -26.371 (slow, before the ECO)
+     - -0.073 at fast before the ECO
+     - 0 at every route
+     - router 0 after its first round (15 passes) and its antenna rounds; 145 slew and 27 capacitance pins before the ECO
+     - not counted
+     - 4,770,130
+   * - `r33-signoff <r33-signoff.rst>`_
+     - 0603bba, ECO and after from 202b91c (8 threads, 10 for routing and the ECO)
+     - make signoff with sign-off in every mode and corner
+     - +0.112 / +1.059 placed, +0.206 / +0.587 at global route; +0.275 before the ECO, +0.2662 after (sign-off)
+     - 0 (slow, sign-off)
+     - +0.0023 at fast (sign-off)
+     - 0 at every route
+     - router 0 after its first round (10 passes), each antenna round and the ECO; no antenna net; clocks pass; electrical 2 slew and 3 capacitance pins at slow
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from the final database of r31 by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from the final database of r33 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.

@@ -11,7 +11,7 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r31 after its ECO (`make signoff` of efae5d9): SRAM
+The routed block of run r33 after its ECO (`make signoff` of 0603bba): SRAM
 macros in blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
@@ -24,36 +24,31 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 ## Status
 
 The design is **not signed off**. It is built at full size (every unit, all
-14 SRAM macros). The last full run is r31, `make signoff` from a clean clone
-of efae5d9 (runs/r31-signoff.rst). Every miss of the sign-off command stands
-in signoff/pending with its figure and cause.
+14 SRAM macros). The last full run is r33, `make signoff` from a clean clone
+of 0603bba, whose ECO crashed in OpenSTA and ran again with 202b91c's fix;
+the steps from the ECO on ran by hand in make signoff's order
+(runs/r33-signoff.rst). Every miss of the sign-off command stands in
+signoff/pending with its figure and cause.
 
-r31 routed clean and its ECO nearly closed timing. The global route had no
-overflow at any route, the router reached 0 violations in its first round
-(22 passes) and after each of its two antenna rounds, and no net breaks an
-antenna rule. The ECO took setup at slow from -1.163 to -0.065 ns (44 to 2
-endpoints), hold at fast from -0.048 ns to met, and slew and capacitance
-misses from 89 and 33 to 7 and 4, with its route in 30 minutes (r29's ECO:
-1 h 30 min to 2 h 22 min). Sign-off on r31: clocks pass in every mode and
-corner, as do structure, placement, crossings, equivalence, grid, parasitics,
-corners, power, macros, gate-level simulation, the SDC groups, routing, LVS,
-the kit's DRC deck and IR; setup
--0.06494 ns at slow on 2 endpoints, hold met; electrical 7 slew and 3
-capacitance pins at slow, none at typ and fast, and mbist_start without a
-port buffer. The sign-off run in make signoff was killed by the
-out-of-memory killer before its layout groups, which ran again on their own.
+r33 is the first run whose steps before routing estimate wires as sign-off
+extracts them (flow/parasitics.tcl, fitted on r31's routed block; the
+platform's figures gave Metal5 a third of its extracted capacitance, so the
+repairs missed the long nets, runs/r31-estimates.rst). Its routed block met
+setup and hold at every corner before the ECO (+0.275 ns at slow; r32, the
+same flow with the platform's figures, read -1.130 ns on 128 endpoints
+there). Global route had no overflow, the router reached 0 violations in its
+first round (10 passes) and after each antenna round, and no net breaks an
+antenna rule.
 
-Since r31, not yet through a full run:
+Sign-off on r33: setup +0.2662 ns at slow and hold +0.0023 ns at fast, met in
+every mode and corner; clocks, routing, LVS, IR (1.27% VDD, 1.16% VSS),
+antenna, power, macros, mutants, coverage, gate-level simulation and the
+constraint groups pass, and every own script passes. The verdict line reads `SIGNOFF FAIL teide_sgw (not signed off): 27 passed; failed: slack; open: electrical`: slack failed only on its pending row, under which nothing failed any more (the row is removed since), and the rtl proof passed (6 of 6).
 
-- a resized cell that the ECO's legalizer takes more than 30 um goes back to
-  its old size and place (a4a34aa; in r29c five flops went up to 353 um and
-  broke the slew limit);
-- every switching input gets a port buffer after global placement, mbist_start
-  among them (b0d9c68).
-
-A second ECO pass on the extraction, tried on a copy of r31's database,
-took the slew and capacitance misses at slow to 3 and 0 but setup to -0.227
-ns, so it is not in the flow (runs/r31-signoff.rst).
+Open: electrical at the slow corner (2 slew pins (A_MEN of both crossing SRAMs, 0.6002 ns against 0.5952) and 3 capacitance pins (place31190/X 620 fF, fanout37504/X 612.7 fF, place31286/X 606.1 fF against 600) in each mode, none at typ and fast), which the ECO
+leaves because it has no pass after its own route; `make release`, which
+was started beside the sign-off run and stopped when the two runs filled
+the memory (45 of 47 GB), and so release 1.0 is not declared.
 
 **RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
 rtl/tlp_former.v after it, for the specification's rule that block ports are
@@ -67,29 +62,24 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench, runs/bench-ready.rst | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a; runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.051 ns core_clk, +1.005 ns pcie_clk after detailed placement; +0.198 / +0.923 ns after the tree and its repair (r29: -0.191 / +0.835 and +0.207 / +0.770) | r31, efae5d9 | met |
-| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (22 passes) and after each of its two antenna rounds | r31, efae5d9 | met |
-| Setup and hold at slow and fast, every mode, extracted | setup -0.06494 ns at slow in func and mbist (2 of 24,410 endpoints, 0.089 ns in all; -1.163 ns on 44 endpoints before the ECO), hold met at every corner and mode; clocks pass in every mode and corner; 7 slew and 3 capacitance pins over at slow, none at typ and fast | r31 sign-off | not met (signoff/pending) |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.112 ns core_clk, +1.059 ns pcie_clk after detailed placement; +0.217 / +0.610 ns after the tree and its repair, on wire estimates fitted to the extraction (r31 on the platform's: +0.051 / +1.005 and +0.198 / +0.923) | r33, 0603bba | met |
+| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (10 passes) and after each of its two antenna rounds, and after the ECO's route | r33, 0603bba | met |
+| Setup and hold at slow and fast, every mode, extracted | setup +0.2662 ns at slow (func and mbist), hold +0.0023 ns at fast, met at every corner and mode (+0.275 ns before the ECO; r31: -0.06494 ns after its ECO, -1.163 ns before); clocks pass in every mode and corner; electrical at slow: 2 slew pins (A_MEN of both crossing SRAMs, 0.6002 ns against 0.5952) and 3 capacitance pins (place31190/X 620 fF, fanout37504/X 612.7 fF, place31286/X 606.1 fF against 600) in each mode, none at typ and fast | r33 sign-off | setup and hold met; electrical not met (signoff/pending) |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r31 final netlist, scan shift simulation | met |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r33 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
 | SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40); capture_keep.tcl moved 7 back after detailed placement | r22 final layout, check_floorplan (by hand with c8a3d51) | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2837% on VDD (15.4 mV), 1.175% on VSS (14.1 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r29 before its ECO: 1.2758% and 1.2154%) | r31 sign-off | met |
-| Antenna, DRC and LVS clean | on r31: the kit's DRC deck passes (862 rules, no marker, the GDS holds every shape and cell of the database), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r22: 36 nets and 417 markers) | r31 sign-off, check_antenna_strict | met |
-| Decap in half the free sites, spares 2% within 150 um | decap in 58.0% of the free sites (489,340 of 843,151); 2,112 spare cells in 176 groups, 2.62% of 80,467 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r31, check_decap_spares | met |
-| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r31's GDS: Activ 36.11% (lowest window 31.99%), GatPoly 21.69%, Metal1 36.02%, Metal2 36.76% (lowest window 27.09%), Metal3 38.82% (31.23%), Metal4 37.73%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r31, fill_active and check_tm2 | met |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.27% on VDD (15.2 mV), 1.16% on VSS (14.0 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r31: 1.2837% and 1.175%) | r33 sign-off | met |
+| Antenna, DRC and LVS clean | on r33: the kit's DRC deck passes (drc 3 of 3, no marker), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r22: 36 nets and 417 markers) | r33 sign-off, check_antenna_strict | met |
+| Decap in half the free sites, spares 2% within 150 um | decap in 58.6% of the free sites (492,811 of 840,771); 2,112 spare cells in 176 groups, 2.62% of 80,664 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r33, check_decap_spares | met |
+| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r33's GDS: Activ 36.21% (lowest window 32.04%), GatPoly 21.71%, Metal1 36.11%, Metal2 36.60% (lowest window 27.08%), Metal3 38.40% (30.62%), Metal4 37.93%, Metal5 38.23%, TopMetal1 40.45%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r33, fill_active and check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r22, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r31 final netlist, MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r31, and the early check of CI on the current SDC | r31 sign-off, CI | met |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r33 final netlist, MBIST simulation | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r33, and the early check of CI on the current SDC | r33 sign-off, CI | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
-
-Open: a full `make signoff` with a4a34aa and b0d9c68; setup at
-slow (-0.06494 ns) and the electrical misses after it; every pending row
-through a new sign-off run. The rtl proof, which r31's sign-off run did not
-reach, passed on r31 when run on its own (6 of 6, runs/r31-signoff.rst).
 
 ## Own checks
 
@@ -141,6 +131,7 @@ SDC of the project limits slew on clock paths.
 | `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route); part of `make layout` between route and finish since 4785a11 (first run in full by r22) |
 | `make views` | the hand-off views from the final database into build/flow/views/: filled GDS, LEF abstract with antenna figures, Liberty at slow, typ and fast (one corner a session), netlists with and without supply pins, SPEF at each corner from sign-off's extraction, and the SDC of each mode with the port delays as numbers |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
+| `make fit-parasitics FIT_RUN=NAME` | flow/parasitics.tcl, the wire estimates before routing, fitted again on the routed database of a build and its slow extraction (scripts/fit_parasitics.py; runs/r31-estimates.rst) |
 | `make timing-report` | worst setup and hold of every mode at every corner on a database, each in a session of its own, with sign-off's parasitic corners (flow/timing_report.tcl) |
 | `make release` | `signoff run --release` on the build of `make signoff`, in build/signoff-release |
 
