@@ -184,6 +184,10 @@ export TEIDE_ECO_MOVE_LIMIT = 30
 # nets that the ECO routes again: r25's ECO repaired hold to 0.080 ns and
 # read 0.075 ns after its route.
 export TEIDE_ECO_HOLD_MARGIN = 0.02
+# Passes of the electrical pass after the ECO (flow/eco_electrical.tcl):
+# each sizes or buffers the pins over a limit on the last extraction,
+# routes what changed and extracts again; it stops early once none is left.
+export TEIDE_ELECTRICAL_PASSES = 2
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Extraction

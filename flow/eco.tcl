@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
-# Run with: make eco
+# Run with: make eco, which runs flow/eco_electrical.tcl on its result.
+# Writes 5_4_eco.odb, 5_4_eco.sdc and 5_4_eco_after.*.spef.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(TEIDE_ROOT) flow eco_nets.tcl]
@@ -325,9 +326,9 @@ global_connect
 if {![design_is_routed]} {
   error "Design has unrouted nets after the ECO."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 
-extract_spef 5_route.odb $::env(RESULTS_DIR)/5_4_eco_after
+extract_spef 5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco_after
 set_thread_count 1
 eco_summary "after the ECO"

@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_RTL="$(FLOW_RTL)"
 
 .PHONY: synth floorplan floorplan-size place place-checks place-checks-bad detail-place place-congestion flow-all \
-	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco finish gds layout fit-parasitics \
+	check-floorplan check-floorplan-bad floorplan-check flow-clean cts grt route eco eco-electrical finish gds layout fit-parasitics \
 	views check-views check-views-bad timing-report
 
 # Synthesis
@@ -86,12 +86,16 @@ route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed and filled database, with extracted parasitics and
-# an incremental route of what it changed. It writes 5_route.odb and
-# 5_route.sdc over route's copies, which finish then takes. Its detailed
-# route also goes on with the violations that the router's eleven iterations
-# left (r21: 194 after nine). It runs on the router's thread count.
+# an incremental route of what it changed (5_4_eco.odb), then the electrical
+# pass on the ECO's own extraction (flow/eco_electrical.tcl), which writes
+# 5_route.odb and 5_route.sdc over route's copies; finish then takes them.
+# Both run on the router's thread count.
 eco:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory eco-electrical
+
+eco-electrical:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl RUN_LOG_NAME_STEM=5_5_eco_electrical
 
 # Worst setup and hold of every mode at every corner, each in an openroad
 # session of its own on the extracted parasitics of TIMING_ODB, as sign-off
@@ -124,7 +128,7 @@ fit-parasitics:
 	@test -n "$(FIT_RUN)" || { echo "fit-parasitics: set FIT_RUN to the run's name"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/estimate_spef.tcl RUN_LOG_NAME_STEM=fit_estimate \
 	  FIT_ODB=6_final.odb FIT_SDC=6_final.sdc FIT_ESTIMATE_STEM=$(FLOW_WORK)/fit_estimate
-	$(PYTHON) scripts/fit_parasitics.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_4_eco_after.slow.spef \
+	$(PYTHON) scripts/fit_parasitics.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/5_5_electrical.slow.spef \
 	  $(FLOW_WORK)/fit_estimate_slow.spef flow/parasitics.tcl "$(FIT_RUN)"
 
 # Metal fill of Metal1, Metal4, Metal5 and TopMetal1 by the platform's rules

@@ -5,8 +5,9 @@ Writes flow/parasitics.tcl (the flow's LAYER_PARASITICS_FILE) from three
 files of one routed database:
   DEF        its routed nets (6_final.def),
   SPEF       sign-off's slow-corner extraction of it (the flow's
-             5_4_eco_after.slow.spef: the kit's OpenRCX rules, capacitance
-             times 1.12),
+             5_5_electrical.slow.spef, 5_4_eco_after.slow.spef before the
+             electrical pass: the kit's OpenRCX rules, capacitance times
+             1.12),
   ESTIMATE   a SPEF of the same database from estimate_parasitics -placement
              at 1 fF per um of Steiner tree (flow/estimate_spef.tcl).
 Capacitance per um of each routing layer is the least-squares fit of each
