@@ -107,9 +107,21 @@ proc buffer_over_pins {nets names cell prefix} {
       set index [expr {[llength $inserted] + 1}]
       insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
         -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
-      lappend inserted [list ${prefix}_buffer_$index $x $y]
-      utl::info FLW 974 [format "%s_buffer_%d (%s) on %s for %d pins of %s at (%.1f, %.1f)" \
-        $prefix $index $cell $name [llength $pins] $key $x $y]
+      # With one load pin insert_buffer takes its own path (RSZ-0069) and
+      # need not keep the names, so the buffer is found as the new driver of
+      # the first load pin
+      set buffer ""
+      foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [[$iterm getInst] getName]
+        }
+      }
+      if {$buffer eq "" || [[[[ord::get_db_block] findInst $buffer] getMaster] getName] ne $cell} {
+        utl::error FLW 969 "buffer_over_pins: no $cell found driving [[[lindex $iterms 0] getInst] getName] on $name"
+      }
+      lappend inserted [list $buffer $x $y]
+      utl::info FLW 974 [format "%s (%s) on %s for %d pins of %s at (%.1f, %.1f)" \
+        $buffer $cell $name [llength $pins] $key $x $y]
     }
   }
   return $inserted
