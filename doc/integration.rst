@@ -719,12 +719,13 @@ skew.
 
 No metal-only fix has been run, and the repository holds no script for one.
 Such a fix starts from the routed database of the released run,
-``5_route.odb`` after the timing ECO, which ``make finish gds`` takes through
-metal fill to ``6_filled.gds``, as was done on a copy of r22's database for
-the Metal2 and Metal3 fill (runs/r22-fill.rst). The timing ECO
-(``flow/eco.tcl``) shows how a routed database is loaded, changed and routed
-again incrementally, but it adds and resizes cells, which a metal-only fix
-must not do. ``make gds`` also draws the Activ and GatPoly fill again
+``5_route.odb`` after the timing ECO and its electrical pass, which ``make
+finish gds`` takes through metal fill to ``6_filled.gds``, as was done on a
+copy of r22's database for the Metal2 and Metal3 fill (runs/r22-fill.rst).
+The timing ECO (``flow/eco.tcl``) and the electrical pass
+(``flow/eco_electrical.tcl``) show how a routed database is loaded, changed
+and routed again incrementally, but they add and resize cells, which a
+metal-only fix must not do. ``make gds`` also draws the Activ and GatPoly fill again
 (``scripts/fill_active.py``), and whether it comes out the same as in the
 released GDS has not been checked, so the layers below Metal1 of the two GDS
 files must be compared before such a release.

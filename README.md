@@ -128,7 +128,7 @@ SDC of the project limits slew on clock paths.
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
-| `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route); part of `make layout` between route and finish since 4785a11 (first run in full by r22) |
+| `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route), then its electrical pass (`make eco-electrical`, flow/eco_electrical.tcl: pins over a slew or capacitance limit and hold misses on the ECO's own extraction, sized or buffered, routed and extracted again); part of `make layout` between route and finish since 4785a11 (first run in full by r22; the electrical pass since fc58ec5, first run by r34) |
 | `make views` | the hand-off views from the final database into build/flow/views/: filled GDS, LEF abstract with antenna figures, Liberty at slow, typ and fast (one corner a session), netlists with and without supply pins, SPEF at each corner from sign-off's extraction, and the SDC of each mode with the port delays as numbers |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 | `make fit-parasitics FIT_RUN=NAME` | flow/parasitics.tcl, the wire estimates before routing, fitted again on the routed database of a build and its slow extraction (scripts/fit_parasitics.py; runs/r31-estimates.rst) |
