@@ -316,9 +316,11 @@ pcie_clk edge. The 3.2 ns on the credit and posted-write side are short
 because the neighbour abuts the north edge. Since the budgets count from the
 block's mean arrival, the top's clock tree should clock the neighbour's port
 registers at about that arrival, or the difference comes out of the budgets.
-In r22 the port registers' clock arrival lay within 0.27 ns of the mean on
-core_clk and 0.22 ns on pcie_clk. One port path missed at the slow corner,
-from ``pw_ready`` to ``u_tlp_former.pw_data_q`` by 0.582 ns (see Open items).
+In r34's sign-off the port registers' clock arrival lay within 0.197 ns of
+the mean on core_clk and 0.178 ns on pcie_clk at the slow corner (sign-off's
+window is 0.5 ns), and every port path met its budget. r22's one port miss,
+``pw_ready`` into ``u_tlp_former.pw_data_q`` (-0.582 ns), is gone since
+``pw_ready`` goes straight into a flop (0c8954a).
 
 Clocks and resets
 -----------------
@@ -498,7 +500,8 @@ On r31's layout the same analysis gave 1.2837% on VDD (15.4 mV at
 ``clkbuf_leaf_49_pcie_clk_regs``) and 1.175% on VSS (14.1 mV), which scale to
 1.60% and 1.47% at 1.25 times. The chip's share on VDD is then 0.40%. On
 r33's layout it gave 1.27% on VDD (15.2 mV) and 1.16% on VSS (14.0 mV),
-1.59% and 1.45% at 1.25 times.
+1.59% and 1.45% at 1.25 times, and on r34's (r33's with the electrical
+pass) 1.2664% on VDD (15.2 mV) and 1.1643% on VSS (14 mV).
 
 The chip's TopMetal2 straps over the block must keep the kit's TM2.bR rule,
 which asks for 5 um between two lines where one is wider than 5 um and they
@@ -588,12 +591,12 @@ cells, ``mbist_done`` rose 20,391 ``core_clk`` cycles (172.8 us) after
 ``mbist_start``, with all sixteen fail bits at 0 (``make mbist-sim``, MBIST
 PASS). With data bit 21 of packet bank 3 stuck at one, the same run read
 ``mbist_fail`` 0000000000001000, bit 3 alone (``make mbist-sim-bad``). The
-MBIST mode meets setup at every corner in r33 (+0.2662 ns at slow; r31
+MBIST mode meets setup at every corner in r34 (+0.26624 ns at slow; r31
 missed it by 0.065 ns), so MBIST runs at 118 MHz.
 
 The simulation also counts the accesses at the BIST pins of every macro, so
 the run fails if a macro is left out, even with clean fail bits. On the final
-netlists of r29 (before its ECO), r31 and r33 the run again took 20,391 cycles,
+netlists of r29 (before its ECO), r31, r33 and r34 the run again took 20,391 cycles,
 and each port of all fourteen macros was written and read at every one of
 its addresses, five times each (``make mbist-sim``). A run with the ring SRAM held
 off and its fail bit cleared failed on that macro alone (``make
@@ -613,7 +616,7 @@ their capture registers are. The spare flops are not on any chain.
    * - Chain
      - Clock
      - Ports
-     - Flops (r31, r33)
+     - Flops (r31, r33, r34)
    * - 0
      - core_clk
      - ``scan_in[0]``, ``scan_out[0]``
@@ -733,29 +736,21 @@ files must be compared before such a release.
 Open items
 ----------
 
-The block is not signed off. The last full run, r33 (``make signoff`` of
-0603bba, its ECO and the steps after it from 202b91c, runs/r33-signoff.rst),
-meets setup and hold in every mode and corner (setup +0.2662 ns at slow, hold
-+0.0023 ns at fast) and passes clocks, routing, LVS, the kit's DRC deck, IR,
-antenna and the project's own checks. This item is open, with its row in
-``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - r33
-   * - slew and capacitance (electrical)
-     - At the slow corner in every mode: the slew at ``A_MEN`` of both crossing
-       SRAMs is 0.6002 ns against the macro's 0.5952, and three buffer outputs
-       drive 606 to 620 fF against 600. None at typical and fast.
+The block is not signed off: no ``make signoff`` from a clean checkout has
+yet given SIGNOFF PASS. The last sign-off run, r34 (r33's clean run of
+0603bba carried on by hand from its ECO with the electrical pass of
+ef42c45, runs/r34-signoff.rst), meets setup and hold in every mode and
+corner (setup +0.26624 ns at slow, hold +0.02798 ns at fast), has no pin
+over a slew, capacitance or fanout limit, and passes clocks, routing, LVS,
+the kit's DRC deck, IR, antenna, the rtl proof and the project's own checks.
+Its verdict failed only on the electrical row of ``signoff/pending``, under
+which nothing failed any more; the file is empty since 042a7d3.
 
 Not run, or not yet through a full run:
 
 - ``make release`` (the release bars of sign-off, in build/signoff-release)
-  was started on r33's build beside its sign-off run and stopped when the two
-  runs together filled the memory; it has not run to its end. With the item
-  above open it fails.
+  has not run to its end: on r34's build every group up to drc passed under
+  the release bars, and the machine was shut down during the rtl proof.
 - Only static IR drop has been analysed.
 - No capture cycle of scan has been simulated, no ATPG has been run and no
   metal-only fix has been tried.

@@ -396,9 +396,19 @@ is not measured before detailed routing.
      - router 0 after its first round (10 passes), each antenna round and the ECO; no antenna net; clocks pass; electrical 2 slew and 3 capacitance pins at slow
      - not counted
      - 4,770,130
+   * - `r34-signoff <r34-signoff.rst>`_
+     - r33's build to its ECO; electrical pass, finish and GDS from ef42c45, release from 042a7d3 (10 threads for the pass)
+     - electrical pass, finish, GDS, sign-off in every mode and corner; make release to drc (no verdict: the machine was shut down during its rtl proof)
+     - +0.266 before and after the electrical pass; +0.26624 (sign-off)
+     - 0 (slow, sign-off)
+     - +0.028 after the pass; +0.02798 at fast (sign-off)
+     - 0 (23 nets routed again)
+     - router 0 after the pass's route, no antenna net; electrical: no pin over a limit; sign-off FAIL on the stale electrical pending row alone
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from the final database of r33 by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from the final database of r34 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.
