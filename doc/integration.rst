@@ -5,8 +5,9 @@ Teide-SGW is delivered as one hard block, ``teide_sgw``, placed flat in IHP
 SG13G2 with its fourteen SRAM macros inside. Its ports, formats and registers
 are given in "Teide-SGW interface", and its floorplan, clocking and power grid
 in "Teide-SGW design plan". The views handed over, how each is built and the
-corners and modes that each holds are given under Views. The block is not
-signed off, and what is open is listed under Open items.
+corners and modes that each holds are given under Views. The block is signed
+off by r36, ``make signoff`` of 1784e26 from a clean clone (SIGNOFF PASS);
+what is open or not run is listed under Open items.
 
 Views
 -----
@@ -736,21 +737,20 @@ files must be compared before such a release.
 Open items
 ----------
 
-The block is not signed off: no ``make signoff`` from a clean checkout has
-yet given SIGNOFF PASS. The last sign-off run, r34 (r33's clean run of
-0603bba carried on by hand from its ECO with the electrical pass of
-ef42c45, runs/r34-signoff.rst), meets setup and hold in every mode and
-corner (setup +0.26624 ns at slow, hold +0.02798 ns at fast), has no pin
-over a slew, capacitance or fanout limit, and passes clocks, routing, LVS,
-the kit's DRC deck, IR, antenna, the rtl proof and the project's own checks.
-Its verdict failed only on the electrical row of ``signoff/pending``, under
-which nothing failed any more; the file is empty since 042a7d3.
+r36, ``make signoff`` from a clean clone of 1784e26 (runs/r36-signoff.rst),
+gave SIGNOFF PASS: setup +0.266241 ns at slow and hold +0.02798 ns at fast in
+every mode and corner, no pin over a slew, capacitance or fanout limit,
+clocks, routing, LVS, the kit's DRC deck, IR (1.2664% on VDD, 1.1643% on VSS),
+antenna, the rtl proof and every own script passing. ``signoff/pending`` is
+empty. Its figures equal r34's, to which the figures of r34 given above
+therefore also apply.
 
 Not run, or not yet through a full run:
 
 - ``make release`` (the release bars of sign-off, in build/signoff-release)
-  has not run to its end: on r34's build every group up to drc passed under
-  the release bars, and the machine was shut down during the rtl proof.
+  has not run on r36's build, so release 1.0 is not declared. On r34's build
+  every group up to drc passed under the release bars, and the machine was
+  shut down during the rtl proof.
 - Only static IR drop has been analysed.
 - No capture cycle of scan has been simulated, no ATPG has been run and no
   metal-only fix has been tried.

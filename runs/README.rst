@@ -406,9 +406,19 @@ is not measured before detailed routing.
      - router 0 after the pass's route, no antenna net; electrical: no pin over a limit; sign-off FAIL on the stale electrical pending row alone
      - not counted
      - 4,770,130
+   * - `r36-signoff <r36-signoff.rst>`_
+     - make signoff of 1784e26 from a clean clone, one command (pinned threads: 8, 10 for the router and the ECO)
+     - synthesis to sign-off and the own scripts; make release not run
+     - +0.112 / +1.059 placed; +0.206 / +0.587 at global route; +0.266 after the electrical pass; +0.266241 (sign-off)
+     - 0 (slow, sign-off)
+     - +0.028 after the pass; +0.02798 at fast (sign-off)
+     - 0 at every route
+     - router 0 after each round and ECO; no antenna net; SIGNOFF PASS, 29 passed
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from the final database of r34 by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from the final database of r36 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.

@@ -11,7 +11,7 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r34 after its ECO and electrical pass (r33's `make signoff` of 0603bba carried on from its ECO with ef42c45): SRAM
+The routed block of run r36 (`make signoff` of 1784e26 from a clean clone): SRAM
 macros in blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
@@ -23,29 +23,30 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 
 ## Status
 
-The design is **not signed off**: no `make signoff` from a clean checkout
-has yet given SIGNOFF PASS, and release 1.0 is not declared. It is built at
-full size (every unit, all 14 SRAM macros).
+The block is **signed off**: r36, `make signoff` from a clean clone of
+1784e26 in one command (runs/r36-signoff.rst), ended with
 
-The last sign-off run is r34 (runs/r34-signoff.rst). It is not one
-uninterrupted `make signoff`: it is r33's clean run of 0603bba
-(runs/r33-signoff.rst), carried on by hand in make signoff's order from
-r33's ECO result with the electrical pass of ef42c45 (`make
-eco-electrical`, `make finish gds`, then sign-off and the own scripts). The
-electrical pass took the 2 slew and 4 capacitance pins that r33's ECO left
-at the slow corner to none. On r34, setup is +0.26624 ns at slow and hold
-+0.02798 ns at fast, met in every mode and corner; no pin is over a slew,
-capacitance or fanout limit; clocks, routing, LVS, the kit's DRC deck, IR
-(1.2664% VDD, 1.1643% VSS), antenna, power, the rtl proof and every other
-group pass, and so does every own script. The verdict line reads `SIGNOFF
-FAIL teide_sgw (not signed off): 28 passed; failed: electrical; not
-applicable: frozen, rebuilt, levels, faults, record`: the electrical group
-failed only on its pending row, under which nothing failed any more.
-signoff/pending is empty since 042a7d3.
+    SIGNOFF PASS teide_sgw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-`make release` on r34's build passed every group up to drc under the
-release bars; the machine was shut down during its rtl proof, so it has no
-verdict, and r34's build was lost with the machine.
+and every own script passing. signoff/pending is empty, and
+runs/signoff.csv is r36's `--record`. The figures of the table below come
+from r36 unless a row names another run. Commits after 1784e26 change
+.ci/run and records only. The block is built at full size (every unit, all
+14 SRAM macros).
+
+On r36, setup is +0.266241 ns at slow and hold +0.02798 ns at fast, met in
+every mode and corner; no pin is over a slew, capacitance or fanout limit;
+clocks, routing, LVS, the kit's DRC deck, IR (1.2664% VDD), antenna, power,
+the rtl proof and every function group pass. The flow repeated r33's figures
+up to the ECO and r34's from the ECO on, at its pinned thread counts.
+
+**Release 1.0 is not declared**: `make release` (the release bars, about two
+hours) has not run on r36's build. On r34, the same layout carried on by
+hand, every group up to drc had passed under the release bars when the
+machine was shut down during its rtl proof (runs/r34-signoff.rst).
+
+`signoff` (the installed sign-off command) is the tool this project needs
+for sign-off; `make signoff` and `make release` call it.
 
 **RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
 rtl/tlp_former.v after it, for the specification's rule that block ports are
@@ -54,26 +55,26 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench, 0a87121 | met on RTL |
-| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench, 0a87121 | met on RTL |
-| Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench, runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a; runs/mutants-yosys.rst | met |
-| Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.112 ns core_clk, +1.059 ns pcie_clk after detailed placement; +0.217 / +0.610 ns after the tree and its repair, on wire estimates fitted to the extraction (r31 on the platform's: +0.051 / +1.005 and +0.198 / +0.923) | r33, 0603bba | met |
-| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (10 passes) and after each of its two antenna rounds, after the ECO's route and after the electrical pass's route | r33, 0603bba; r34 (electrical pass) | met |
-| Setup and hold at slow and fast, every mode, extracted | setup +0.26624 ns at slow (func and mbist), hold +0.02798 ns at fast, met at every corner and mode (r33: +0.2662 / +0.0023 ns; r31: -0.06494 ns after its ECO); clocks pass in every mode and corner; electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[20] 0.5937 ns against 0.5952 at slow, worst capacitance 297.6 fF against 300; r33: 2 slew and 3 capacitance pins at slow) | r34 sign-off, ef42c45 | met |
+| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r36, 1784e26 | met on RTL |
+| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r36, 1784e26 | met on RTL |
+| Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench of r36; runs/bench-ready.rst | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a and r36; runs/mutants-yosys.rst | met |
+| Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a and r36 | met |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.112 ns core_clk, +1.059 ns pcie_clk after detailed placement; +0.217 / +0.610 ns after the tree and its repair, on wire estimates fitted to the extraction (r31 on the platform's: +0.051 / +1.005 and +0.198 / +0.923) | r36, 1784e26 (the same figures as r33's of 0603bba) | met |
+| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (10 passes) and after each of its two antenna rounds, after the ECO's route and after the electrical pass's route | r36, 1784e26 | met |
+| Setup and hold at slow and fast, every mode, extracted | setup +0.26624 ns at slow (func and mbist), hold +0.02798 ns at fast, met at every corner and mode (r34: the same; r33: +0.2662 / +0.0023 ns; r31: -0.06494 ns after its ECO); clocks pass in every mode and corner; electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[20] 0.5937 ns against 0.5952 at slow, worst capacitance 297.6 fF against 300; r33: 2 slew and 3 capacitance pins at slow) | r36 sign-off, 1784e26 | met |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r34 final netlist, scan shift simulation | met |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r36 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
-| SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40), check_floorplan on the final layout; capture_keep.tcl moves them back after detailed placement (7 at r22) | r34 final layout, check_floorplan | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2664% on VDD (15.2 mV), 1.1643% on VSS (14 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r33: 1.27% and 1.16%) | r34 sign-off | met |
-| Antenna, DRC and LVS clean | on r34: the kit's DRC deck passes (drc 3 of 3, no marker), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r22: 36 nets and 417 markers) | r34 sign-off, check_antenna_strict | met |
-| Decap in half the free sites, spares 2% within 150 um | decap in 58.6% of the free sites (492,443 of 840,689); 2,112 spare cells in 176 groups, 2.62% of 80,672 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r34, check_decap_spares | met |
-| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r34's GDS: Activ 36.21% (lowest window 32.04%), GatPoly 21.71%, Metal1 36.10%, Metal2 36.61% (lowest window 27.08%), Metal3 38.40% (30.60%), Metal4 37.93%, Metal5 38.23%, TopMetal1 40.45%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r34, fill_active and check_tm2 | met |
-| No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r34, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (172.8 us, MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r34 final netlist, MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r34, and the early check of CI on the current SDC | r34 sign-off, CI | met |
+| SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40), check_floorplan on the final layout; capture_keep.tcl moves them back after detailed placement (7 at r22) | r36 final layout, check_floorplan | met |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2664% on VDD (15.2 mV), 1.1643% on VSS (14 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r34 the same; r33: 1.27% and 1.16%) | r36 sign-off, 1784e26 | met |
+| Antenna, DRC and LVS clean | on r36: the kit's DRC deck passes (drc 3 of 3, no marker), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r22: 36 nets and 417 markers) | r36 sign-off, check_antenna_strict | met |
+| Decap in half the free sites, spares 2% within 150 um | decap in 58.6% of the free sites (492,443 of 840,689); 2,112 spare cells in 176 groups, 2.62% of 80,672 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r36, check_decap_spares | met |
+| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r36's GDS: Activ 36.21% (lowest window 32.04%), GatPoly 21.71%, Metal1 36.10%, Metal2 36.61% (lowest window 27.08%), Metal3 38.40% (30.60%), Metal4 37.93%, Metal5 38.23%, TopMetal1 40.45%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r36, fill_active and check_tm2 | met |
+| No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r36, reset simulation | met |
+| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (172.8 us, MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r36 final netlist, MBIST simulation | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r36, and the early check of CI on the current SDC | r36 sign-off, 1784e26; CI | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
