@@ -743,14 +743,16 @@ every mode and corner, no pin over a slew, capacitance or fanout limit,
 clocks, routing, LVS, the kit's DRC deck, IR (1.2664% on VDD, 1.1643% on VSS),
 antenna, the rtl proof and every own script passing. ``signoff/pending`` is
 empty. Its figures equal r34's, to which the figures of r34 given above
-therefore also apply.
+therefore also apply. ``make release`` on r36's build then gave SIGNOFF PASS
+(30 passed), and release 1.0 stands at 1784e26. Its drc ran without the
+kit's extra rules, which r36's sign-off run had passed on the same GDS.
 
 Not run, or not yet through a full run:
 
-- ``make release`` (the release bars of sign-off, in build/signoff-release)
-  has not run on r36's build, so release 1.0 is not declared. On r34's build
-  every group up to drc passed under the release bars, and the machine was
-  shut down during the rtl proof.
+- Seven mutants survive the bench, within the bars. Two are known test gaps
+  (the MBIST lead counter and bank 6's write buffer), four are argued from
+  the RTL or need a macro defect, and one has not been looked at
+  (runs/r36-signoff.rst).
 - Only static IR drop has been analysed.
 - No capture cycle of scan has been simulated, no ATPG has been run and no
   metal-only fix has been tried.

@@ -408,7 +408,7 @@ is not measured before detailed routing.
      - 4,770,130
    * - `r36-signoff <r36-signoff.rst>`_
      - make signoff of 1784e26 from a clean clone, one command (pinned threads: 8, 10 for the router and the ECO)
-     - synthesis to sign-off and the own scripts; make release not run
+     - synthesis to sign-off and the own scripts; then make release alone on its build (SIGNOFF PASS, 30 passed; release 1.0)
      - +0.112 / +1.059 placed; +0.206 / +0.587 at global route; +0.266 after the electrical pass; +0.266241 (sign-off)
      - 0 (slow, sign-off)
      - +0.028 after the pass; +0.02798 at fast (sign-off)

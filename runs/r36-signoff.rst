@@ -111,13 +111,87 @@ check_views, each damaged copy rejected); ANTENNA_STRICT PASS (no marker in
 Release
 -------
 
-``make release`` has not run on r36's build: ``make signoff`` ended 5 h 36
-min into the session, and the release run (about two hours, most of it the
-rtl proof) could not end before the work had to land. Release 1.0 is
-therefore not declared.
+``make release`` ran alone on r36's build in the same clone at 1784e26,
+14:50 to 16:35 (1 h 45 min), after ``make signoff`` had ended. It calls
+``signoff run signoff/teide_sgw.toml --release -j 12 --out
+build/signoff-release`` and exited with status 0. The verdict line::
+
+   SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The group lines, as printed::
+
+   PASS  lock 2 of 2, design 14 of 14, size 2 of 2, structure 7 of 7,
+         placement 3 of 3, equiv 6 of 6, bench 16 of 16, crossings 8 of 8,
+         grid 7 of 7, coverage 11 of 11, parasitics 3 of 3, corners 15 of 15,
+         exceptions 3 of 3, constrained 26 of 26, sdc 33 of 33, macros 19 of 19,
+         goals 3 of 3
+   PASS  antenna      1 of 1 items passed, 100 s
+   PASS  electrical   28 of 28 items passed, 374 s
+   PASS  slack        57 of 57 items passed, 383 s
+   PASS  gatesim      24 of 24 items passed, 780 s
+   PASS  clocks       24 of 24 items passed, 939 s
+   PASS  power        4 of 4 items passed, 958 s
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  routing      6 of 6 items passed, 1386 s
+   PASS  ir           2 of 2 items passed, 1565 s
+   PASS  lvs          13 of 13 items passed, 1570 s
+   PASS  drc          3 of 3 items passed, 1654 s
+   PASS  rtl          6 of 6 items passed, 6273 s
+   PASS  record       17 of 17 items passed, 0 s
+   N/A   frozen, rebuilt, levels, faults
+
+The record group compared the run's figures with runs/signoff.csv (r36's
+``--record``, committed unchanged) and found all 17 within their bounds. The
+figures line gives the same values as the sign-off run: setup +0.26624 ns,
+hold +0.02798 ns, 127.55 mW, 90,966 timed endpoints, 25 exceptions on 320
+endpoints, ingress 7.553 Gb/s and a verdict after 5 cycles.
+
+Two notes differ from ``make signoff``. Under the release bars drc ran 590
+of the deck's rules and not the 862 of the sign-off run, with the note "the
+kit's extra rules were not run: this is a release of over 10,000 cells";
+the extra rules passed in r36's sign-off run on the same GDS. Neither run
+checked density, which the fill step's own measurement covers (above). The
+mutants group passed at 26 of 30 (86.667%, bar 85%) over all modules and 17
+of 20 (85%, bar 70%) in control logic, and printed its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor, as printed
+     - What is known
+   * - 6, rtl/buffer_manager.v:173, a page's allocation condition inverted
+     - argued from the RTL in runs/mutants-yosys.rst (drawn there as 5), not
+       proved
+   * - 10, rtl/config_unit.v:204, ``check_q`` stuck at 1 for ``cu_applied``
+     - argued in runs/mutants-yosys.rst (drawn there as 9), not proved
+   * - 18, rtl/sram_2p_256x32.v:125, crossing port A's MBIST fail flag
+       stuck at 0
+     - needs a defect in the macro; tests/fault/ plants one in its own model
+   * - 20, rtl/teide_sgw.v:772, the pcie-side functional block of crossing
+       port B
+     - argued as redundant in runs/mutants-yosys.rst, not proved
+   * - 95, rtl/egress_reader.v:132, ``~link_sent`` stuck at 1 in
+       ``link_go``
+     - not looked at
+   * - 101, rtl/mbist_controller.v:172, the ``STATE_LEAD`` match stuck at 1
+       for ``wait_count``
+     - a test gap, argued from the RTL and not simulated: the counter then
+       runs free, so the lead before the first BIST enable lasts 1 to 8
+       cycles instead of 2 and only the run length changes. The benches of
+       the function groups do not check the MBIST run length (the own MBIST
+       script on the netlist does, at 20,391 cycles)
+   * - 109, rtl/packet_buffer.v:82, bank 6's slot 0 gate enabled on every
+       push
+     - a test gap, argued from the RTL and not simulated: slot 0 is then
+       overwritten by a beat pushed to slot 1, which only matters while
+       slot 0 holds a beat that is not written in the same cycle. Its
+       survival means no bench run pushes into bank 6's write buffer in
+       that state
+
+These survivors get better tests in the bench after release 1.0. The
+design and the draw stay as they are.
 
 Not run
 -------
 
-- ``make release`` on r36's build (above).
 - No capture cycle of scan, no ATPG, no dynamic IR and no metal-only fix.

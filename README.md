@@ -40,10 +40,17 @@ clocks, routing, LVS, the kit's DRC deck, IR (1.2664% VDD), antenna, power,
 the rtl proof and every function group pass. The flow repeated r33's figures
 up to the ECO and r34's from the ECO on, at its pinned thread counts.
 
-**Release 1.0 is not declared**: `make release` (the release bars, about two
-hours) has not run on r36's build. On r34, the same layout carried on by
-hand, every group up to drc had passed under the release bars when the
-machine was shut down during its rtl proof (runs/r34-signoff.rst).
+**Release 1.0** is declared at commit 1784e26. `make release` ran on r36's
+build in the same clone after `make signoff` had ended (1 h 45 min,
+runs/r36-signoff.rst) and gave
+
+    SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every figure of runs/signoff.csv met again (record 17 of 17). Under
+the release bars drc ran the deck without the kit's extra rules, which the
+sign-off run had passed on the same GDS. The mutants group passed with
+seven survivors, which are listed in the run record. Two of them (101 and
+109) are test gaps that the bench will close after 1.0.
 
 `signoff` (the installed sign-off command) is the tool this project needs
 for sign-off; `make signoff` and `make release` call it.
