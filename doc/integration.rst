@@ -603,6 +603,12 @@ its addresses, five times each (``make mbist-sim``). A run with the ring SRAM he
 off and its fail bit cleared failed on that macro alone (``make
 mbist-sim-skip``).
 
+The pcie controller's part crosses the clocks twice, so the run length depends
+on their phase when ``mbist_start`` rises. In the RTL testbench, runs from an
+idle block started at sixteen successive cycles took 20,391 cycles twice and
+20,392 fourteen times (runs/mutants-survivors.rst). A test program should
+therefore wait for ``mbist_done`` rather than count cycles.
+
 Scan
 ----
 
@@ -749,10 +755,11 @@ kit's extra rules, which r36's sign-off run had passed on the same GDS.
 
 Not run, or not yet through a full run:
 
-- Seven mutants survive the bench, within the bars. Two are known test gaps
-  (the MBIST lead counter and bank 6's write buffer), four are argued from
-  the RTL or need a macro defect, and one has not been looked at
-  (runs/r36-signoff.rst).
+- Seven mutants survived release 1.0's bench, within the bars. The bench
+  after 1.0 catches two of them (the MBIST run length and the reader's link
+  prefetch). No bench run puts a second beat into a bank write buffer, so
+  bank 6's slot 0 gate mutant still survives, and four survivors are argued
+  from the RTL or need a macro defect (runs/mutants-survivors.rst).
 - Only static IR drop has been analysed.
 - No capture cycle of scan has been simulated, no ATPG has been run and no
   metal-only fix has been tried.

@@ -421,4 +421,5 @@ Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
 routed.png is drawn from the final database of r36 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
-`mutants-yosys <mutants-yosys.rst>`_ and `bench-ready <bench-ready.rst>`_.
+`mutants-yosys <mutants-yosys.rst>`_, `bench-ready <bench-ready.rst>`_ and
+`mutants-survivors <mutants-survivors.rst>`_.

@@ -188,8 +188,9 @@ of 20 (85%, bar 70%) in control logic, and printed its survivors:
        survival means no bench run pushes into bank 6's write buffer in
        that state
 
-These survivors get better tests in the bench after release 1.0. The
-design and the draw stay as they are.
+After release 1.0 the bench gained checks that catch 95 and 101, and 109
+is still open (runs/mutants-survivors.rst). The design and the draw stay as
+they are.
 
 Not run
 -------

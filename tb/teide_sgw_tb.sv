@@ -3019,12 +3019,57 @@ module teide_sgw_tb;
     test_mode_reset(streams);
   endtask
 
-  // mbist: MBIST in mid-traffic, then a joint reset and traffic again
+  // mbist: a run from an idle block, then MBIST in mid-traffic, a joint reset
+  // and traffic again
+
+  // Run length from an idle block, as given to the chip team for test time.
+  // The pcie controller's part crosses the clocks twice, which adds a cycle
+  // at some phases of the two clocks. Nothing else may move it, so the run is
+  // repeated with mbist_start rising one cycle later each time.
+  localparam int MBIST_IDLE_CYCLES = 20391;
+  localparam int MBIST_PHASE_CYCLES = 1;
+
+  task automatic idle_mbist(int delay);
+    int count;
+    core_rst_n <= 1'b0;
+    pcie_rst_n <= 1'b0;
+    core_reset_kind = JOINT;
+    pcie_reset_kind = JOINT;
+    fork
+      begin
+        repeat (20) @(posedge core_clk);
+        core_rst_n <= 1'b1;
+      end
+      begin
+        repeat (22) @(posedge pcie_clk);
+        pcie_rst_n <= 1'b1;
+      end
+    join
+    repeat (delay) @(posedge core_clk);
+    if (mbist_done) fail("mbist_done high before any MBIST run");
+    @(negedge core_clk);
+    mbist_start <= 1'b1;
+    count = 0;
+    while (!mbist_done && count < 100000) begin
+      @(negedge core_clk);
+      count++;
+    end
+    $display("MBIST from idle, %0d cycles after reset: done after %0d cycles", delay, count);
+    if (!mbist_done) fail("mbist_done never rose in the run from idle");
+    else if (count < MBIST_IDLE_CYCLES || count > MBIST_IDLE_CYCLES + MBIST_PHASE_CYCLES)
+      fail($sformatf("MBIST from idle took %0d cycles, not %0d to %0d", count, MBIST_IDLE_CYCLES,
+                     MBIST_IDLE_CYCLES + MBIST_PHASE_CYCLES));
+    if (mbist_fail != 16'd0) fail($sformatf("mbist_fail 0x%04h with fault-free macros", mbist_fail));
+    mbist_start <= 1'b0;
+    repeat (20) @(posedge core_clk);
+    if (mbist_done) fail("mbist_done still high 20 cycles after mbist_start fell");
+  endtask
 
   task automatic test_mbist();
     int streams[$] = '{3, 17, 26, 44, 52, 59};
     int guard;
     logic [15:0] fail_bits;
+    for (int delay = 80; delay < 88; delay++) idle_mbist(delay);
     traffic_setup(streams, 5);
     pw_mode = PW_RANDOM;
     cycles(1500);
@@ -3075,6 +3120,30 @@ module teide_sgw_tb;
   endtask
 
   // frames: runts, oversize and missing tlast among good traffic
+
+  // A train of 1,299-byte frames at line rate. At this size the reader has
+  // two spare cycles per frame and the former 5.7 ns, so the egress keeps up
+  // only if it prefetches descriptors and links and sends TLPs back to back.
+  // The delay from a frame's last beat to the end of its slot must then not
+  // grow along the train. Eight pcie beats are allowed for the clock phase and
+  // the TLP framing.
+  task automatic line_rate_train(int streams[$]);
+    tb_frame train[$];
+    real delay[$];
+    real growth;
+    pw_mode = PW_HIGH;
+    foreach (streams[i]) auto_credit[streams[i]] = 1;
+    for (int i = 0; i < 48; i++) begin
+      train.push_back(mk(streams[i % streams.size()], 1299, 0, 1));
+      send(train[i]);
+    end
+    wait_drain();
+    foreach (train[i]) delay.push_back(train[i].done_time_ns - train[i].cut_cycle * core_period);
+    growth = delay[47] - delay[8];
+    $display("line-rate train: delay %0.1f ns at frame 8, %0.1f ns at frame 47", delay[8], delay[47]);
+    if (growth > 8.0 * pcie_period)
+      fail($sformatf("line-rate train: egress delay grew by %0.1f ns over 39 frames of 1,299 bytes", growth));
+  endtask
 
   task automatic test_frames();
     int streams[$] = '{2, 7, 19, 30, 51, 62};
@@ -3151,6 +3220,7 @@ module teide_sgw_tb;
     recover_core(streams, -1);
     for (int i = 0; i < 20; i++) send(mk(streams[i % 6], rng.range(64, 1522), rng.chance(50), 1));
     wait_sent();
+    line_rate_train(streams);
   endtask
 
   // ratio: the crossing with pcie_clk slower and faster than core_clk

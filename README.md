@@ -31,7 +31,9 @@ The block is **signed off**: r36, `make signoff` from a clean clone of
 and every own script passing. signoff/pending is empty, and
 runs/signoff.csv is r36's `--record`. The figures of the table below come
 from r36 unless a row names another run. Commits after 1784e26 change
-.ci/run and records only. The block is built at full size (every unit, all
+.ci/run, records and, after release 1.0, the testbench (two checks for
+mutant survivors, runs/mutants-survivors.rst); the RTL, constraints and flow
+are those of 1784e26. The block is built at full size (every unit, all
 14 SRAM macros).
 
 On r36, setup is +0.266241 ns at slow and hold +0.02798 ns at fast, met in
@@ -49,8 +51,10 @@ runs/r36-signoff.rst) and gave
 with every figure of runs/signoff.csv met again (record 17 of 17). Under
 the release bars drc ran the deck without the kit's extra rules, which the
 sign-off run had passed on the same GDS. The mutants group passed with
-seven survivors, which are listed in the run record. Two of them (101 and
-109) are test gaps that the bench will close after 1.0.
+seven survivors, which are listed in the run record. After 1.0 the bench
+gained an MBIST run-length check and a line-rate train that catch two of
+them (95 and 101); survivor 109, the second slot of a bank write buffer,
+is still not reached by any run (runs/mutants-survivors.rst).
 
 `signoff` (the installed sign-off command) is the tool this project needs
 for sign-off; `make signoff` and `make release` call it.
@@ -65,7 +69,7 @@ register, -0.582 ns); the bench, mutants and coverage pass on it.
 | Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r36, 1784e26 | met on RTL |
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r36, 1784e26 | met on RTL |
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench of r36; runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 | sign-off function run of 0c8954a and r36; runs/mutants-yosys.rst | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it | r36 and its release, 1784e26; `make signoff-function` of the bench after 1.0, runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a and r36 | met |
 | Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.112 ns core_clk, +1.059 ns pcie_clk after detailed placement; +0.217 / +0.610 ns after the tree and its repair, on wire estimates fitted to the extraction (r31 on the platform's: +0.051 / +1.005 and +0.198 / +0.923) | r36, 1784e26 (the same figures as r33's of 0603bba) | met |
 | No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (10 passes) and after each of its two antenna rounds, after the ECO's route and after the electrical pass's route | r36, 1784e26 | met |
