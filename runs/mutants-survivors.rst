@@ -108,9 +108,21 @@ bench runs on it with the new bench, under the seed that sign-off uses. The
 write buffers took 16,627 first beats (4,260 of them in ``workload``), and no
 bank buffer ever held two beats.
 The second slot of every bank's write buffer is therefore never used by the
-bench. A directed test must arrange the free pages so that a frame's next
-page shares the bank of its previous page's last beat, and line up an egress
-boundary on that bank. That test has not been written.
+bench.
+
+A second copy also printed each cycle in which the ingress writes, or the
+reader reads, the bank of the cycle before. Both happen (48 and 120 times in
+``workload``), but never on one bank in the same two cycles. A scratch bench
+run (not committed) then sent trains of 40 frames of one size over six
+streams, for every size from 26 to 1,516 bytes and idle gaps of one to three
+cycles, with ``pw_ready`` high. The trains wrote 1,056,229 beats through the
+write buffers, with 3,870 repeats on each side, and again no buffer took a
+second beat. That run stopped without a message at 1,517 bytes, so the
+sizes from 1,517 to 1,522 were not swept. The second slot can be reached
+only by lining up an ingress repeat and a reader repeat on one bank, which
+depends on the free pages and on the reader's backlog. No directed test for
+it has been written, so mutant 109 stays a survivor and the second slot
+stays untested.
 
 Survivors 6, 10, 18 and 20 of the whole draw are argued in
 runs/mutants-yosys.rst (drawn there as 5, 9, 18 and 20), not proved.
