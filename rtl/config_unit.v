@@ -4,10 +4,13 @@
 // and leave it one a cycle, oldest first: to the checker for the
 // configuration SRAM, to the builder, or into the enable and quota flops.
 // Until a record has left, the checker and the parser find it in the ring,
-// so every record takes effect at once when the frame passes.
+// so every record takes effect at once when the frame passes. The ring and
+// the drain register are kept through a lone core reset, so the records of a
+// passed frame still reach their tables, and only control records are dropped.
 module config_unit (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         xing_clear,
   input  wire         scan_en,
 
   input  wire [63:0]  st_data,
@@ -89,6 +92,8 @@ module config_unit (
   reg         cfgr_valid_q;
   reg  [5:0]  drain_stream_q;
   reg  [63:0] drain_value_q;
+  reg  [7:0]  control_live_q;
+  reg         out_of_reset_q;
 
   // record halves
   wire head_beat = fp_cfg_valid & st_first;
@@ -254,14 +259,16 @@ module config_unit (
   wire [5:0]  head_stream = entry_stream[6 * read_q[2:0] +: 6];
   wire [63:0] head_value = entry_value[64 * read_q[2:0] +: 64];
   wire        committed_left = read_q != commit_q;
-  wire        drain_take = (cw_valid_q & cw_ready) | (cfgr_valid_q & cfgr_ready);
+  wire        drain_take = out_of_reset_q & ((cw_valid_q & cw_ready) | (cfgr_valid_q & cfgr_ready));
   wire        drain_free = ~(cw_valid_q | cfgr_valid_q) | drain_take;
   wire        pop = drain_free & committed_left;
   wire [7:0]  read_hit = 8'd1 << read_q[2:0];
   wire [7:0]  write_hit = 8'd1 << write_q[2:0];
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Kept through a lone core reset. The next head beat moves the write
+  // pointer back to the last commit.
+  always @(posedge clk) begin
+    if (xing_clear) begin
       read_q <= 4'd0;
       commit_q <= 4'd0;
       write_q <= 4'd0;
@@ -291,16 +298,13 @@ module config_unit (
   end
 
   // Leaving the ring: a control record goes straight into the flops, the
-  // others through the drain register.
-  integer s;
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // others through the drain register, which is kept through a lone reset.
+  always @(posedge clk) begin
+    if (xing_clear) begin
       cw_valid_q <= 1'b0;
       cfgr_valid_q <= 1'b0;
       drain_stream_q <= 6'd0;
       drain_value_q <= 64'd0;
-      cu_enable <= 64'd0;
-      cu_quota <= 512'd0;
     end else begin
       if (pop) begin
         cw_valid_q <= head_target == TARGET_STREAM[1:0];
@@ -311,8 +315,28 @@ module config_unit (
         cw_valid_q <= 1'b0;
         cfgr_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // A core reset clears the enables and quotas, so the control records
+  // loaded before it must not set them again. The drain is offered only from
+  // the second cycle out of reset, since the checker takes a record as soon
+  // as its warning ends, a cycle before its write register leaves reset.
+  integer s;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_live_q <= 8'd0;
+      out_of_reset_q <= 1'b0;
+      cu_enable <= 64'd0;
+      cu_quota <= 512'd0;
+    end else begin
+      out_of_reset_q <= 1'b1;
+      if (store_load) begin
+        control_live_q <= control_live_q | write_hit;
+      end
       for (s = 0; s < 64; s = s + 1) begin
-        if (pop && head_target == TARGET_CONTROL[1:0] && head_stream == s[5:0]) begin
+        if (pop && control_live_q[read_q[2:0]] && head_target == TARGET_CONTROL[1:0] &&
+            head_stream == s[5:0]) begin
           cu_enable[s] <= head_value[8];
           cu_quota[8 * s +: 8] <= head_value[7:0];
         end
@@ -320,15 +344,24 @@ module config_unit (
     end
   end
 
+  // stale control records hidden from the parser's lookup
+  wire [7:0] control_stale;
+
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_stale
+      assign control_stale[e] = (entry_target[2 * e +: 2] == TARGET_CONTROL[1:0]) & ~control_live_q[e];
+    end
+  endgenerate
+
   assign cu_read = read_q[2:0];
-  assign cu_waiting = waiting_q;
+  assign cu_waiting = waiting_q & ~control_stale;
   assign cu_entry_target = entry_target;
   assign cu_entry_stream = entry_stream;
   assign cu_clear_mask = clear_q;
-  assign cw_valid = cw_valid_q;
+  assign cw_valid = cw_valid_q & out_of_reset_q;
   assign cw_stream = drain_stream_q;
   assign cw_data = drain_value_q;
-  assign cfgr_valid = cfgr_valid_q;
+  assign cfgr_valid = cfgr_valid_q & out_of_reset_q;
   assign cfgr_stream = drain_stream_q;
   assign cfgr_data = drain_value_q;
 

@@ -1,6 +1,8 @@
 // Credit return crossing. Credits taken on cr_ in the pcie domain go through an
 // eight-entry flop FIFO with Gray pointers and leave as cred_ in the core domain.
-// Both pointers only ever step by one and are kept through lone resets. After a core
+// A taken credit waits two cycles before it is written, so that a credit taken at
+// the first edge that samples a falling pin is dropped like the next two. Both
+// pointers only ever step by one and are kept through lone resets. After a core
 // reset the core side drops entries until it reads a marker that the pcie side
 // writes once it has seen that reset end, so credits returned before the reset
 // never reach the cleared counters.
@@ -51,6 +53,9 @@ module credit_crossing (
   reg        take_valid;
   reg  [5:0] take_stream;
   reg  [7:0] take_count;
+  reg        hold_valid;
+  reg  [5:0] hold_stream;
+  reg  [7:0] hold_count;
   reg        cr_ready_q;
   reg        marker_due;
   reg  [3:0] write_count;
@@ -78,15 +83,16 @@ module credit_crossing (
   );
 
   wire [3:0] read_count_pcie = from_gray4(read_gray_pcie);
-  wire       push_credit = take_valid & (take_count != 8'd0) & pcie_warn_n;
+  wire       push_credit = hold_valid & pcie_warn_n;
   wire [3:0] fill = write_count - read_count_pcie;
-  wire       push_marker = marker_due & ~core_in_reset_pcie & ~take_valid & pcie_warn_n & (fill != 4'd8);
+  wire       push_marker = marker_due & ~core_in_reset_pcie & ~take_valid & ~hold_valid & pcie_warn_n &
+                           (fill != 4'd8);
   wire       push = push_credit | push_marker;
   wire [3:0] write_next = write_count + {3'd0, push};
   wire [3:0] fill_next = write_next - read_count_pcie;
   wire       take = cr_valid & cr_ready_q;
   wire       marker_due_next = (marker_due | core_in_reset_pcie) & ~push_marker;
-  wire       room_next = ({1'b0, fill_next} + {4'd0, take}) <= 5'd7;
+  wire       room_next = ({1'b0, fill_next} + {4'd0, take} + {4'd0, take_valid}) <= 5'd7;
 
   // write pointer and core reset epoch, kept through lone resets
   always @(posedge pcie_clk) begin
@@ -109,7 +115,7 @@ module credit_crossing (
 
   always @(posedge pcie_clk) begin
     if (push) begin
-      entry[write_count[2:0]] <= push_marker ? {5'd0, pcie_epoch, 8'd0} : {take_stream, take_count};
+      entry[write_count[2:0]] <= push_marker ? {5'd0, pcie_epoch, 8'd0} : {hold_stream, hold_count};
     end
   end
 
@@ -118,6 +124,9 @@ module credit_crossing (
       take_valid <= 1'b0;
       take_stream <= 6'd0;
       take_count <= 8'd0;
+      hold_valid <= 1'b0;
+      hold_stream <= 6'd0;
+      hold_count <= 8'd0;
       cr_ready_q <= 1'b0;
       marker_due <= 1'b1;
     end else begin
@@ -125,6 +134,11 @@ module credit_crossing (
       if (take) begin
         take_stream <= cr_stream;
         take_count <= cr_count;
+      end
+      hold_valid <= take_valid & (take_count != 8'd0);
+      if (take_valid) begin
+        hold_stream <= take_stream;
+        hold_count <= take_count;
       end
       marker_due <= marker_due_next;
       cr_ready_q <= pcie_warn_n & ~core_in_reset_pcie & ~refuse_pcie & ~marker_due_next & room_next;

@@ -1,7 +1,8 @@
 // MBIST controller. A run refuses the functional ports, waits until the functional
 // side is idle, blocks the functional macro enables and then runs March C- with
 // solid backgrounds over each group of macros in turn. The core instance then
-// starts the pcie instance through remote_start and reports both sets of fail bits.
+// starts the pcie instance through remote_start, keeps its own macros blocked
+// until that run is done and reports both sets of fail bits.
 // A macro shallower than its group only sees the addresses inside it.
 module mbist_controller #(
   parameter MACROS = 14,
@@ -230,17 +231,19 @@ module mbist_controller #(
         STATE_TRAIL: begin
           wait_count <= wait_count - 3'd1;
           if (wait_count == 3'd0) begin
-            func_block_q <= 1'b0;
             fail_q[MACROS-1:0] <= fail;
             if (REMOTE != 0) begin
               remote_start_q <= 1'b1;
               state <= STATE_REMOTE;
             end else begin
+              func_block_q <= 1'b0;
               state <= STATE_DONE;
             end
           end
         end
 
+        // The core side writes port A of the crossing SRAMs, so it stays
+        // blocked until the remote run on their port B has ended.
         STATE_REMOTE: begin
           if (remote_done) begin
             state <= STATE_SETTLE;
@@ -249,6 +252,7 @@ module mbist_controller #(
 
         // fail bits crossed beside done, so we read them one cycle later
         STATE_SETTLE: begin
+          func_block_q <= 1'b0;
           fail_q[MACROS+1:MACROS] <= remote_fail;
           state <= STATE_DONE;
         end

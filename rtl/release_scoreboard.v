@@ -14,6 +14,7 @@ module release_scoreboard #(
 
   input  wire        st_valid,
   input  wire        st_first,
+  input  wire        st_last,
   input  wire [5:0]  st_stream,
   input  wire        st_enabled,
   input  wire [7:0]  st_quota,
@@ -60,6 +61,7 @@ module release_scoreboard #(
   localparam STREAMS = 64;
   localparam UNCOVERED_PAGES_MAX = 58;
   localparam RESERVE = 6;
+  localparam [7:0] MAX_BEATS = 8'd192;
   localparam [6:0] ENTRIES_7 = N[6:0];
 
   genvar i;
@@ -111,36 +113,17 @@ module release_scoreboard #(
     end
   endgenerate
 
-  // Page return at the last beat. It shares the page-count port of the
-  // admission and waits one cycle when a first beat arrives with it, which is
-  // enough because first beats are never in consecutive cycles.
-  reg        held_valid;
-  reg  [5:0] held_stream;
-  reg  [2:0] held_return;
-  reg        held_uncovered;
+  // Page return at the last stored beat, counted here from the stored beats
+  // as the buffer manager counts them, so that the next frame's admission
+  // sees it. Stored beats come one a cycle, so a return never meets the
+  // admission of another frame on the page-count port.
+  reg        frame_admitted_q;
+  reg  [5:0] frame_stream_q;
+  reg        frame_uncovered_q;
+  reg  [7:0] frame_beats_q;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-      held_stream <= 6'd0;
-      held_return <= 3'd0;
-      held_uncovered <= 1'b0;
-    end else if (frm_last_valid) begin
-      held_valid <= 1'b1;
-      held_stream <= frm_last_stream;
-      held_return <= 3'd6 - frm_last_pages;
-      held_uncovered <= |(entry_uncovered & last_onehot);
-    end else if (!admit_try) begin
-      held_valid <= 1'b0;
-    end
-  end
-
-  wire       last_event = held_valid & ~admit_try;
-  wire [2:0] last_return = held_return;
-  wire       last_uncovered = held_uncovered;
-
-  // Lookups for the arriving frame, or for the held page return
-  wire [5:0] port_stream = admit_try ? st_stream : held_stream;
+  // Lookups for the arriving frame, or for the page return
+  wire [5:0] port_stream = admit_try ? st_stream : frame_stream_q;
   wire [7:0] credit_st = credit_all[8*st_stream +: 8];
   wire [7:0] pages_port = pages_all[8*port_stream +: 8];
   wire [7:0] pages_st = pages_port;
@@ -215,6 +198,31 @@ module release_scoreboard #(
   wire quota_ok = pages_st < st_quota;
   wire admit_ok = st_enabled & free_found & pool_ok & quota_ok & (covered | share_ok);
   assign admit = admit_try & admit_ok;
+
+  // stored beats and page return of the frame
+  wire [7:0] beats_before = st_first ? 8'd0 : frame_beats_q;
+  wire [7:0] beats_now = (beats_before < MAX_BEATS) ? beats_before + 8'd1 : beats_before;
+  wire [2:0] pages_used = beats_now[7:5] + {2'd0, beats_now[4:0] != 5'd0};
+  wire       last_event = st_valid & st_last & (st_first ? admit : frame_admitted_q);
+  wire [2:0] last_return = 3'd6 - pages_used;
+  wire       last_uncovered = st_first ? ~covered : frame_uncovered_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_admitted_q <= 1'b0;
+      frame_stream_q <= 6'd0;
+      frame_uncovered_q <= 1'b0;
+      frame_beats_q <= 8'd0;
+    end else if (st_valid) begin
+      frame_beats_q <= beats_now;
+      if (st_first) begin
+        frame_admitted_q <= admit;
+        frame_stream_q <= st_stream;
+        frame_uncovered_q <= ~covered;
+      end
+    end
+  end
+
   wire [N-1:0] alloc_onehot = admit ? free_onehot : {N{1'b0}};
 
   always @(posedge clk or negedge rst_n) begin
@@ -237,7 +245,7 @@ module release_scoreboard #(
   wire       credit_st_left = st_is_cr | (st_is_gr ? credit_gr_left : (credit_st != 8'd0));
 
   // Page count arithmetic
-  wire [7:0] pages_port_delta = admit_try ? 8'd6 : -{5'd0, last_return};
+  wire [7:0] pages_port_delta = (admit_try ? 8'd6 : 8'd0) - (last_event ? {5'd0, last_return} : 8'd0);
   wire [7:0] pages_port_next = pages_port + pages_port_delta
                                - (port_is_gr ? {5'd0, grant_pages} : 8'd0);
   wire [7:0] pages_gr_next = pages_gr - {5'd0, grant_pages};

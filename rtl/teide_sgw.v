@@ -380,6 +380,7 @@ module teide_sgw (
   config_unit u_config_unit (
     .clk(core_clk),
     .rst_n(core_rst_int_n),
+    .xing_clear(core_xing_clear),
     .scan_en(scan_en),
     .st_data(st_data),
     .st_first(st_first),
@@ -508,6 +509,7 @@ module teide_sgw (
     .scan_en(scan_en),
     .st_valid(st_valid),
     .st_first(st_first),
+    .st_last(st_last),
     .st_stream(st_stream),
     .st_enabled(st_enabled),
     .st_quota(st_quota),

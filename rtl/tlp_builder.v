@@ -1,9 +1,10 @@
 // TLP builder. We take stored frames from the egress reader, look up and advance
 // the ring entry of the stream, and write each frame into the crossing FIFO as a
 // control word, its payload words and the slot header. Words are committed to the
-// pcie side one TLP piece at a time. The commit state and the record of the frame
-// being committed survive a lone core reset, and a frame that was open at such a
-// reset is finished afterwards with zeros and an ABORTED slot header.
+// pcie side one TLP piece at a time. The commit state, the record of the frame
+// being committed and a ring record not yet written survive a lone core reset,
+// and a frame that was open at such a reset is finished afterwards with zeros
+// and an ABORTED slot header.
 module tlp_builder (
   input  wire        clk,
   input  wire        rst_n,
@@ -537,9 +538,6 @@ module tlp_builder (
       ahead_valid <= 1'b0;
       ahead_address <= 53'd0;
       ahead_count <= 8'd0;
-      config_valid <= 1'b0;
-      config_stream <= 6'd0;
-      config_data <= 64'd0;
       cfgr_ready_q <= 1'b0;
     end else begin
       ring_men_q <= pick_writeback | pick_config | pick_read;
@@ -572,12 +570,23 @@ module tlp_builder (
         ahead_valid <= 1'b0;
       end
 
+      cfgr_ready_q <= active & ~config_valid_next;
+    end
+  end
+
+  // A ring record taken is written after a lone core reset if it is not
+  // written before, because its frame has already been reported applied.
+  always @(posedge clk) begin
+    if (xing_clear) begin
+      config_valid <= 1'b0;
+      config_stream <= 6'd0;
+      config_data <= 64'd0;
+    end else begin
       config_valid <= config_valid_next;
       if (config_take) begin
         config_stream <= cfgr_stream;
         config_data <= cfgr_data;
       end
-      cfgr_ready_q <= active & ~config_valid_next;
     end
   end
 

@@ -105,6 +105,7 @@ module tb_buffer;
     .scan_en(1'b0),
     .st_valid(st_valid),
     .st_first(st_first),
+    .st_last(st_last),
     .st_stream(st_stream),
     .st_enabled(st_enabled),
     .st_quota(st_quota),

@@ -136,7 +136,7 @@ module tb_ingress;
   );
 
   config_unit u_config (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
+    .clk(clk), .rst_n(rst_n), .xing_clear(~rst_n), .scan_en(scan_en),
     .st_data(st_data), .st_first(st_first), .fp_cfg_valid(fp_cfg_valid),
     .fp_done(fp_done), .fp_config(fp_config), .fp_trunc(fp_trunc),
     .fp_len_err(fp_len_err), .fp_length(fp_length), .fp_counter(fp_counter),
