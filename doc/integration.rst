@@ -343,8 +343,8 @@ Clocks and resets
      - the TLP former, the credit port, port B of the two crossing SRAMs, the
        pcie MBIST controller and the synchronizers of core-side signals
 
-The two clocks are asynchronous, and the block assumes no phase or frequency
-relation between them. The timing of the block assumes a setup uncertainty of
+The two clocks are asynchronous, and the block's timing assumes no phase or
+frequency relation between them. The timing of the block assumes a setup uncertainty of
 250 ps on core_clk and 240 ps on pcie_clk, a hold uncertainty of 50 ps and 5%
 OCV.
 
@@ -357,12 +357,18 @@ clocks must run while either reset is asserted.
 
    * - Reset
      - Minimum length
+     - Clock ratio for which it holds
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
+     - ``pcie_clk`` period at most the ``core_clk`` period (8.0 and 8.474 ns
+       here), since the pcie side's view of the reset takes four ``pcie_clk``
+       cycles inside the last four ``core_clk`` cycles
    * - ``pcie_rst_n`` alone
      - 8 ``pcie_clk`` cycles
+     - any
    * - joint reset
      - both pins low together for 8 cycles of each clock
+     - any
 
 Only a joint reset clears the crossing FIFO pointers, and power-up must be one,
 with both clocks running and stable before the pins rise. After a joint reset
@@ -546,7 +552,8 @@ enables, quotas, credit counters and CONFIG_DATA_ID are cleared. The host
 sends a configuration frame with Data ID 0 again, re-enables its streams and
 then returns credit. Up to 16 frames already handed to the pcie side are still
 written to the rings after the reset, the last possibly with code ABORTED, and
-they drain within about 2.3 us while ``pw_ready`` is high. The host returns,
+they drain within about 2.3 us after the core reset ends while ``pw_ready``
+is high. The host returns,
 for each ring, only the slots that are free once they have arrived. Credit
 accepted before the reset is discarded.
 

@@ -58,7 +58,7 @@ holds the byte that comes first on the wire or sits at the lowest address.
      - ``ing_tkeep[7:0]``
      - in
      - Valid lanes. Read on the last beat only, where it must be contiguous from
-       lane 0. Every other beat counts as eight bytes.
+       lane 0 and not zero. Every other beat counts as eight bytes.
    * -
      -
      - ``ing_tuser[7:0]``
@@ -207,8 +207,9 @@ checker at one frame every nine cycles:
 - until nine cycles have passed since the previous frame's first beat was
   accepted.
 
-A frame of 64 bytes or more therefore never waits at line rate, and shorter
-frames wait for the rest of their nine-cycle slot. The sender must keep a beat
+It is high in every other cycle. A frame of 64 bytes or more therefore never
+waits at line rate, and shorter frames wait for the rest of their nine-cycle
+slot. The sender must keep a beat
 offered until it is accepted.
 
 Frame parsing
@@ -255,9 +256,9 @@ Length rules, in order:
 1. Frames longer than 1,522 bytes, or without ``ing_tlast`` by byte 1,522, are
    cut at byte 1,522 and get TRUNCATED. Their remaining beats are accepted and
    discarded up to ``ing_tlast``. The verdict follows the cut.
-2. A frame that ends before byte h + 12 (h is 14 or 18) is a runt. It stores
-   beat 0 with the header bytes that arrived and zeros for the rest, P is 0, and
-   it gets LENGTH_ERROR.
+2. A frame shorter than h + 12 bytes (h is 14 or 18), whose E2E header is
+   therefore incomplete, is a runt. It stores beat 0 with the header bytes that
+   arrived and zeros for the rest, P is 0, and it gets LENGTH_ERROR.
 3. If Length is below 12, P is 0 and the frame gets LENGTH_ERROR.
 4. If Length − 12 is more than the data bytes received (R), the R bytes are
    stored, P is R, and the frame gets LENGTH_ERROR.
@@ -350,9 +351,9 @@ reset, has no valid state and accepts any counter with no timeout check.
 
 A tick counter of 32 bits advances every 1,024 ``core_clk`` cycles. It starts
 at zero when the core reset ends, so the tick of a verdict is floor(c / 1,024),
-where c counts the cycles from the first one after the reset to the
-``vd_valid`` cycle. A frame of
-a stream with valid state and a non-zero ``timeout`` gets TIMEOUT if
+where c counts the cycles to the ``vd_valid`` cycle from the first cycle in
+which ``ing_tready`` is high after the reset, where c = 1. A frame of a stream
+with valid state and a non-zero ``timeout`` gets TIMEOUT if
 (tick at its verdict − tick of the last accepted frame) mod 2^32 exceeds
 ``timeout``. Gaps of 2^32 ticks (10.3 hours) alias.
 
@@ -377,6 +378,8 @@ state follows the same rule as a data stream's, so a frame that passes its E2E
 checks but is rejected for a bad record still moves the counter. Ring records
 wait in the configuration unit's eight-entry queue until the builder takes
 them, and a frame whose records find that queue full gets CONFIG_REJECTED.
+Whether a frame finds the queue full depends on the builder's own ring
+accesses, and a host that gets CONFIG_REJECTED sends the frame again.
 
 .. list-table:: Record
    :header-rows: 1
@@ -412,8 +415,9 @@ them, and a frame whose records find that queue full gets CONFIG_REJECTED.
      - flops
      - ``[31:0]`` CONFIG_DATA_ID, reset value 0x0000_0000
 
-A write of target 1 or 3 makes the stream's state invalid. A write of target 3
-sets the stream's enable and quota at once. The ring base must be a multiple of
+Value bits outside these fields are ignored. A write of target 1 or 3 makes
+the stream's state invalid. A write of target 3 sets the stream's enable and
+quota at once. The ring base must be a multiple of
 2 KB times the ring size. A core reset clears every enable, every state-valid
 flag, every quota and CONFIG_DATA_ID, and the configuration stream's state. The
 configuration, state and ring SRAMs are not cleared by any reset.
@@ -452,7 +456,9 @@ A frame is eligible once its verdict is known, its stream has ring credit, and
 no older frame of its stream is still in the scoreboard. In each cycle the
 oldest eligible frame is released to the egress, and one ring credit of its
 stream is taken in the same cycle. Frames of one stream reach the host in
-ingress order. Frames of different streams may overtake each other.
+ingress order. Frames of different streams may overtake each other. The egress
+reader takes up to four released frames ahead of the crossing FIFO, so frames
+are released, and take their credit, while the FIFO is full.
 
 Credit
 ~~~~~~
@@ -460,13 +466,16 @@ Credit
 Each stream has a ring-credit counter of eight bits, cleared by a core reset.
 A credit return adds ``cr_count`` to it, saturating at 255. The host returns
 the ring size after it configures a ring, and each slot it frees afterwards.
+A ring write leaves the credit counter unchanged. After moving a ring the host
+returns the new ring's size less the credit it has returned for slots it has
+not yet received.
 ``cr_ready`` is low while either domain is in reset, while the eight-entry
 credit FIFO is full, while ``mbist_start`` is high and after an MBIST run until
-the next reset. A credit return reaches the counter about four ``core_clk``
+the next reset. A credit return reaches the counter about five ``core_clk``
 cycles after it is accepted. Credits accepted before a core reset are dropped
 by the core side, even when they reach it after the reset has ended, so the
 host returns its credit again after every core reset. A credit accepted in the
-cycles just before a pcie reset may be lost in the same way.
+three cycles after ``pcie_rst_n`` falls is discarded.
 
 What the host receives
 ----------------------
@@ -559,7 +568,8 @@ Resets
 Each reset is asserted and released through a synchronizer in its own domain,
 so the logic enters reset three cycles of its clock after the pin falls and
 leaves it three cycles after the pin rises. A transfer accepted in those first
-three cycles is discarded with everything else in flight.
+three cycles is discarded with everything else in flight. Verdicts due before
+the domain enters reset are given.
 
 .. list-table::
    :header-rows: 1
@@ -593,14 +603,18 @@ resets or as a joint reset, and both domains always agree which.
 
 A core reset alone cuts off any frame being handed over to the pcie side. The
 TLPs of it already handed over are sent, and after the reset the core side
-completes the slot with zero payload and a slot header whose code is ABORTED,
-so the host ring has no hole. Frames still in the buffer are lost, and the host
+completes the slot with a slot header whose code is ABORTED, so the host ring
+has no hole. The ABORTED header has P = 0, the recheck bit clear, and the
+frame's stream, counter and write count. If no TLP of the frame had been handed
+over, the header is the slot's only write. Otherwise the remaining payload
+words are written as zeros. Frames still in the buffer are lost, and the host
 must enable its streams and return its credit again. The frames handed over
 before the reset still hold their slots, so the host waits until they have
-arrived (the crossing FIFO drains within about 2.3 us while ``pw_ready`` is
-high) and then returns, for each stream, the number of slots it has free,
-not the ring size. After a lone pcie reset the host returns again any credit
-it offered in the three ``pcie_clk`` cycles before the pin fell.
+arrived (the crossing FIFO drains within about 2.3 us after the core reset
+ends while ``pw_ready`` is high) and then returns, for each stream, the number
+of slots it has free, not the ring size. After a lone pcie reset the host
+returns again any credit accepted in the three ``pcie_clk`` cycles after the
+pin fell. Credit accepted before is kept.
 
 After a joint reset, or after power-up, the host must configure every stream
 and ring before it sends data.

@@ -138,6 +138,8 @@ What it leaves out
   verdict, which is all that the nine-cycle rule means for release.
 - Configuration frames, apart from the host enabling a stream. The quota is
   fixed.
+- The egress reader's depth. The model releases a frame only into an empty
+  egress reader, while the design's reader holds up to four released frames.
 - MBIST, power-up (the model starts after a joint reset with every stream
   enabled and the host about to return its credit) and the TLP format.
 - Four pages together with resets, and three scoreboard entries. At three
@@ -463,8 +465,8 @@ counter when a reset comes.
    (``credit_kept_in_core_reset``). Decision: while the core domain is in
    reset, the credit FIFO's read side follows its write side, so everything in
    it is dropped. ``cr_ready`` is low by then, so nothing new enters.
-#. A credit accepted by the pcie port in the three cycles before a lone pcie
-   reset is dropped, as ``interface.rst`` says. If the host does not return it
+#. A credit accepted by the pcie port in the three cycles after the pin of a
+   lone pcie reset falls is dropped, as ``interface.rst`` says. If the host does not return it
    again, the stream runs with one credit fewer for good
    (``credit_lost_in_pcie_reset``). Decision: the host returns such a credit
    again after the reset. It knows which credits these are because it drove
@@ -480,8 +482,6 @@ here, which the RTL must follow.
   being received.
 - A frame is covered or uncovered from admission until release. Credit
   arriving later does not change it.
-- The scoreboard releases a frame only when the egress reader has no released
-  frame waiting. The builder may still be sending the previous one.
 - At a lone core reset, crossing words written but not committed stay, and the
   builder's record keeps its write position. After the reset the builder
   writes the missing words as zeros with an ABORTED header and commits them. A
@@ -490,10 +490,6 @@ here, which the RTL must follow.
   without taking a write count, so the host ring has no hole.
 - The host reads an ABORTED slot and returns its credit like any other slot.
 - The state-valid flag is read from its flops at the verdict.
-- The core domain leaves a joint reset once its own pin is high and the
-  acknowledge has fallen, as ``doc/units.rst`` describes. It does not wait for
-  the pcie pin, which ``doc/interface.rst`` asks for. The pcie domain stays in
-  reset on its own pin anyway.
 - Per-stream order is enforced twice in the release rule. Verdicts come in
   ingress order and the frames of a stream share one credit counter, so
   releasing the oldest eligible frame is already enough, and so is the

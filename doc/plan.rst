@@ -750,14 +750,18 @@ What each reset clears
 
 The table in "Teide-SGW interface", section Resets, gives what is seen at the
 ports. Behind it, a core reset alone clears ``ingress_port``,
-``frame_parser``, both ``crc32p4`` instances, ``e2e_checker``, ``config_unit``,
-``buffer_manager`` (all pages become free), the write buffers of
+``frame_parser``, both ``crc32p4`` instances, ``e2e_checker``, most of
+``config_unit``, ``buffer_manager`` (all pages become free), the write buffers of
 ``packet_buffer``, ``release_scoreboard`` with the credit counters, enables,
 quotas and state-valid flags, ``egress_reader``, the core MBIST controller and
 most of ``tlp_builder``. It keeps the crossing state: ``commit_gray``, the
 synchronized ``sent_gray``, the word counts of the frames in flight, the
 builder's open-frame record, the core-side credit FIFO pointer and the
-synchronizers of the pcie side's pointers. A pcie reset alone clears
+synchronizers of the pcie side's pointers. It also keeps the configuration
+unit's record ring and drain register and the builder's ring record not yet
+written, so the records of a frame that got CONFIG_APPLIED reach their tables
+after the reset. Control records still in the ring are dropped, because the
+reset clears enables and quotas. A pcie reset alone clears
 ``tlp_former`` and the ``cr_`` port registers, and keeps the former's read
 position at the start of its current frame, its count of frames sent, the
 pcie-side credit FIFO pointer and the synchronizers of the core's pointers. A

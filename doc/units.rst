@@ -42,9 +42,10 @@ handshake.
      - Pcie domain reset and warning.
    * - ``core_xing_clear``, ``pcie_xing_clear``
      - out
-     - Synchronous clear of the crossing state kept through a lone reset
-       (pointers, frame sizes in flight, the builder's open-frame record and
-       the synchronizers of the other side's pointers).
+     - Synchronous clear of the state kept through a lone reset (pointers,
+       frame sizes in flight, the builder's open-frame record and ring record,
+       the configuration record ring and the synchronizers of the other side's
+       pointers).
    * - ``core_in_reset_pcie``
      - out
      - The core domain is in reset, synchronized to ``pcie_clk`` (for ``cr_ready``).
@@ -114,7 +115,9 @@ b / 32 of its page list, and beat k of page p is in bank (p + k) mod 8 at word
 4p + k / 8. ``packet_buffer`` holds the eight bank wrappers, one two-beat write
 buffer per bank, and gives each cycle's bank to the egress read first.
 ``release_scoreboard`` holds the entries, per-stream credit, frame and page
-counts, admission and the age matrix. ``egress_reader`` follows a released
+counts, admission and the age matrix. It counts the stored beats of the
+admitted frame itself and returns its unused pages at its last stored beat, so
+the next frame's admission sees them. ``egress_reader`` follows a released
 frame's descriptor and links and frees each page after its last beat.
 
 Descriptor words: word 0 ``{code[3:0], length[10:0], 1'b0, counter[15:0]}``,
@@ -151,7 +154,9 @@ writes the crossing FIFO and commits it one TLP piece at a time. ``crc32p4``
 to the builder for the slot header's recheck bit. ``tlp_former`` (pcie) reads
 the FIFO and drives ``pw_``. ``credit_crossing`` registers ``cr_`` and moves
 credits into the core domain through an eight-entry flop FIFO with Gray
-pointers.
+pointers. A taken credit is written two cycles after it is taken, and only
+while ``pcie_warn_n`` is high, so a credit taken at any of the three edges
+after ``pcie_rst_n`` falls is dropped.
 
 The former registers ``pw_ready`` and drives ``pw_`` from a two-entry output
 stage.
@@ -226,4 +231,6 @@ while the address is inside it. The wrappers compare the captured word with
 ``cmp_bit`` replicated, in the cycle ``cmp_en`` is high, two cycles after the
 read. ``func_block`` holds every functional macro enable low from one cycle
 before the BIST enables rise to one cycle after they fall, and ``refuse`` refuses
-the ports.
+the ports. The core instance keeps ``func_block`` high until the pcie instance
+is done, because the core side writes port A of the crossing SRAMs that the
+pcie instance tests on port B.
