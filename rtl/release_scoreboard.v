@@ -116,11 +116,19 @@ module release_scoreboard #(
   // Page return at the last stored beat, counted here from the stored beats
   // as the buffer manager counts them, so that the next frame's admission
   // sees it. Stored beats come one a cycle, so a return never meets the
-  // admission of another frame on the page-count port.
+  // admission of another frame on the page-count port. The return is worked
+  // out a beat ahead to keep it off the admission path, and a one-beat frame
+  // reserves and returns in the same cycle, one page net.
   reg        frame_admitted_q;
   reg  [5:0] frame_stream_q;
   reg        frame_uncovered_q;
   reg  [7:0] frame_beats_q;
+  reg  [2:0] frame_return_q;
+
+  wire       return_later = st_valid & st_last & ~st_first & frame_admitted_q;
+  wire [2:0] last_return = frame_return_q;
+  wire       last_uncovered = frame_uncovered_q;
+  wire [7:0] admit_pages = st_last ? 8'd1 : 8'd6;
 
   // Lookups for the arriving frame, or for the page return
   wire [5:0] port_stream = admit_try ? st_stream : frame_stream_q;
@@ -202,10 +210,8 @@ module release_scoreboard #(
   // stored beats and page return of the frame
   wire [7:0] beats_before = st_first ? 8'd0 : frame_beats_q;
   wire [7:0] beats_now = (beats_before < MAX_BEATS) ? beats_before + 8'd1 : beats_before;
-  wire [2:0] pages_used = beats_now[7:5] + {2'd0, beats_now[4:0] != 5'd0};
-  wire       last_event = st_valid & st_last & (st_first ? admit : frame_admitted_q);
-  wire [2:0] last_return = 3'd6 - pages_used;
-  wire       last_uncovered = st_first ? ~covered : frame_uncovered_q;
+  wire [7:0] beats_next = (beats_now < MAX_BEATS) ? beats_now + 8'd1 : beats_now;
+  wire [2:0] pages_next = beats_next[7:5] + {2'd0, beats_next[4:0] != 5'd0};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,8 +219,10 @@ module release_scoreboard #(
       frame_stream_q <= 6'd0;
       frame_uncovered_q <= 1'b0;
       frame_beats_q <= 8'd0;
+      frame_return_q <= 3'd0;
     end else if (st_valid) begin
       frame_beats_q <= beats_now;
+      frame_return_q <= 3'd6 - pages_next;
       if (st_first) begin
         frame_admitted_q <= admit;
         frame_stream_q <= st_stream;
@@ -245,7 +253,7 @@ module release_scoreboard #(
   wire       credit_st_left = st_is_cr | (st_is_gr ? credit_gr_left : (credit_st != 8'd0));
 
   // Page count arithmetic
-  wire [7:0] pages_port_delta = (admit_try ? 8'd6 : 8'd0) - (last_event ? {5'd0, last_return} : 8'd0);
+  wire [7:0] pages_port_delta = admit_try ? admit_pages : -{5'd0, last_return};
   wire [7:0] pages_port_next = pages_port + pages_port_delta
                                - (port_is_gr ? {5'd0, grant_pages} : 8'd0);
   wire [7:0] pages_gr_next = pages_gr - {5'd0, grant_pages};
@@ -255,7 +263,7 @@ module release_scoreboard #(
     for (s = 0; s < STREAMS; s = s + 1) begin : stream
       wire hit_cr = credit_event & (cred_stream == s);
       wire hit_gr = grant_valid & (grant_stream == s);
-      wire hit_port = (admit | last_event) & (port_stream == s);
+      wire hit_port = (admit | return_later) & (port_stream == s);
       wire credit_clk;
       wire frames_clk;
       wire pages_clk;
@@ -318,10 +326,10 @@ module release_scoreboard #(
 
   // Page pool and uncovered share
   wire       uncovered_release = grant_valid & grant_uncovered;
-  wire [7:0] avail_base = avail_pages + (last_event ? {5'd0, last_return} : 8'd0) + {7'd0, page_free_valid};
+  wire [7:0] avail_base = avail_pages + (return_later ? {5'd0, last_return} : 8'd0) + {7'd0, page_free_valid};
   wire [5:0] uncovered_frames_base = uncovered_frames - {5'd0, uncovered_release};
   wire [7:0] uncovered_pages_base = uncovered_pages
-                                    - ((last_event & last_uncovered) ? {5'd0, last_return} : 8'd0)
+                                    - ((return_later & last_uncovered) ? {5'd0, last_return} : 8'd0)
                                     - (uncovered_release ? {5'd0, grant_pages} : 8'd0);
 
   always @(posedge clk or negedge rst_n) begin
@@ -330,9 +338,9 @@ module release_scoreboard #(
       uncovered_frames <= 6'd0;
       uncovered_pages <= 8'd0;
     end else begin
-      avail_pages <= admit ? avail_base - 8'd6 : avail_base;
+      avail_pages <= admit ? avail_base - admit_pages : avail_base;
       uncovered_frames <= (admit & ~covered) ? uncovered_frames_base + 6'd1 : uncovered_frames_base;
-      uncovered_pages <= (admit & ~covered) ? uncovered_pages_base + 8'd6 : uncovered_pages_base;
+      uncovered_pages <= (admit & ~covered) ? uncovered_pages_base + admit_pages : uncovered_pages_base;
     end
   end
 
