@@ -116,3 +116,24 @@ foreach lower $banks_mx {
 if {$bank_channels != 4} {
   utl::error FLW 919 "Expected 4 bank channels, found $bank_channels."
 }
+
+# Configuration and state channel: the same soft blockage over the channel
+# between the configuration SRAM's pin edge and the state SRAM above it. In
+# r37 global routing overflowed at the mouth of this channel (61 edges at
+# x 763 to 785 um) and stopped at the antenna round with GRT-0232.
+set conf_sram [$block findInst u_conf_sram.u_macro]
+set state_sram [$block findInst u_state_sram.u_macro]
+if {$conf_sram eq "NULL" || $state_sram eq "NULL"} {
+  utl::error FLW 909 "Configuration or state SRAM not found."
+}
+set lbox [$conf_sram getBBox]
+set ubox [$state_sram getBBox]
+if {[$conf_sram getOrient] ne "MX" || [$ubox xMin] != [$lbox xMin] || [$ubox yMin] <= [$lbox yMax]} {
+  utl::error FLW 911 "The state SRAM does not face the configuration SRAM's pin edge."
+}
+set blockage [odb::dbBlockage_create $block [$lbox xMin] [$lbox yMax] [$lbox xMax] [$ubox yMin]]
+$blockage setSoft
+$blockage setMaxDensity $channel_density
+utl::info FLW 916 [format "Configuration channel %.2f %.2f %.2f %.2f: soft blockage, %s%% of its sites for the global placer" \
+  [expr {double([$lbox xMin]) / $dbu}] [expr {double([$lbox yMax]) / $dbu}] \
+  [expr {double([$lbox xMax]) / $dbu}] [expr {double([$ubox yMin]) / $dbu}] $channel_density]
