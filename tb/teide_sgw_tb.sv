@@ -118,6 +118,13 @@ module teide_sgw_tb;
     end
   endfunction
 
+  // Printed even past the cap, since the errors a directed case causes can
+  // use up the printed lines before its own finding
+  function automatic void fail_case(string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
   function automatic void note(string message);
     $display("NOTE %0.1f ns: %s", $realtime, message);
   endfunction
@@ -195,6 +202,7 @@ module teide_sgw_tb;
 
   credit_item_t credit_due [$];
   credit_item_t credit_queue [$];
+  credit_item_t credit_retry [$];
 
   // Host's own copy of what it configured
 
@@ -489,7 +497,7 @@ module teide_sgw_tb;
     int total;
     total = 0;
     foreach (credit_log[stream][i]) begin
-      // a credit reaches the counter about four cycles after it is taken
+      // a credit reaches the counter about five cycles after it is taken
       if (credit_log[stream][i].time_ns < $realtime - 30.0 * core_period) begin
         total += credit_log[stream][i].count;
       end
@@ -1427,9 +1435,9 @@ module teide_sgw_tb;
       credit_busy = 0;
       last_credit_ns = $realtime;
       if (pcie_low != 0) begin
-        // taken in the three cycles before the reset acts: may be lost
-        host_slack[credit_stream_driven] += credit_count_driven;
-        credit_queue.push_front('{stream: credit_stream_driven, count: credit_count_driven, due_ns: 0});
+        // Taken in the three cycles after the pin fell, so discarded. The host
+        // offers it again once the pin is high.
+        credit_retry.push_back('{stream: credit_stream_driven, count: credit_count_driven, due_ns: 0});
       end else if (core_low != 0 || core_in_reset() || core_wait_ready) begin
         host_credit[credit_stream_driven] += credit_count_driven;
         host_slack[credit_stream_driven] += credit_count_driven;
@@ -1440,6 +1448,7 @@ module teide_sgw_tb;
         credit_log[credit_stream_driven].push_back(taken);
       end
     end
+    while (pcie_low == 0 && credit_retry.size() > 0) credit_queue.push_front(credit_retry.pop_back());
     for (int i = 0; i < credit_due.size(); i++) begin
       if (credit_due[i].due_ns <= $realtime) begin
         item = credit_due[i];
@@ -1840,11 +1849,14 @@ module teide_sgw_tb;
     int credit;
     host_config_id = 0;
     new_id = rng.bits32();
-    records.push_back(record(4, 0, {32'd0, new_id}));
+    // eight enables fill the frame, and CONFIG_DATA_ID then stays at zero
+    if (streams.size() < 8) records.push_back(record(4, 0, {32'd0, new_id}));
+    else new_id = 0;
     foreach (streams[i]) records.push_back(record(3, streams[i], {55'd0, 1'b1, host_quota[streams[i]]}));
     if (records.size() > 8) fail("bench: recovery needs more than eight records");
     credit_due.delete();
     credit_queue.delete();
+    credit_retry.delete();
     foreach (streams[i]) begin
       credit = (1 << host_ring_log2[streams[i]]) - uncertain_count(streams[i]);
       if (credit > 0) queue_credit(streams[i], credit);
@@ -1886,6 +1898,7 @@ module teide_sgw_tb;
     host_config_id = 0;
     credit_due.delete();
     credit_queue.delete();
+    credit_retry.delete();
     records.push_back(record(4, 0, {32'd0, rng.bits32()}));
     foreach (streams[i]) begin
       records.push_back(record(1, streams[i], {host_timeout[streams[i]], host_max_delta[streams[i]],
@@ -2509,6 +2522,76 @@ module teide_sgw_tb;
     queue_credit(s, 8);
     auto_credit[s] = 1;
     wait_drain();
+
+    quota_behind_frame();
+  endtask
+
+  // Quota right behind a frame of the same stream
+
+  // Frame A of one page ends with a partial stored beat inside its last wire
+  // beat, and frame B of its stream starts 2 or 3 cycles after A's last beat.
+  // A's five unused pages are back by then, so B finds one page held against
+  // a quota of 2. The stream has no credit, so nothing leaves the buffer.
+  task automatic quota_behind_frame();
+    int pair = 16;
+    int train = 17;
+    // payload of A and whether it is tagged
+    int payloads[$] = '{186, 37, 41, 66};
+    bit vlan[$] = '{0, 0, 0, 1};
+    tb_frame first;
+    tb_frame second;
+    tb_frame list[$];
+    int refused;
+    string missed;
+    plan_stream(pair, 5, 2, 1000);
+    plan_stream(train, 5, 4, 1000);
+    auto_credit[pair] = 0;
+    configure_quiet('{pair});
+    configure('{train});
+    pw_mode = PW_HIGH;
+    cycles(100);
+
+    missed = "";
+    foreach (payloads[i]) begin
+      for (int spacing = 2; spacing <= 3; spacing++) begin
+        first = wanting(mk(pair, (vlan[i] ? 18 : 14) + 12 + payloads[i], vlan[i], 1), CODE_PASS);
+        first.must_admit = 1;
+        second = wanting(mk(pair, 14 + 12 + 40, 0, 1), CODE_PASS);
+        second.must_admit = 1;
+        second.gap = spacing - 1;
+        send_all('{first, second});
+        if (second.first_cycle - first.cut_cycle != spacing) begin
+          fail($sformatf("bench: frame B started %0d cycles after A's last beat, not %0d",
+                         second.first_cycle - first.cut_cycle, spacing));
+        end
+        if (second.code == CODE_NO_ROOM) begin
+          fail_case($sformatf("stream %0d with quota 2 refused %s with NO_ROOM %0d cycles behind %s (P %0d), which holds one page",
+                              pair, second.describe(), spacing, first.describe(), payloads[i]));
+          missed = {missed, $sformatf(" %0d/%0d", payloads[i], spacing)};
+        end
+        queue_credit(pair, arrivals[pair].size());
+        wait_stream(pair);
+      end
+    end
+
+    // Twelve 64-byte frames at line rate against a quota of 4, with credit.
+    // A frame leaves the quota at its release, five cycles after its last
+    // beat, so no more than two frames are ever held.
+    list.delete();
+    for (int i = 0; i < 12; i++) begin
+      list.push_back(wanting(mk(train, 64, 0, 1), CODE_PASS));
+      list[i].must_admit = 1;
+    end
+    send_all(list);
+    refused = 0;
+    foreach (list[i]) if (list[i].code == CODE_NO_ROOM) refused++;
+    if (refused > 0) begin
+      fail_case($sformatf("stream %0d with quota 4: %0d of 12 frames of 64 bytes at line rate got NO_ROOM",
+                          train, refused));
+    end
+    wait_drain();
+    $display("quota behind a frame: NO_ROOM for P/spacing%s, %0d of 12 in the quota-4 train",
+             (missed == "") ? " none" : missed, refused);
   endtask
 
   // Configure streams without returning credit
@@ -2693,6 +2776,56 @@ module teide_sgw_tb;
     queue_full_probe();
     pw_mode = PW_HIGH;
     wait_drain();
+
+    quota_every_stream();
+  endtask
+
+  // Each stream in turn with a quota of one page, so the second of two frames
+  // right behind each other is refused. The record queue is filled first with
+  // stream configurations whose low value byte is 0x40 or more, so a quota
+  // taken from a stale queue entry would let the second frame in.
+  task automatic quota_every_stream();
+    int streams[$];
+    logic [127:0] records[$];
+    tb_frame frames[$];
+    tb_frame f;
+
+    lone_core_reset(streams, 8, 0);
+    traffic_on = 0;
+    for (int s = 0; s < 64; s++) begin
+      plan_stream(s, 1, 1, 16);
+      streams.push_back(s);
+    end
+    configure_quiet(streams);
+
+    for (int s = 0; s < 8; s++) begin
+      host_data_id[s][7:0] = 8'h40 + 8'(s);
+      records.push_back(record(1, s, {host_timeout[s], host_max_delta[s], host_data_id[s]}));
+    end
+    apply(records);
+
+    // seven streams at a time, within the share of uncovered frames
+    for (int base = 0; base < 64; base += 7) begin
+      frames.delete();
+      for (int s = base; s < base + 7 && s < 64; s++) begin
+        f = wanting(mk(s, 64), CODE_PASS);
+        f.must_admit = 1;
+        frames.push_back(f);
+        f = wanting(mk(s, 64), CODE_NO_ROOM);
+        f.must_no_room = 1;
+        f.gap = 1;
+        frames.push_back(f);
+      end
+      send_all(frames);
+      for (int i = 1; i < frames.size(); i += 2) begin
+        if (frames[i].code != CODE_NO_ROOM) begin
+          fail($sformatf("quota: stream %0d took a second frame with a quota of one page (code %0d)",
+                         base + i / 2, frames[i].code));
+        end
+      end
+      for (int s = base; s < base + 7 && s < 64; s++) queue_credit(s, 1);
+      wait_drain();
+    end
   endtask
 
   // Two frames of eight ring records back to back while the builder is busy
@@ -2848,6 +2981,119 @@ module teide_sgw_tb;
       pw_mode = PW_RANDOM;
     end
     traffic_on = 0;
+    records_before_reset();
+  endtask
+
+  // Records of a frame with CONFIG_APPLIED, then a lone core reset
+
+  // The pin falls just after the edge that is delay cycles past the one
+  // that samples vd_valid high, and stays low for 8 to 11 cycles. The host
+  // then enables the streams again and returns each ring's size.
+  task automatic config_then_reset(int streams[$], logic [127:0] records[$], int delay);
+    tb_frame f;
+    f = wanting(new_config(records), CODE_APPLIED);
+    send(f);
+    while (f.first_cycle < 0) @(posedge core_clk);
+    @(negedge core_clk);
+    while (!vd_valid) @(negedge core_clk);
+    repeat (delay + 1) @(posedge core_clk);
+    core_reset_kind = LONE;
+    core_rst_n <= 1'b0;
+    repeat (8 + delay % 4) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    f = recovery_frame(streams, core_rise + 3);
+    wait_verdict(f);
+    // credit in the counters first, so that the frames behind are covered
+    cycles(100);
+  endtask
+
+  function automatic bit all_arrived(tb_frame frames[$]);
+    foreach (frames[i]) if (!frames[i].arrived) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_arrived(tb_frame frames[$], int quiet_cycles);
+    realtime mark;
+    mark = $realtime;
+    while (!all_arrived(frames) && $realtime - mark < quiet_cycles * core_period) begin
+      @(posedge core_clk);
+      if (last_arrival_ns > mark) mark = last_arrival_ns;
+    end
+  endtask
+
+  task automatic records_before_reset();
+    int streams[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int ringed[$] = '{0, 1, 2, 3, 4, 5, 6};
+    logic [127:0] records[$];
+    tb_frame list[$];
+    string missed;
+    string delays_a;
+    string delays_b;
+    pw_mode = PW_HIGH;
+    wait_drain();
+    foreach (streams[i]) plan_stream(streams[i], 2, 8, 20);
+    configure(streams);
+    cycles(100);
+    delays_a = "";
+    delays_b = "";
+
+    // stream configurations: a new Data ID for each of the eight streams
+    for (int delay = 0; delay <= 12; delay++) begin
+      records.delete();
+      foreach (streams[i]) begin
+        host_data_id[streams[i]] = rng.bits32();
+        records.push_back(record(1, streams[i], {host_timeout[streams[i]], host_max_delta[streams[i]],
+                                                 host_data_id[streams[i]]}));
+      end
+      config_then_reset(streams, records, delay);
+      list.delete();
+      foreach (streams[i]) list.push_back(wanting(mk(streams[i], 100, rng.chance(50), 1), CODE_PASS));
+      send_all(list);
+      missed = "";
+      foreach (list[i]) begin
+        if (list[i].code == CODE_DATA_ID_ERROR) missed = {missed, $sformatf(" %0d", list[i].stream)};
+      end
+      if (missed != "") begin
+        fail_case($sformatf("core reset %0d cycles after CONFIG_APPLIED: the stream configuration records of streams%s were lost (DATA_ID_ERROR)",
+                            delay, missed));
+        delays_a = {delays_a, $sformatf(" %0d", delay)};
+      end
+      wait_arrived(list, 1500);
+    end
+
+    // rings: new base, size and write count for seven streams
+    for (int delay = 0; delay <= 12; delay++) begin
+      records.delete();
+      foreach (ringed[i]) begin
+        host_ring_log2[ringed[i]] = rng.range(1, 4);
+        records.push_back(record(2, ringed[i], ring_value(ringed[i], rng.range(0, 255))));
+      end
+      config_then_reset(streams, records, delay);
+      list.delete();
+      foreach (ringed[i]) list.push_back(wanting(mk(ringed[i], 100, rng.chance(50), 1), CODE_PASS));
+      send_all(list);
+      wait_arrived(list, 1500);
+      missed = "";
+      foreach (list[i]) begin
+        if (!list[i].arrived) missed = {missed, $sformatf(" %0d", list[i].stream)};
+      end
+      if (missed != "") begin
+        fail_case($sformatf("core reset %0d cycles after CONFIG_APPLIED: the ring records of streams%s were lost, their frames never reached the new rings",
+                            delay, missed));
+        delays_b = {delays_b, $sformatf(" %0d", delay)};
+      end
+      // frames written elsewhere would hold up the next round
+      foreach (ringed[i]) begin
+        while (arrivals[ringed[i]].size() > 0) begin
+          release_count(arrivals[ringed[i]][0]);
+          void'(arrivals[ringed[i]].pop_front());
+        end
+      end
+    end
+    $display("records before a core reset: stream configurations lost at delays%s, rings at delays%s",
+             (delays_a == "") ? " none" : delays_a, (delays_b == "") ? " none" : delays_b);
   endtask
 
   // reset_pcie: lone pcie resets in mid-traffic
@@ -2905,6 +3151,79 @@ module teide_sgw_tb;
       pw_mode = PW_RANDOM;
     end
     traffic_on = 0;
+    credit_around_pcie_reset();
+  endtask
+
+  // Credit accepted around a lone pcie reset
+
+  function automatic bit credit_idle();
+    return credit_due.size() == 0 && credit_queue.size() == 0 && credit_retry.size() == 0 && !credit_busy;
+  endfunction
+
+  // Stream 6 has a ring of two slots and two frames waiting, and one credit
+  // is accepted at a chosen pcie_clk edge. Edge 1 is the first to sample the
+  // pin low, since the pin falls 100 ps after edge 0. A credit of edges 1 to
+  // 3 is offered again after the reset and one of edge 0 is kept, so exactly
+  // one frame must be written either way.
+  task automatic credit_around_pcie_reset();
+    int stream = 6;
+    int edges[$] = '{0, 1, 2, 3};
+    tb_frame list[$];
+    longint taken;
+    int written;
+    string kept;
+    pw_mode = PW_HIGH;
+    wait_drain();
+    plan_stream(stream, 1, 8, 20);
+    auto_credit[stream] = 0;
+    configure_quiet('{stream});
+    kept = "";
+    foreach (edges[e]) begin
+      list.delete();
+      for (int i = 0; i < 2; i++) list.push_back(wanting(mk(stream, rng.range(64, 300), 0, 1), CODE_PASS));
+      send_all(list);
+      while (!credit_idle()) @(posedge pcie_clk);
+      cycles(100);
+      if (arrivals[stream].size() != 2) begin
+        fail($sformatf("bench: stream %0d holds %0d frames before the pcie reset, not 2", stream,
+                       arrivals[stream].size()));
+      end
+
+      @(negedge pcie_clk);
+      fork
+        begin
+          repeat (edges[e]) @(negedge pcie_clk);
+          credit_queue.push_back('{stream: 6'(stream), count: 1, due_ns: 0});
+          @(negedge pcie_clk);
+          while (credit_busy) @(negedge pcie_clk);
+          taken = pcyc;
+        end
+        begin
+          repeat (2) @(posedge pcie_clk);
+          #0.1;
+          pcie_reset_kind = LONE;
+          pcie_rst_n <= 1'b0;
+          repeat (8 + e) @(posedge pcie_clk);
+          pcie_rst_n <= 1'b1;
+        end
+      join
+      if (taken - pcie_fall + 1 != edges[e]) begin
+        fail($sformatf("bench: credit taken at edge %0d after pcie_rst_n fell, not at edge %0d",
+                       taken - pcie_fall + 1, edges[e]));
+      end
+      while (!credit_idle()) @(posedge pcie_clk);
+      cycles(600);
+
+      written = 2 - arrivals[stream].size();
+      if (written != 1) begin
+        fail_case($sformatf("credit of stream %0d accepted at pcie_clk edge %0d after pcie_rst_n fell: %0d frames written for one credit, expected exactly 1",
+                            stream, edges[e], written));
+        if (written == 2) kept = {kept, $sformatf(" %0d", edges[e])};
+      end
+      if (arrivals[stream].size() > 0) queue_credit(stream, arrivals[stream].size());
+      wait_stream(stream);
+    end
+    $display("credit around a pcie reset: kept in the reset at edges%s", (kept == "") ? " none" : kept);
   endtask
 
   // reset_joint: joint resets, also with a short overlap
@@ -3117,6 +3436,75 @@ module teide_sgw_tb;
     traffic_on = 1;
     cycles(4000);
     traffic_on = 0;
+    mbist_crossing(streams);
+  endtask
+
+  // MBIST with frames crossing
+
+  task automatic restart_joint(int streams[$]);
+    core_reset_kind = JOINT;
+    pcie_reset_kind = JOINT;
+    fork
+      core_reset(12, JOINT);
+      pcie_reset(12, JOINT);
+    join
+    @(posedge core_clk);
+    @(posedge core_clk);
+    recover_joint(streams, core_rise + 3);
+    cycles(100);
+  endtask
+
+  // From a joint reset, a first frame moves the crossing FIFO's pointers on
+  // by its size. Two 1,500-byte frames follow, and mbist_start rises once
+  // the first TLP of the first one is on pw_, with pw_ready high throughout.
+  // The sizes of the first frames spread the pointers over the FIFO.
+  task automatic mbist_crossing(int streams[$]);
+    int stream = streams[0];
+    int sizes[$] = '{1000, 64, 150, 1200, 1400};
+    tb_frame list[$];
+    int guard;
+    string failed;
+    failed = "";
+    pw_mode = PW_HIGH;
+    foreach (sizes[i]) begin
+      wait_drain();
+      restart_joint(streams);
+      send_wait(mk(stream, sizes[i], 0, 1));
+      wait_stream(stream);
+      list.delete();
+      for (int k = 0; k < 2; k++) list.push_back(mk(stream, 1500, 0, 1));
+      send_all(list);
+      @(negedge pcie_clk);
+      guard = 0;
+      while (!(pw_valid && pw_sop) && guard < 5000) begin
+        @(negedge pcie_clk);
+        guard++;
+      end
+      if (guard == 5000) fail("bench: no TLP of the 1,500-byte frames reached pw_");
+      @(negedge core_clk);
+      mbist_start <= 1'b1;
+      // MBIST overwrites the buffer and the crossing, so nothing outstanding has to arrive
+      for (int s = 0; s < 64; s++) foreach (arrivals[s][j]) arrivals[s][j].uncertain = 1;
+      guard = 0;
+      while (!mbist_done && guard < 100000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      if (!mbist_done) begin
+        fail($sformatf("mbist_done never rose in the run behind a first frame of %0d bytes", sizes[i]));
+      end else if (mbist_fail != 16'd0) begin
+        fail_case($sformatf("MBIST started with frames crossing, behind a first frame of %0d bytes: mbist_fail 0x%04h with fault-free macros",
+                            sizes[i], mbist_fail));
+        failed = {failed, $sformatf(" %0d", sizes[i])};
+      end
+      mbist_start <= 1'b0;
+      cycles(20);
+      if (mbist_done) fail("mbist_done still high 20 cycles after mbist_start fell");
+      cycles(200);
+    end
+    $display("MBIST with frames crossing: fail bits set behind first frames of%s bytes",
+             (failed == "") ? " no" : failed);
+    restart_joint(streams);
   endtask
 
   // frames: runts, oversize and missing tlast among good traffic
