@@ -5,9 +5,10 @@ Teide-SGW is delivered as one hard block, ``teide_sgw``, placed flat in IHP
 SG13G2 with its fourteen SRAM macros inside. Its ports, formats and registers
 are given in "Teide-SGW interface", and its floorplan, clocking and power grid
 in "Teide-SGW design plan". The views handed over, how each is built and the
-corners and modes that each holds are given under Views. The block is signed
-off by r36, ``make signoff`` of 1784e26 from a clean clone (SIGNOFF PASS);
-what is open or not run is listed under Open items.
+corners and modes that each holds are given under Views. Release 1.0 is signed
+off by r36, ``make signoff`` of 1784e26 from a clean clone (SIGNOFF PASS). The
+RTL after it mends four defects of release 1.0, and its layout is not yet
+signed off. What is open or not run is listed under Open items.
 
 Views
 -----
@@ -762,6 +763,14 @@ kit's extra rules, which r36's sign-off run had passed on the same GDS.
 
 Not run, or not yet through a full run:
 
+- The RTL after 1784e26 mends four defects of release 1.0 that lose or
+  corrupt data (runs/defects-1.0.rst): configuration records lost by a lone
+  core reset after CONFIG_APPLIED, NO_ROOM for pages already returned, a
+  credit kept at the first edge of a pcie reset, and port A of the crossing
+  SRAMs written during their port B march. Views of release 1.0 carry these
+  defects. The mended RTL passes the bench, coverage and mutants, but its
+  layout has not reached sign-off (runs/r37-grt.rst, runs/r38-layout.rst), so
+  no view of it exists yet.
 - Seven mutants survived release 1.0's bench, within the bars. The bench
   after 1.0 catches two of them (the MBIST run length and the reader's link
   prefetch). No bench run puts a second beat into a bank write buffer, so

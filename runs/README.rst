@@ -416,6 +416,16 @@ is not measured before detailed routing.
      - router 0 after each round and ECO; no antenna net; SIGNOFF PASS, 29 passed
      - not counted
      - 4,770,130
+   * - `r37-grt <r37-grt.rst>`_
+     - make signoff of 652a34f, then of cc4e3cb, from clean clones (the mended RTL)
+     - 652a34f: stopped during the tree; cc4e3cb: global route, stopped by GRT-0232
+     - 652a34f: -1.142 core after placement repair; cc4e3cb: -0.019 / +0.880 placed, +0.206 / +0.674 after the tree, -0.599 / +0.209 at global route after repair
+     - not read
+     - not read
+     - 61 at global route (configuration channel's mouth)
+     - not run
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture

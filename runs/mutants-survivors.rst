@@ -126,3 +126,40 @@ stays untested.
 
 Survivors 6, 10, 18 and 20 of the whole draw are argued in
 runs/mutants-yosys.rst (drawn there as 5, 9, 18 and 20), not proved.
+
+After the release 1.0 mends
+---------------------------
+
+The mends of runs/defects-1.0.rst change the RTL, so the draw changes with
+it. ``signoff run --only lock,design,bench,mutants,coverage -j 3`` on the
+files of 3bb8dab:
+
+::
+
+   PASS  bench        16 of 16 items passed, 285 s
+   PASS  coverage     11 of 11 items passed, 288 s
+   PASS  mutants      2 of 2 items passed, 887 s
+
+The report reads "95 % (at least 70), 19 of 20 caught (5 others proved
+equivalent)" for the control draw and "86.667 % (at least 85), 26 of 30 caught
+(1 others proved equivalent, 1 set aside)" for the whole draw. Two control mutants of the new gate
+of control records (94 and 104) survived the bench before the quota test of
+the config run, which now catches them (runs/defects-1.0.rst). The
+survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Known
+   * - 111 (control)
+     - bank 6's slot 0 clock gate enabled on every push
+     - the old 109 under a new number, still open as above
+   * - 28 (all)
+     - bank 4's write buffer count bit 0 stuck at 1 in its held flag
+     - also needs a second beat in a write buffer, which no run gives
+   * - 6, 18, 20 (all)
+     - free-page clear inverted, port A fail flop of the low crossing SRAM
+       stuck at 0, port B enable of the low crossing SRAM stuck on
+     - the old 6, 18 and 20, argued in runs/mutants-yosys.rst, not proved

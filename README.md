@@ -23,38 +23,36 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 
 ## Status
 
-The block is **signed off**: r36, `make signoff` from a clean clone of
-1784e26 in one command (runs/r36-signoff.rst), ended with
+**Release 1.0** (commit 1784e26) is signed off: r36, `make signoff` from a
+clean clone of 1784e26 in one command (runs/r36-signoff.rst), ended with
 
     SIGNOFF PASS teide_sgw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and every own script passing. signoff/pending is empty, and
-runs/signoff.csv is r36's `--record`. The figures of the table below come
-from r36 unless a row names another run. Commits after 1784e26 change
-.ci/run, records and, after release 1.0, the testbench (two checks for
-mutant survivors, runs/mutants-survivors.rst); the RTL, constraints and flow
-are those of 1784e26. The block is built at full size (every unit, all
-14 SRAM macros).
-
-On r36, setup is +0.266241 ns at slow and hold +0.02798 ns at fast, met in
-every mode and corner; no pin is over a slew, capacitance or fanout limit;
-clocks, routing, LVS, the kit's DRC deck, IR (1.2664% VDD), antenna, power,
-the rtl proof and every function group pass. The flow repeated r33's figures
-up to the ECO and r34's from the ECO on, at its pinned thread counts.
-
-**Release 1.0** is declared at commit 1784e26. `make release` ran on r36's
-build in the same clone after `make signoff` had ended (1 h 45 min,
-runs/r36-signoff.rst) and gave
+and every own script passing, and `make release` on r36's build then gave
 
     SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 with every figure of runs/signoff.csv met again (record 17 of 17). Under
 the release bars drc ran the deck without the kit's extra rules, which the
-sign-off run had passed on the same GDS. The mutants group passed with
-seven survivors, which are listed in the run record. After 1.0 the bench
-gained an MBIST run-length check and a line-rate train that catch two of
-them (95 and 101); survivor 109, the second slot of a bank write buffer,
-is still not reached by any run (runs/mutants-survivors.rst).
+sign-off run had passed on the same GDS. runs/signoff.csv is r36's
+`--record`, and the figures of the table below are r36's unless a row names
+another run.
+
+**The head is not signed off.** Four defects of release 1.0's RTL lost or
+corrupted data at the ports: configuration records reported CONFIG_APPLIED
+were lost by a lone core reset, a frame right behind one of its stream got
+NO_ROOM for pages already returned, a credit taken at the first `pcie_clk`
+edge of a pcie reset was kept, and MBIST started with frames crossing wrote
+port A of the crossing SRAMs while their port B was marched. The RTL after
+1784e26 mends them, and the testbench has a directed test for each that fails
+on 1784e26's RTL and passes on the head (runs/defects-1.0.rst). The function
+checks of sign-off pass on the head: bench 16 of 16 (7.553 Gb/s, verdict in 5
+cycles), coverage 99.623% of lines and 99.396% of branches, mutants 19 of 20
+in control logic and 26 of 30 over all modules. The layout of the mended RTL
+has not reached sign-off: r37 stopped at global route with overflow at the
+configuration channel's mouth (runs/r37-grt.rst), and r38, with a soft
+blockage over that channel, is recorded as far as it ran in runs/r38-layout.rst.
+No layout figure of the table below is of the head's RTL.
 
 `signoff` (the installed sign-off command) is the tool this project needs
 for sign-off; `make signoff` and `make release` call it.
@@ -62,15 +60,16 @@ for sign-off; `make signoff` and `make release` call it.
 **RTL freeze**: the RTL was frozen at commit 0a87121. 0c8954a changed
 rtl/tlp_former.v after it, for the specification's rule that block ports are
 registered and for r22's slack report (pw_ready into the posted-write output
-register, -0.582 ns); the bench, mutants and coverage pass on it.
+register, -0.582 ns); the bench, mutants and coverage pass on it. The mends
+of the four release 1.0 defects (652a34f, cc4e3cb) change the RTL again.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
 | Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r36, 1784e26 | met on RTL |
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r36, 1784e26 | met on RTL |
-| Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP | sign-off bench of r36; runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it | r36 and its release, 1784e26; `make signoff-function` of the bench after 1.0, runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
-| Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches | sign-off function run of 0c8954a and r36 | met |
+| Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP; on the head also with the four directed tests of the release 1.0 defects, which fail on 1784e26's RTL | sign-off bench of r36; function run of 3bb8dab's files, runs/defects-1.0.rst; runs/bench-ready.rst | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it; 26 of 30 and 19 of 20 on the head's RTL and bench (a new draw) | r36 and its release, 1784e26; `make signoff-function` of the bench after 1.0; function run of 3bb8dab's files; runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
+| Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches; 99.623% and 99.396% on the head | sign-off function run of 0c8954a and r36; function run of 3bb8dab's files | met |
 | Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.112 ns core_clk, +1.059 ns pcie_clk after detailed placement; +0.217 / +0.610 ns after the tree and its repair, on wire estimates fitted to the extraction (r31 on the platform's: +0.051 / +1.005 and +0.198 / +0.923) | r36, 1784e26 (the same figures as r33's of 0603bba) | met |
 | No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (10 passes) and after each of its two antenna rounds, after the ECO's route and after the electrical pass's route | r36, 1784e26 | met |
 | Setup and hold at slow and fast, every mode, extracted | setup +0.26624 ns at slow (func and mbist), hold +0.02798 ns at fast, met at every corner and mode (r34: the same; r33: +0.2662 / +0.0023 ns; r31: -0.06494 ns after its ECO); clocks pass in every mode and corner; electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[20] 0.5937 ns against 0.5952 at slow, worst capacitance 297.6 fF against 300; r33: 2 slew and 3 capacitance pins at slow) | r36 sign-off, 1784e26 | met |
