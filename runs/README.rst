@@ -426,6 +426,16 @@ is not measured before detailed routing.
      - not run
      - not counted
      - 4,770,130
+   * - `r38-layout <r38-layout.rst>`_
+     - make signoff of 894c8ad from a clean clone (configuration channel blockage)
+     - sign-off, not ended: crossings, electrical and clocks FAIL
+     - +0.016 / +0.569 placed; -0.175 / +0.252 at global route; +0.176 after the ECO (slow, extracted); slack 57 of 57 in sign-off
+     - 0 after the ECO
+     - +0.010 at fast after the ECO
+     - 0 at every route
+     - router 0 after each round and the ECO; drc not ended
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture

@@ -53,6 +53,52 @@ was ``u_reset_control.request`` to the checker's frame slots, through
 now also drives the synchronous clear of the configuration unit's record ring,
 which the mends keep through a lone core reset.
 
-Detailed routing started at about 20:01 and had not ended when this record
-was written. The ECO, the electrical pass, the GDS and sign-off have not run,
-so r38 gives no routed or signed-off figure.
+Routing, ECO and sign-off
+-------------------------
+
+Detailed routing reached 0 violations in its first round; the antenna rounds
+took 41 and then 2 nets, router 0 after each (21:13). The ECO, on extracted
+parasitics::
+
+   before the ECO: slow setup worst 0.122 ns, 0 endpoints failing
+   before the ECO: slow hold worst -0.201 ns, 4 endpoints failing (scan shift into bank write buffers)
+   before the ECO: fast hold worst -0.013 ns, 2 endpoints failing
+   before the ECO: 5 slew and 5 capacitance violations
+   ECO: 101 cells added (9 sg13g2_dlygate4sd3_1, 89 sg13g2_buf_2, 3 sg13g2_buf_4), 763 removed, 8 resized
+   ECO route: 0 violations left.
+   after the ECO: slow setup worst 0.176 ns, slow hold worst 0.001 ns, fast hold worst 0.010 ns
+   after the ECO: 2 slew and 7 capacitance violations
+
+The electrical pass sized 7 drivers and put two sg13g2_buf_4 on the A_MEN
+pins of the crossing SRAMs (0.6054 ns against 0.5952), and routed 19 nets
+again. The GDS was filled at 22:48, and ``make signoff``'s sign-off started
+on it. When this record was written it had printed these groups (the rest
+had not ended)::
+
+   PASS  design, size, structure, antenna, placement, equiv, bench 16 of 16,
+         grid, coverage, parasitics, slack 57 of 57, corners, exceptions,
+         constrained, gatesim, sdc, macros, power, mutants, routing,
+         lvs 13 of 13, ir 2 of 2
+   FAIL  crossings    6 of 8 items passed
+   FAIL  electrical   25 of 28 items passed
+   FAIL  clocks       17 of 24 items passed
+
+The misses, each to be mended before r38's layout can be signed off:
+
+- crossings: ``u_credit_crossing.write_count[3]`` and ``read_count[3]`` now
+  reach the synchronizers, because synthesis shares the top bit of each
+  binary count with its Gray code, as it does for the builder's and former's
+  counts. The [[crossing]] entry of signoff/teide_sgw.toml names those for
+  the builder and the former but not for the credit FIFO.
+- electrical: bank 5's slot 1 clock gate output (``u_slot1_gate.u_icg/GCLK``)
+  drives 322.2 fF against 300 at slow, in every mode. The electrical pass
+  does not treat clock-gate outputs.
+- clocks: port skew 1.1661 ns at slow and 0.67175 ns at typ (at most 0.5) on
+  two scan port registers, worst ``u_packet_buffer.bank[4].slot0_data[35]``
+  (the flop behind ``scan_in[6]``), whose clock comes through bank 4's slot 0
+  gate, and clock slew 157.65 ps at typ (at most 150) on
+  ``u_buffer_manager.link_write_next[4]``.
+
+drc, the own scripts after the strict antenna check and the views had not
+ended. Nothing of r38 is committed as a signed-off figure, and
+runs/signoff.csv stays r36's.

@@ -51,7 +51,7 @@ cycles), coverage 99.623% of lines and 99.396% of branches, mutants 19 of 20
 in control logic and 26 of 30 over all modules. The layout of the mended RTL
 has not reached sign-off: r37 stopped at global route with overflow at the
 configuration channel's mouth (runs/r37-grt.rst), and r38, with a soft
-blockage over that channel, is recorded as far as it ran in runs/r38-layout.rst.
+blockage over that channel, routed clean and met setup and hold after its ECO, and its sign-off (not ended) failed crossings, electrical and clocks on four items (runs/r38-layout.rst).
 No layout figure of the table below is of the head's RTL.
 
 `signoff` (the installed sign-off command) is the tool this project needs
