@@ -187,7 +187,20 @@ export TEIDE_ECO_HOLD_MARGIN = 0.02
 # Passes of the electrical pass after the ECO (flow/eco_electrical.tcl):
 # each sizes or buffers the pins over a limit on the last extraction,
 # routes what changed and extracts again; it stops early once none is left.
-export TEIDE_ELECTRICAL_PASSES = 2
+# The clock and antenna items below take a pass, and the hold that their
+# change moves may take another.
+export TEIDE_ELECTRICAL_PASSES = 3
+# Clock gates whose output slew at the slow corner is over this (ns) get a
+# clock buffer beside them in the electrical pass (eco_nets.tcl,
+# clock_gate_buffers). On r38's routed database four gates stood at 1.46 to
+# 2.02 ns and every other at 0.21 ns or less.
+export TEIDE_CLOCK_GATE_SLEW = 0.4
+# Gates whose cumulative antenna ratio on the routed wires reaches this
+# fraction of the ratio required on that layer get a diode beside them in the
+# electrical pass (eco_nets.tcl, near_limit_antenna_gates). check_antennas
+# leaves out the gate's own Metal1, which the kit's deck counts: r38's one
+# strict-deck marker read 200.07 there and 199.38 in check_antennas.
+export TEIDE_ANTENNA_ROUTED_FRACTION = 0.95
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # Extraction

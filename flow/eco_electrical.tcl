@@ -10,6 +10,12 @@
 # against 600 on 1.2 to 2.1 mm nets. This pass times the ECO's own final
 # extraction, mends every pin over a slew or capacitance limit, routes what
 # changed, and extracts again, up to TEIDE_ELECTRICAL_PASSES times.
+# Clock nets are left out of that mend (eco_nets.tcl, limit_nets), so each
+# pass also gives a clock gate whose output slew is over TEIDE_CLOCK_GATE_SLEW
+# and a register clock pin over TEIDE_CLOCK_SLEW a clock buffer of their own
+# (r38: bank 5's slot 1 gate drove 322 fF against 300, and the registers of
+# four gates came about 1.1 ns later than the mean), and a gate near its
+# antenna limit on the routed wires a diode (TEIDE_ANTENNA_ROUTED_FRACTION).
 #
 # Reads 5_4_eco.odb and the ECO's SPEFs (5_4_eco_after.*.spef); writes
 # 5_route.odb and 5_route.sdc, which finish takes, and 5_5_electrical.*.spef.
@@ -172,10 +178,35 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_electrical_drc.rpt \
 set routed_any 0
 set summary $before
 
+# Clock gate outputs and register clock pins over their slew targets
+proc clock_slew_items {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    set slew [get_property [sta::find_pin [$inst getName]/GCLK] slew_max]
+    if {$slew > $::env(TEIDE_CLOCK_GATE_SLEW)} {
+      incr count
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $::env(TEIDE_CLOCK_SLEW)} {
+      incr count
+    }
+  }
+  return $count
+}
+
 for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
   set hold_miss [expr {[dict get $summary fast.hold] < 0 || [dict get $summary slow.hold] < 0}]
-  if {[dict get $summary violations] == 0 && !$hold_miss} {
-    utl::info FLW 975 "electrical pass $pass: no pin over a limit and no hold miss, nothing to change."
+  set clock_items [clock_slew_items]
+  set antenna_gates [near_limit_antenna_gates $::env(TEIDE_ANTENNA_ROUTED_FRACTION) \
+    $::env(REPORTS_DIR)/5_5_electrical_antennas_all.rpt]
+  utl::info FLW 939 [format "electrical pass %d: %d clock gates or clock pins over their slew targets, %d gates at %.0f%% of their antenna ratio or more." \
+    $pass $clock_items [dict size $antenna_gates] [expr {100 * $::env(TEIDE_ANTENNA_ROUTED_FRACTION)}]]
+  if {[dict get $summary violations] == 0 && !$hold_miss && $clock_items == 0 && [dict size $antenna_gates] == 0} {
+    utl::info FLW 975 "electrical pass $pass: no pin over a limit, no hold miss, no clock or antenna item, nothing to change."
     break
   }
   set tag "electrical pass $pass"
@@ -200,6 +231,10 @@ for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
   # size brings within get buffers over their pins (estimated as in eco.tcl)
   set initial [limit_nets]
   set left [size_limit_drivers 0.1 "$tag, extracted parasitics"]
+  set clock_buffers [concat \
+    [clock_gate_buffers $::env(TEIDE_CLOCK_GATE_SLEW) sg13g2_buf_16 clock_eco${pass}] \
+    [clock_pin_buffers $::env(TEIDE_CLOCK_SLEW) sg13g2_buf_16 clock_eco${pass}]]
+  set diodes [antenna_diodes_beside $antenna_gates antenna_eco${pass}]
   set_wire_rc -signal -corner slow -resistance 2.07259E-03 -capacitance 2.4E-04
   set_wire_rc -signal -corner fast -resistance 2.07259E-03 -capacitance 1.9E-04
   estimate_parasitics -placement
@@ -273,7 +308,7 @@ for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
   }
 
   # How far the legalizer took each buffer from where it was asked for
-  foreach entry $buffers {
+  foreach entry [concat $buffers $clock_buffers] {
     lassign $entry name x y
     set inst [[ord::get_db_block] findInst $name]
     lassign [$inst getLocation] new_x new_y
@@ -336,6 +371,13 @@ for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
   read_corner_spefs $stem
   set_thread_count 1
   set summary [electrical_summary "after $tag"]
+}
+
+# What the last pass left of the clock and antenna items, for the record
+if {$routed_any} {
+  utl::info FLW 929 [format "after the electrical pass: %d clock gates or clock pins over their slew targets, %d gates at %.0f%% of their antenna ratio or more." \
+    [clock_slew_items] [dict size [near_limit_antenna_gates $::env(TEIDE_ANTENNA_ROUTED_FRACTION) \
+      $::env(REPORTS_DIR)/5_5_electrical_antennas_all.rpt]] [expr {100 * $::env(TEIDE_ANTENNA_ROUTED_FRACTION)}]]
 }
 
 # The router's violations stop a sign-off build, as after detailed routing

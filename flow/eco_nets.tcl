@@ -289,3 +289,201 @@ proc buffer_limit_nets {names cell} {
   }
   utl::info FLW 989 "ECO: $inserted $cell inserted on nets that no driver size brings within their limits."
 }
+
+# The load pins of a net driven by PIN, and the buffer that insert_buffer
+# put in front of them. With one load pin insert_buffer takes its own path
+# (RSZ-0069) and need not keep the names, so the buffer is found as the new
+# driver of the first load pin.
+proc insert_clock_buffer {net pins cell x y name} {
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  set buffer ""
+  foreach net_iterm [[$iterm getNet] getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set buffer [$net_iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell} {
+    utl::error FLW 932 "insert_clock_buffer: no $cell found driving [get_full_name [lindex $pins 0]]"
+  }
+  # The buffer's output net is a clock net like the one that it was cut from
+  [$iterm getNet] setSigType CLOCK
+  return $buffer
+}
+
+# Clock gates whose output slew is over LIMIT ns (the worst corner loaded).
+# The tree builder puts the first buffer of a gated tree at the centre of its
+# registers, and a gate that placement left far from them drives that wire
+# alone: on r38's routed database four packet-buffer gates stood about
+# 220 um from it, with 1.46 to 2.02 ns of slew at the slow corner (the next
+# gate 0.21 ns), up to 322 fF on a gate output, and their registers about
+# 1.1 ns later than the mean. Each such gate gets a CELL beside it, which
+# takes over the gate's output net and its wire; the gate drives the buffer
+# alone on a new net. The long net keeps its name, so that its extracted
+# parasitics stand for the buffer's load until the next extraction. Returns
+# {name x y} of each buffer.
+proc clock_gate_buffers {limit cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 932 "clock_gate_buffers: no master $cell"
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { set in_pin [$mterm getName] } else { set out_pin [$mterm getName] }
+  }
+  set inserted {}
+  foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    set slew [get_property [sta::find_pin [$inst getName]/GCLK] slew_max]
+    if {$slew <= $limit} continue
+    set net [$gclk getNet]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set name ${prefix}_gate_[expr {[llength $inserted] + 1}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set gate_net [odb::dbNet_create $block ${name}_in]
+    $gate_net setSigType CLOCK
+    $gclk disconnect
+    $gclk connect $gate_net
+    [$buffer findITerm $in_pin] connect $gate_net
+    [$buffer findITerm $out_pin] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inserted [list $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    utl::info FLW 933 [format "%s (%s) beside clock gate %s, whose output slew was %.3f ns, for %d loads" \
+      $name $cell [$inst getName] $slew $loads]
+  }
+  return $inserted
+}
+
+# Register clock pins whose slew is over LIMIT ns (the worst corner loaded):
+# each gets a CELL beside it on its own. On r38's routed database one
+# register hung on an upper net of the tree, about 430 um from its driver,
+# at 0.193 ns at the slow corner and 157.65 ps at typical. Returns {name x y}
+# of each buffer.
+proc clock_pin_buffers {limit cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    lassign [$iterm getAvgXY] ok x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set buffer [insert_clock_buffer [get_nets -of_objects $pin] [list $pin] $cell $x $y \
+      ${prefix}_pin_[expr {[llength $inserted] + 1}]]
+    lappend inserted [list [$buffer getName] $x $y]
+    utl::info FLW 934 [format "%s (%s) beside register clock pin %s, whose slew was %.3f ns" \
+      [$buffer getName] $cell [get_full_name $pin] $slew]
+  }
+  return $inserted
+}
+
+# Gate pins whose cumulative antenna ratio on a metal layer of the routed
+# wires reaches FRACTION of the ratio required there. On r38's layout the
+# kit's deck, with the diode counted layer by layer, found one gate at
+# 200.07 against 200 (fanout36190/A), which check_antennas put at 199.38 on
+# Metal2: its figure leaves out the gate's own Metal1. The report of every
+# net goes to a file that is deleted once read; a line of another form stops
+# the step, since the selection rests on its format. Returns a dict of pin
+# name to {ratio required layer}.
+proc near_limit_antenna_gates {fraction report} {
+  utl::redirectFileBegin $report.log
+  check_antennas -verbose -report_file $report
+  utl::redirectFileEnd
+  set stream [open $report]
+  set gates 0
+  set near [dict create]
+  set pin ""
+  set layer ""
+  set ratio 0
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      "" -
+      Net: -
+      Partial {}
+      Pin: {
+        set pin [lindex $words 1]
+        incr gates
+      }
+      Layer: {
+        set layer [lindex $words 1]
+      }
+      Cumulative {
+        set ratio [lindex $words 3]
+      }
+      Required {
+        set required [lindex $words 2]
+        if {[lindex $words 3] eq "(Cumulative" && [lindex $words 4] eq "area)"
+            && [string match Metal* $layer] && $required > 0 && $ratio >= $fraction * $required
+            && (![dict exists $near $pin] || $ratio > [lindex [dict get $near $pin] 0])} {
+          dict set near $pin [list $ratio $required $layer]
+        }
+      }
+      default {
+        close $stream
+        utl::error FLW 935 "Unexpected line in $report: $line"
+      }
+    }
+  }
+  close $stream
+  if {$gates == 0} {
+    utl::error FLW 935 "check_antennas reported no gate in $report."
+  }
+  file delete $report $report.log
+  return $near
+}
+
+# A diode beside each gate of GATES (a dict from near_limit_antenna_gates),
+# against its left edge; the legalizer then takes it to a free site. Returns
+# the new instances.
+proc antenna_diodes_beside {gates prefix} {
+  set block [ord::get_db_block]
+  set diode_master ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        set diode_master $master
+      }
+    }
+  }
+  if {$diode_master eq ""} {
+    utl::error FLW 936 "No antenna cell (CORE ANTENNACELL) in the libraries."
+  }
+  foreach mterm [$diode_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set diode_pin [$mterm getName]
+    }
+  }
+  set diodes {}
+  dict for {name entry} $gates {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 936 "Antenna gate $name of the report is not in the design."
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      utl::warn FLW 938 "Antenna gate $name is on a clock net and gets no diode."
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master ${prefix}_[expr {[llength $diodes] + 1}]]
+    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+    $diode setOrient [expr {[[$inst getMaster] isBlock] ? "R0" : [$inst getOrient]}]
+    $diode setLocation [expr {[$box xMin] - [$diode_master getWidth]}] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm $diode_pin] connect [$iterm getNet]
+    lappend diodes $diode
+    lassign $entry ratio required layer
+    utl::info FLW 937 [format "%s beside %s: cumulative ratio %.2f of %.2f on %s" \
+      [$diode getName] $name $ratio $required $layer]
+  }
+  return $diodes
+}

@@ -64,7 +64,7 @@ reason = "Teide-SGW interface, Ports: ing_tuser is read on the first beat as [5:
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tlp_builder.commit_gray_q", "u_tlp_builder.commit_count[8]", "u_tlp_former.sent_gray_q", "u_tlp_former.sent_count[4]", "u_credit_crossing.write_gray", "u_credit_crossing.read_gray", "u_credit_crossing.core_warn_seen", "u_reset_control.request", "u_reset_control.ack", "u_core_mbist.refuse_q", "u_core_mbist.remote_start_q", "u_pcie_mbist.done_q", "u_pcie_mbist.fail_q", "u_tlp_former.former_idle_q"]
+from = ["u_tlp_builder.commit_gray_q", "u_tlp_builder.commit_count[8]", "u_tlp_former.sent_gray_q", "u_tlp_former.sent_count[4]", "u_credit_crossing.write_gray", "u_credit_crossing.write_count[3]", "u_credit_crossing.read_gray", "u_credit_crossing.read_count[3]", "u_credit_crossing.core_warn_seen", "u_reset_control.request", "u_reset_control.ack", "u_core_mbist.refuse_q", "u_core_mbist.remote_start_q", "u_pcie_mbist.done_q", "u_pcie_mbist.fail_q", "u_tlp_former.former_idle_q"]
 reason = "Gray counts of pieces committed, frames sent and credit FIFO pointers, each stepping by one (synthesis shares the top bit of each binary count with its Gray code); single-bit reset handshake, MBIST start, refuse, done, fail and idle levels"
 
 [[crossing]]
