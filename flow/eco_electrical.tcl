@@ -190,7 +190,7 @@ proc clock_slew_items {} {
     }
   }
   foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $::env(TEIDE_CLOCK_SLEW)} {
       incr count
     }
