@@ -312,6 +312,60 @@ proc insert_clock_buffer {net pins cell x y name} {
   return $buffer
 }
 
+# The legal place for MASTER nearest to (X, Y) (database units), within
+# RADIUS rows up and down: a gap of whole sites in a row between cells that
+# are neither fill nor decap (the pass takes those out beside new cells).
+# Returns {x y orient}, or {} if no row within reach has room. The legalizer
+# took r39's first clock buffers from beside two clock gates 147 and 197 um
+# away, since the rows along the SRAM's edge had no 12 um gap left.
+proc free_place_near {master x y radius} {
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $radius * [$box dy]} continue
+    lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set busy [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach entry $rows {
+      lassign $entry row x0 y0 x1 y1
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      if {![[$inst getMaster] isBlock]} {
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_fill_* $name] || [string match DECAP_* [$inst getName]]} continue
+      }
+      dict lappend busy $y0 [list [$box xMin] [$box xMax]]
+    }
+  }
+  set best {}
+  foreach entry $rows {
+    lassign $entry row x0 y0 x1 y1
+    set site [[$row getSite] getWidth]
+    set intervals [expr {[dict exists $busy $y0] ? [lsort -integer -index 0 [dict get $busy $y0]] : {}}]
+    set start $x0
+    foreach interval [concat $intervals [list [list $x1 $x1]]] {
+      lassign $interval from to
+      set end [expr {min($from, $x1)}]
+      # The gap from start to end, in whole sites of the row
+      set first [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+      set last [expr {$x0 + (($end - $width - $x0) / $site) * $site}]
+      if {$last >= $first} {
+        set want [expr {$x0 + (($x - $x0) / $site) * $site}]
+        set place [expr {min(max($want, $first), $last)}]
+        set cost [expr {abs($place - $x) + abs($y0 - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $place $y0 [$row getOrient]]
+        }
+      }
+      set start [expr {max($start, $to)}]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 # Clock gates whose output slew is over LIMIT ns (the worst corner loaded).
 # The tree builder puts the first buffer of a gated tree at the centre of its
 # registers, and a gate that placement left far from them drives that wire
@@ -351,12 +405,19 @@ proc clock_gate_buffers {limit cell prefix} {
     [$buffer findITerm $in_pin] connect $gate_net
     [$buffer findITerm $out_pin] connect $net
     lassign [$inst getLocation] x y
-    $buffer setOrient [$inst getOrient]
+    set place [free_place_near $master $x $y 4]
+    if {$place eq ""} {
+      utl::warn FLW 928 "No gap for $cell within four rows of [$inst getName]: the legalizer places it."
+      set place [list $x $y [$inst getOrient]]
+    }
+    lassign $place x y orient
+    $buffer setOrient $orient
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend inserted [list $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    utl::info FLW 933 [format "%s (%s) beside clock gate %s, whose output slew was %.3f ns, for %d loads" \
-      $name $cell [$inst getName] $slew $loads]
+    lassign [$inst getLocation] gate_x gate_y
+    utl::info FLW 933 [format "%s (%s) %.1f um from clock gate %s, whose output slew was %.3f ns, for %d loads" \
+      $name $cell [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}] [$inst getName] $slew $loads]
   }
   return $inserted
 }
@@ -379,6 +440,12 @@ proc clock_pin_buffers {limit cell prefix} {
     set y [expr {double($y) / $dbu}]
     set buffer [insert_clock_buffer [get_nets -of_objects $pin] [list $pin] $cell $x $y \
       ${prefix}_pin_[expr {[llength $inserted] + 1}]]
+    set place [free_place_near [$buffer getMaster] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] 4]
+    if {$place ne ""} {
+      lassign $place place_x place_y orient
+      $buffer setOrient $orient
+      $buffer setLocation $place_x $place_y
+    }
     lappend inserted [list [$buffer getName] $x $y]
     utl::info FLW 934 [format "%s (%s) beside register clock pin %s, whose slew was %.3f ns" \
       [$buffer getName] $cell [get_full_name $pin] $slew]
