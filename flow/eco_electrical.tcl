@@ -12,7 +12,9 @@
 # changed, and extracts again, up to TEIDE_ELECTRICAL_PASSES times.
 # Clock nets are left out of that mend (eco_nets.tcl, limit_nets), so each
 # pass also gives a clock gate whose output slew is over TEIDE_CLOCK_GATE_SLEW
-# and a register clock pin over TEIDE_CLOCK_SLEW a clock buffer of their own
+# and a register clock pin over TEIDE_CLOCK_SLEW an sg13g2_buf_8 of their own
+# in the nearest gap (the tree's sg13g2_buf_16 did not fit beside all four
+# gates of r38, which stand in a 72 um gap between hard blockages)
 # (r38: bank 5's slot 1 gate drove 322 fF against 300, and the registers of
 # four gates came about 1.1 ns later than the mean), and a gate near its
 # antenna limit on the routed wires a diode (TEIDE_ANTENNA_ROUTED_FRACTION).
@@ -232,8 +234,8 @@ for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
   set initial [limit_nets]
   set left [size_limit_drivers 0.1 "$tag, extracted parasitics"]
   set clock_buffers [concat \
-    [clock_gate_buffers $::env(TEIDE_CLOCK_GATE_SLEW) sg13g2_buf_16 clock_eco${pass}] \
-    [clock_pin_buffers $::env(TEIDE_CLOCK_SLEW) sg13g2_buf_16 clock_eco${pass}]]
+    [clock_gate_buffers $::env(TEIDE_CLOCK_GATE_SLEW) sg13g2_buf_8 clock_eco${pass}] \
+    [clock_pin_buffers $::env(TEIDE_CLOCK_SLEW) sg13g2_buf_8 clock_eco${pass}]]
   set diodes [antenna_diodes_beside $antenna_gates antenna_eco${pass}]
   set_wire_rc -signal -corner slow -resistance 2.07259E-03 -capacitance 2.4E-04
   set_wire_rc -signal -corner fast -resistance 2.07259E-03 -capacitance 1.9E-04

@@ -315,9 +315,10 @@ proc insert_clock_buffer {net pins cell x y name} {
 # The legal place for MASTER nearest to (X, Y) (database units), within
 # RADIUS rows up and down: a gap of whole sites in a row between cells that
 # are neither fill nor decap (the pass takes those out beside new cells).
-# Returns {x y orient}, or {} if no row within reach has room. The legalizer
-# took r39's first clock buffers from beside two clock gates 147 and 197 um
-# away, since the rows along the SRAM's edge had no 12 um gap left.
+# Hard placement blockages count as cells. Returns {x y orient}, or {} if no
+# row within reach has room. Left to the legalizer, two clock buffers of a
+# first try went 147 and 197 um from their gates, which stand in a 72 um gap
+# between hard blockages along bank 5's SRAM.
 proc free_place_near {master x y radius} {
   set block [ord::get_db_block]
   set width [$master getWidth]
@@ -337,6 +338,16 @@ proc free_place_near {master x y radius} {
         set name [[$inst getMaster] getName]
         if {[string match sg13g2_fill_* $name] || [string match DECAP_* [$inst getName]]} continue
       }
+      dict lappend busy $y0 [list [$box xMin] [$box xMax]]
+    }
+  }
+  # Hard placement blockages, such as those along the bank SRAMs' top edges
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach entry $rows {
+      lassign $entry row x0 y0 x1 y1
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
       dict lappend busy $y0 [list [$box xMin] [$box xMax]]
     }
   }
