@@ -7,8 +7,10 @@ are given in "Teide-SGW interface", and its floorplan, clocking and power grid
 in "Teide-SGW design plan". The views handed over, how each is built and the
 corners and modes that each holds are given under Views. Release 1.0 is signed
 off by r36, ``make signoff`` of 1784e26 from a clean clone (SIGNOFF PASS). The
-RTL after it mends four defects of release 1.0, and its layout is not yet
-signed off. What is open or not run is listed under Open items.
+RTL after it mends four defects of release 1.0; its layout is signed off by
+r39 (SIGNOFF PASS), r38's routed database of 894c8ad through the electrical
+pass and sign-off of eb106a5. What is open or not run is listed under Open
+items.
 
 Views
 -----
@@ -768,9 +770,13 @@ Not run, or not yet through a full run:
   core reset after CONFIG_APPLIED, NO_ROOM for pages already returned, a
   credit kept at the first edge of a pcie reset, and port A of the crossing
   SRAMs written during their port B march. Views of release 1.0 carry these
-  defects. The mended RTL passes the bench, coverage and mutants, but its
-  layout has not reached sign-off (runs/r37-grt.rst, runs/r38-layout.rst), so
-  no view of it exists yet.
+  defects. r39 (runs/r39-eco.rst) signs off the mended RTL's layout: SIGNOFF
+  PASS with 28 groups passed (lock 2 of 2 in a run of its own), setup
+  +0.17619 ns at slow, hold +0.038559 ns at fast, IR 1.3132% on VDD and
+  1.1913% on VSS, every own script passing, views built and passing
+  check_views. r39 is r38's build up to its timing ECO with the rest of
+  ``make signoff`` run from eb106a5, not one ``make signoff`` from a clean
+  clone, and ``make release`` has not been run on it.
 - Seven mutants survived release 1.0's bench, within the bars. The bench
   after 1.0 catches two of them (the MBIST run length and the reader's link
   prefetch). No bench run puts a second beat into a bank write buffer, so

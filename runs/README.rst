@@ -428,7 +428,7 @@ is not measured before detailed routing.
      - 4,770,130
    * - `r38-layout <r38-layout.rst>`_
      - make signoff of 894c8ad from a clean clone (configuration channel blockage)
-     - sign-off, not ended: crossings, electrical and clocks FAIL
+     - sign-off, not ended: crossings, electrical and clocks FAIL; strict antenna check FAIL
      - +0.016 / +0.569 placed; -0.175 / +0.252 at global route; +0.176 after the ECO (slow, extracted); slack 57 of 57 in sign-off
      - 0 after the ECO
      - +0.010 at fast after the ECO
@@ -436,10 +436,20 @@ is not measured before detailed routing.
      - router 0 after each round and the ECO; drc not ended
      - not counted
      - 4,770,130
+   * - `r39-eco <r39-eco.rst>`_
+     - r38's build from 5_4_eco.odb: make eco-electrical finish gds and sign-off from a checkout of eb106a5
+     - sign-off: SIGNOFF PASS, 28 passed (lock 2 of 2 in its own run)
+     - +0.17619 at slow (sign-off, extracted)
+     - 0
+     - +0.038559 at fast
+     - 0 (no global route of its own)
+     - router 0 after each of three electrical passes; drc 3 of 3; strict antenna no marker
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from the final database of r36 by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from the final database of r39 by scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_, `bench-ready <bench-ready.rst>`_ and
 `mutants-survivors <mutants-survivors.rst>`_.

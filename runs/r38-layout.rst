@@ -99,6 +99,9 @@ The misses, each to be mended before r38's layout can be signed off:
   gate, and clock slew 157.65 ps at typ (at most 150) on
   ``u_buffer_manager.link_write_next[4]``.
 
-drc, the own scripts after the strict antenna check and the views had not
-ended. Nothing of r38 is committed as a signed-off figure, and
-runs/signoff.csv stays r36's.
+The views passed check_views. The strict antenna check
+(check_antenna_strict) then failed with 12 markers, all of one gate,
+``fanout36190/A``, at a cumulative ratio of 200.07 against 200 on Metal2
+with no diode. The make was stopped before drc and the rtl proof had ended.
+Nothing of r38 is a signed-off figure. r39 (runs/r39-eco.rst) mends the four
+misses on r38's database from its timing ECO on.

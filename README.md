@@ -11,7 +11,8 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r36 (`make signoff` of 1784e26 from a clean clone): SRAM
+The routed block of run r39 (r38's routed database of 894c8ad through the
+electrical pass of eb106a5, runs/r39-eco.rst): SRAM
 macros in blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
@@ -34,25 +35,33 @@ and every own script passing, and `make release` on r36's build then gave
 
 with every figure of runs/signoff.csv met again (record 17 of 17). Under
 the release bars drc ran the deck without the kit's extra rules, which the
-sign-off run had passed on the same GDS. runs/signoff.csv is r36's
-`--record`, and the figures of the table below are r36's unless a row names
-another run.
+sign-off run had passed on the same GDS (runs/r36-signoff.rst holds r36's
+figures).
 
-**The head is not signed off.** Four defects of release 1.0's RTL lost or
-corrupted data at the ports: configuration records reported CONFIG_APPLIED
-were lost by a lone core reset, a frame right behind one of its stream got
-NO_ROOM for pages already returned, a credit taken at the first `pcie_clk`
-edge of a pcie reset was kept, and MBIST started with frames crossing wrote
-port A of the crossing SRAMs while their port B was marched. The RTL after
-1784e26 mends them, and the testbench has a directed test for each that fails
-on 1784e26's RTL and passes on the head (runs/defects-1.0.rst). The function
-checks of sign-off pass on the head: bench 16 of 16 (7.553 Gb/s, verdict in 5
-cycles), coverage 99.623% of lines and 99.396% of branches, mutants 19 of 20
-in control logic and 26 of 30 over all modules. The layout of the mended RTL
-has not reached sign-off: r37 stopped at global route with overflow at the
-configuration channel's mouth (runs/r37-grt.rst), and r38, with a soft
-blockage over that channel, routed clean and met setup and hold after its ECO, and its sign-off (not ended) failed crossings, electrical and clocks on four items (runs/r38-layout.rst).
-No layout figure of the table below is of the head's RTL.
+**The head's layout is signed off by r39** (runs/r39-eco.rst). Four defects
+of release 1.0's RTL lost or corrupted data at the ports: configuration
+records reported CONFIG_APPLIED were lost by a lone core reset, a frame right
+behind one of its stream got NO_ROOM for pages already returned, a credit
+taken at the first `pcie_clk` edge of a pcie reset was kept, and MBIST
+started with frames crossing wrote port A of the crossing SRAMs while their
+port B was marched. The RTL after 1784e26 mends them, and the testbench has a
+directed test for each that fails on 1784e26's RTL and passes on the head
+(runs/defects-1.0.rst). r37 stopped at global route (runs/r37-grt.rst); r38,
+`make signoff` of 894c8ad from a clean clone, routed clean and its sign-off
+failed crossings, electrical, clocks and the strict antenna check
+(runs/r38-layout.rst). r39 took r38's database at its timing ECO and ran the
+rest of `make signoff` from a checkout of eb106a5, whose electrical pass
+buffers far clock-gate outputs and a register clock pin and puts diodes on
+gates near their antenna limit; the RTL, constraints and flow stages before
+that pass are unchanged from 894c8ad. Its sign-off ended with
+
+    SIGNOFF PASS teide_sgw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(lock 2 of 2 in a run of its own, since that checkout had no locked limits
+beside it), every own script passing, and runs/signoff.csv is its
+`--record`. r39 is not one `make signoff` from a clean clone, and `make
+release` has not been run on it. Layout figures in the table below are r39's
+(r38's up to its timing ECO) unless a row names another run.
 
 `signoff` (the installed sign-off command) is the tool this project needs
 for sign-off; `make signoff` and `make release` call it.
@@ -65,26 +74,26 @@ of the four release 1.0 defects (652a34f, cc4e3cb) change the RTL again.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r36, 1784e26 | met on RTL |
-| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r36, 1784e26 | met on RTL |
+| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r39 (the head's RTL and bench) and of r36 | met on RTL |
+| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r39 and of r36 | met on RTL |
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP; on the head also with the four directed tests of the release 1.0 defects, which fail on 1784e26's RTL | sign-off bench of r36; function run of 3bb8dab's files, runs/defects-1.0.rst; runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it; 26 of 30 and 19 of 20 on the head's RTL and bench (a new draw) | r36 and its release, 1784e26; `make signoff-function` of the bench after 1.0; function run of 3bb8dab's files; runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it; 26 of 30 and 19 of 20 on the head's RTL and bench (a new draw), the same in r39's sign-off | r36 and its release, 1784e26; r39; `make signoff-function` of the bench after 1.0; function run of 3bb8dab's files; runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.618% of lines, 99.630% of branches; 99.623% and 99.396% on the head | sign-off function run of 0c8954a and r36; function run of 3bb8dab's files | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.112 ns core_clk, +1.059 ns pcie_clk after detailed placement; +0.217 / +0.610 ns after the tree and its repair, on wire estimates fitted to the extraction (r31 on the platform's: +0.051 / +1.005 and +0.198 / +0.923) | r36, 1784e26 (the same figures as r33's of 0603bba) | met |
-| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r22: 29, r27: 21); the router reached 0 violations in its first round (10 passes) and after each of its two antenna rounds, after the ECO's route and after the electrical pass's route | r36, 1784e26 | met |
-| Setup and hold at slow and fast, every mode, extracted | setup +0.26624 ns at slow (func and mbist), hold +0.02798 ns at fast, met at every corner and mode (r34: the same; r33: +0.2662 / +0.0023 ns; r31: -0.06494 ns after its ECO); clocks pass in every mode and corner; electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[20] 0.5937 ns against 0.5952 at slow, worst capacitance 297.6 fF against 300; r33: 2 slew and 3 capacitance pins at slow) | r36 sign-off, 1784e26 | met |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.016 ns core_clk, +0.569 ns pcie_clk after detailed placement; +0.094 / +0.196 ns after the tree and its repair (r36 at 1784e26: +0.112 / +1.059 and +0.217 / +0.610) | r38, 894c8ad (runs/r38-layout.rst) | met |
+| No overflow hotspot in the bank channels | global route: 0 overflow at every route (r37: 61 at the configuration channel's mouth, mended by a soft blockage; r22: 29); the router reached 0 violations in its first round, after each antenna round and the ECO's route, and after each of r39's three electrical passes | r38, 894c8ad; r39, eb106a5 | met |
+| Setup and hold at slow and fast, every mode, extracted | setup +0.17619 ns at slow (func and mbist), hold +0.038559 ns at fast, met at every corner and mode (r36 at 1784e26: +0.26624 / +0.02798); clocks pass in every mode and corner (port skew 0.24921 ns, clock slew 99.726 ps at typ; r38: 1.1661 ns and 157.65 ps); electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[32] 0.5855 ns against 0.5952 at slow, worst capacitance 597.5 fF against 600; r38: bank 5's slot 1 clock gate at 322.2 fF against 300) | r39 sign-off, eb106a5 | met |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
-| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,410 and 1,409 flops, 1 pcie_clk chain of 1,178, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r36 final netlist, scan shift simulation | met |
+| Scan: 8 chains by clock, shifted whole | 7 core_clk chains of 1,409 and 1,408 flops, 1 pcie_clk chain of 1,193, each shifted whole at 40 ns (SCAN PASS); a broken chain fails chain 3 alone | r39 final netlist, scan shift simulation | met |
 | North pin order, test pins south | 183 north pins in flow/pin_order.txt order (provisional) | check_floorplan | met |
-| SRAM outputs captured beside their pins | 864 capture flops, the farthest 29.8 um from its pin (limit 40), check_floorplan on the final layout; capture_keep.tcl moves them back after detailed placement (7 at r22) | r36 final layout, check_floorplan | met |
-| Static IR drop 2% at 1.25 x workload power | worst static drop 1.2664% on VDD (15.2 mV), 1.1643% on VSS (14 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r34 the same; r33: 1.27% and 1.16%) | r36 sign-off, 1784e26 | met |
-| Antenna, DRC and LVS clean | on r36: the kit's DRC deck passes (drc 3 of 3, no marker), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r22: 36 nets and 417 markers) | r36 sign-off, check_antenna_strict | met |
-| Decap in half the free sites, spares 2% within 150 um | decap in 58.6% of the free sites (492,443 of 840,689); 2,112 spare cells in 176 groups, 2.62% of 80,672 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r36, check_decap_spares | met |
-| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r36's GDS: Activ 36.21% (lowest window 32.04%), GatPoly 21.71%, Metal1 36.10%, Metal2 36.61% (lowest window 27.08%), Metal3 38.40% (30.60%), Metal4 37.93%, Metal5 38.23%, TopMetal1 40.45%, every target met; TM2.bR PASS (no TopMetal2 drawn) | r36, fill_active and check_tm2 | met |
+| SRAM outputs captured beside their pins | 864 capture flops, the farthest 31.6 um from its pin (limit 40), check_floorplan on the final layout; capture_keep.tcl moves them back after detailed placement (7 at r22) | r39 final layout, check_floorplan | met |
+| Static IR drop 2% at 1.25 x workload power | worst static drop 1.3132% on VDD (15.8 mV), 1.1913% on VSS (14.3 mV), limit 1.6% (the 2% at 1.25 times); ir 2 of 2 (r36: 1.2664% and 1.1643%) | r39 sign-off, eb106a5 | met |
+| Antenna, DRC and LVS clean | on r39: the kit's DRC deck passes (drc 3 of 3), routing and LVS pass every item (no short, open or port miss), no net breaks an antenna rule, and the strict antenna check finds no marker (r38: 12 markers on one gate, fanout36190/A at 200.07 against 200) | r39 sign-off, check_antenna_strict | met |
+| Decap in half the free sites, spares 2% within 150 um | decap in 58.0% of the free sites (485,058 of 836,238); 2,112 spare cells in 176 groups, 2.61% of 81,031 instances; farthest core point 138.37 um from a spare (DECAP_SPARES PASS) | r39, check_decap_spares | met |
+| Metal and active fill, no TopMetal2 (TM2.bR) | fill_active on r39's GDS: every density target met (figures of r36's GDS: Activ 36.21% (lowest window 32.04%), GatPoly 21.71%, Metal1 36.10%, Metal2 36.61% (lowest window 27.08%), Metal3 38.40% (30.60%), Metal4 37.93%, Metal5 38.23%, TopMetal1 40.45%); TM2.bR PASS on r39 (no TopMetal2 drawn) | r39 and r36, fill_active and check_tm2 | met |
 | No control output unknown after reset (four-state) | RESET PASS on the RTL and the synthesized netlist; the RTL without the reset of ing_tready fails | r36, reset simulation | met |
-| MBIST on the final netlist | all 14 macros pass in 20,391 core_clk cycles (172.8 us, MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r36 final netlist, MBIST simulation | met |
-| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26 and exceptions 3 of 3 pass on r36, and the early check of CI on the current SDC | r36 sign-off, 1784e26; CI | met |
+| MBIST on the final netlist | all 14 macros pass (MBIST PASS), each port of every macro written and read at every address; a stuck bit in bank 3 sets fail bit 3 alone; the ring SRAM held off behind a clean fail word fails the run | r39 final netlist, MBIST simulation (cycle count of r36: 20,391 core_clk cycles, 172.8 us) | met |
+| Constraints (SDC by mode, port budgets, exceptions) | sdc 33 of 33, constrained 26 of 26, exceptions 3 of 3 and crossings 8 of 8 pass on r39, and the early check of CI on the current SDC | r39 sign-off, eb106a5; CI | met |
 
 Every miss of the sign-off command stands in signoff/pending with its figure
 and cause.
@@ -136,7 +145,7 @@ SDC of the project limits slew on clock paths.
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
 | `make place` | the flow through global placement with its landing checks |
-| `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route), then its electrical pass (`make eco-electrical`, flow/eco_electrical.tcl: pins over a slew or capacitance limit and hold misses on the ECO's own extraction, sized or buffered, routed and extracted again); part of `make layout` between route and finish since 4785a11 (first run in full by r22; the electrical pass since fc58ec5, first run by r34) |
+| `make eco` | ECO on the routed database (extracted parasitics; slew and capacitance, setup and hold repair; decap taken out beside new cells; incremental route), then its electrical pass (`make eco-electrical`, flow/eco_electrical.tcl: pins over a slew or capacitance limit and hold misses on the ECO's own extraction, sized or buffered, a clock buffer beside each clock gate whose output slew is over 0.4 ns and each register clock pin over the clock slew target, a diode beside each gate at 95% of its antenna ratio, routed and extracted again; the clock and antenna items since eb106a5, first run by r39); part of `make layout` between route and finish since 4785a11 (first run in full by r22; the electrical pass since fc58ec5, first run by r34) |
 | `make views` | the hand-off views from the final database into build/flow/views/: filled GDS, LEF abstract with antenna figures, Liberty at slow, typ and fast (one corner a session), netlists with and without supply pins, SPEF at each corner from sign-off's extraction, and the SDC of each mode with the port delays as numbers |
 | `make early` | sign-off's early check of constraints and taps on the placed database |
 | `make fit-parasitics FIT_RUN=NAME` | flow/parasitics.tcl, the wire estimates before routing, fitted again on the routed database of a build and its slow extraction (scripts/fit_parasitics.py; runs/r31-estimates.rst) |
