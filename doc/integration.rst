@@ -776,7 +776,8 @@ Not run, or not yet through a full run:
   1.1913% on VSS, every own script passing, views built and passing
   check_views. r39 is r38's build up to its timing ECO with the rest of
   ``make signoff`` run from eb106a5, not one ``make signoff`` from a clean
-  clone, and ``make release`` has not been run on it.
+  clone. ``make release`` on its build gave SIGNOFF PASS (30 passed, record
+  17 of 17).
 - Seven mutants survived release 1.0's bench, within the bars. The bench
   after 1.0 catches two of them (the MBIST run length and the reader's link
   prefetch). No bench run puts a second beat into a bank write buffer, so

@@ -142,3 +142,14 @@ marker in 31 rules, with the diode counted layer by layer).
 
 mutants printed the same five survivors as the function run of 3bb8dab's
 files (6, 18, 20, 28 and 111; runs/mutants-survivors.rst).
+
+Release bars
+------------
+
+``make release`` on r39's build, in its own folder (build/signoff-release),
+from 04:48 to 06:53, exited with status 0::
+
+   SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+lock 2 of 2, record 17 of 17 (every figure of runs/signoff.csv met again),
+drc 3 of 3 in 1450 s, rtl 6 of 6 in 7516 s.

@@ -59,8 +59,12 @@ that pass are unchanged from 894c8ad. Its sign-off ended with
 
 (lock 2 of 2 in a run of its own, since that checkout had no locked limits
 beside it), every own script passing, and runs/signoff.csv is its
-`--record`. r39 is not one `make signoff` from a clean clone, and `make
-release` has not been run on it. Layout figures in the table below are r39's
+`--record`. `make release` on r39's build (04:48 to 06:53) then gave
+
+    SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with lock 2 of 2 and every figure of runs/signoff.csv met again (record 17
+of 17). r39 is not one `make signoff` from a clean clone. Layout figures in the table below are r39's
 (r38's up to its timing ECO) unless a row names another run.
 
 `signoff` (the installed sign-off command) is the tool this project needs
