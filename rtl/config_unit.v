@@ -3,10 +3,12 @@
 // configuration, ring and stream control records wait in an eight-entry ring
 // and leave it one a cycle, oldest first: to the checker for the
 // configuration SRAM, to the builder, or into the enable and quota flops.
-// Until a record has left, the checker and the parser find it in the ring,
-// so every record takes effect at once when the frame passes. The ring and
-// the drain register are kept through a lone core reset, so the records of a
-// passed frame still reach their tables, and only control records are dropped.
+// The checker and the parser find a passed frame's records in the ring from
+// the cycle after the pass, but they leave it only once the frame's verdict
+// is on vd_, so a lone core reset that cuts the verdict off also drops them.
+// The ring and the drain register are kept through a lone core reset, so the
+// records of a frame that got its verdict still reach their tables, and only
+// control records are dropped.
 module config_unit (
   input  wire         clk,
   input  wire         rst_n,
@@ -88,6 +90,12 @@ module config_unit (
   reg  [3:0]  write_q;
   reg  [7:0]  collected_q;
   reg  [7:0]  waiting_q;
+  reg         passed_q;
+  reg         verdict_q;
+  reg  [3:0]  passed_write_q;
+  reg  [3:0]  verdict_write_q;
+  reg  [7:0]  passed_entries_q;
+  reg  [7:0]  verdict_entries_q;
   reg         cw_valid_q;
   reg         cfgr_valid_q;
   reg  [5:0]  drain_stream_q;
@@ -203,8 +211,9 @@ module config_unit (
         update_pre_q <= update_pre_q & accept_ok;
       end
 
-      // Records take effect two cycles before vd_valid, so a frame that
-      // starts right after this one sees them with its first stored beat.
+      // Lookups find the records from the cycle after the pass, two cycles
+      // before vd_valid, so a frame that starts right after this one sees
+      // them with its first stored beat.
       if (check_q) begin
         cu_applied <= pass;
       end
@@ -254,6 +263,33 @@ module config_unit (
     end
   endgenerate
 
+  // A passed frame's records are committed at the edge that samples its
+  // verdict on vd_valid, two cycles after the pass. verdict_q is high with
+  // vd_valid, and a core reset clears both.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed_q <= 1'b0;
+      verdict_q <= 1'b0;
+    end else begin
+      passed_q <= pass;
+      verdict_q <= passed_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    passed_write_q <= write_q;
+    passed_entries_q <= collected_q;
+    verdict_write_q <= passed_write_q;
+    verdict_entries_q <= passed_entries_q;
+  end
+
+  // records for the lookups, and the write pointer after the last pass
+  wire [7:0] visible = waiting_q | (passed_q ? passed_entries_q : 8'd0) |
+                       (verdict_q ? verdict_entries_q : 8'd0);
+  wire [3:0] last_pass = pass ? write_q :
+                         passed_q ? passed_write_q :
+                         verdict_q ? verdict_write_q : commit_q;
+
   // ring pointers
   wire [1:0]  head_target = entry_target[2 * read_q[2:0] +: 2];
   wire [5:0]  head_stream = entry_stream[6 * read_q[2:0] +: 6];
@@ -266,7 +302,8 @@ module config_unit (
   wire [7:0]  write_hit = 8'd1 << write_q[2:0];
 
   // Kept through a lone core reset. The next head beat moves the write
-  // pointer back to the last commit.
+  // pointer back to the last passed frame, or to the last commit if a reset
+  // cut that frame's verdict off.
   always @(posedge clk) begin
     if (xing_clear) begin
       read_q <= 4'd0;
@@ -278,11 +315,11 @@ module config_unit (
       if (pop) begin
         read_q <= read_q + 4'd1;
       end
-      if (pass) begin
-        commit_q <= write_q;
+      if (verdict_q) begin
+        commit_q <= verdict_write_q;
       end
       if (head_beat | (check_q & ~pass)) begin
-        write_q <= commit_q;
+        write_q <= last_pass;
       end else if (store_load) begin
         write_q <= write_q + 4'd1;
       end
@@ -293,7 +330,7 @@ module config_unit (
       end else if (store_load) begin
         collected_q <= collected_q | write_hit;
       end
-      waiting_q <= (waiting_q | (pass ? collected_q : 8'd0)) & ~(pop ? read_hit : 8'd0);
+      waiting_q <= (waiting_q | (verdict_q ? verdict_entries_q : 8'd0)) & ~(pop ? read_hit : 8'd0);
     end
   end
 
@@ -354,7 +391,7 @@ module config_unit (
   endgenerate
 
   assign cu_read = read_q[2:0];
-  assign cu_waiting = waiting_q & ~control_stale;
+  assign cu_waiting = visible & ~control_stale;
   assign cu_entry_target = entry_target;
   assign cu_entry_stream = entry_stream;
   assign cu_clear_mask = clear_q;
@@ -388,7 +425,7 @@ module config_unit (
 
   always @(*) begin
     for (a = 0; a < 8; a = a + 1) begin
-      match[a] = waiting_q[a] & (entry_target[2 * a +: 2] == TARGET_STREAM[1:0]) &
+      match[a] = visible[a] & (entry_target[2 * a +: 2] == TARGET_STREAM[1:0]) &
                  (entry_stream[6 * a +: 6] == ec_key);
     end
     turn = {match, match} >> read_q[2:0];
