@@ -117,23 +117,29 @@ if {$bank_channels != 4} {
   utl::error FLW 919 "Expected 4 bank channels, found $bank_channels."
 }
 
-# Configuration and state channel: the same soft blockage over the channel
-# between the configuration SRAM's pin edge and the state SRAM above it. In
-# r37 global routing overflowed at the mouth of this channel (61 edges at
-# x 763 to 785 um) and stopped at the antenna round with GRT-0232.
-set conf_sram [$block findInst u_conf_sram.u_macro]
-set state_sram [$block findInst u_state_sram.u_macro]
-if {$conf_sram eq "NULL" || $state_sram eq "NULL"} {
-  utl::error FLW 909 "Configuration or state SRAM not found."
+# Channels in front of the configuration and ring SRAMs: the same soft
+# blockage over the channel between the SRAM's pin edge and the macro above
+# it (the state SRAM, the low crossing SRAM). In r37 global routing
+# overflowed at the mouth of the configuration channel (61 edges at x 763 to
+# 785 um) and stopped at the antenna round with GRT-0232, and in r40 at the
+# left mouth of the ring channel (3 edges at x 1,987 to 1,994 um, y 1,274 to
+# 1,353 um), with the same stop.
+foreach {lower_name upper_name} {u_conf_sram.u_macro u_state_sram.u_macro u_ring_sram.u_macro u_xing_lo.u_macro} {
+  set lower [$block findInst $lower_name]
+  set upper [$block findInst $upper_name]
+  if {$lower eq "NULL" || $upper eq "NULL"} {
+    utl::error FLW 909 "$lower_name or $upper_name not found."
+  }
+  set lbox [$lower getBBox]
+  set ubox [$upper getBBox]
+  if {[$lower getOrient] ne "MX" || [$ubox yMin] <= [$lbox yMax] ||
+      [$ubox xMin] >= [$lbox xMax] || [$ubox xMax] <= [$lbox xMin]} {
+    utl::error FLW 911 "$upper_name does not face the pin edge of $lower_name."
+  }
+  set blockage [odb::dbBlockage_create $block [$lbox xMin] [$lbox yMax] [$lbox xMax] [$ubox yMin]]
+  $blockage setSoft
+  $blockage setMaxDensity $channel_density
+  utl::info FLW 916 [format "Channel of %s %.2f %.2f %.2f %.2f: soft blockage, %s%% of its sites for the global placer" \
+    $lower_name [expr {double([$lbox xMin]) / $dbu}] [expr {double([$lbox yMax]) / $dbu}] \
+    [expr {double([$lbox xMax]) / $dbu}] [expr {double([$ubox yMin]) / $dbu}] $channel_density]
 }
-set lbox [$conf_sram getBBox]
-set ubox [$state_sram getBBox]
-if {[$conf_sram getOrient] ne "MX" || [$ubox xMin] != [$lbox xMin] || [$ubox yMin] <= [$lbox yMax]} {
-  utl::error FLW 911 "The state SRAM does not face the configuration SRAM's pin edge."
-}
-set blockage [odb::dbBlockage_create $block [$lbox xMin] [$lbox yMax] [$lbox xMax] [$ubox yMin]]
-$blockage setSoft
-$blockage setMaxDensity $channel_density
-utl::info FLW 916 [format "Configuration channel %.2f %.2f %.2f %.2f: soft blockage, %s%% of its sites for the global placer" \
-  [expr {double([$lbox xMin]) / $dbu}] [expr {double([$lbox yMax]) / $dbu}] \
-  [expr {double([$lbox xMax]) / $dbu}] [expr {double([$ubox yMin]) / $dbu}] $channel_density]
