@@ -2982,6 +2982,7 @@ module teide_sgw_tb;
     end
     traffic_on = 0;
     records_before_reset();
+    records_cut_by_reset();
   endtask
 
   // Records of a frame with CONFIG_APPLIED, then a lone core reset
@@ -3094,6 +3095,191 @@ module teide_sgw_tb;
     end
     $display("records before a core reset: stream configurations lost at delays%s, rings at delays%s",
              (delays_a == "") ? " none" : delays_a, (delays_b == "") ? " none" : delays_b);
+  endtask
+
+  // Records of a frame whose verdict a lone core reset cuts off
+
+  function automatic bit last_beat_offered(tb_frame f);
+    return tx == f && ing_tvalid && ing_tready && ing_tlast;
+  endfunction
+
+  // The pin falls at the negedge before the edge that is to sample it first,
+  // offset cycles after cycle L, which takes the frame's last beat. The
+  // verdict is due at L + 5 and the domain enters reset three cycles after
+  // the sampling edge, so the verdict must come for an offset of 3 and must
+  // not come for less. Returns after two edges with the pin high, so that
+  // core_rise is known.
+  task automatic cut_config(logic [127:0] records[$], int offset, output bit applied);
+    tb_frame f;
+    longint last;
+    longint fall_at;
+    longint pulse_cycle;
+    int length;
+    int pulses;
+    int guard;
+    f = wanting(new_config(records), CODE_APPLIED);
+    send(f);
+    length = rng.range(8, 11);
+    pulses = 0;
+    pulse_cycle = -1;
+
+    // what the port shows at a negedge is taken by the next edge
+    guard = 0;
+    @(negedge core_clk);
+    while (!last_beat_offered(f) && guard < 3000) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    if (guard >= 3000) fail_case($sformatf("bench: the last beat of %s was never offered", f.describe()));
+    last = cyc + 1;
+    fall_at = last + offset - 1;
+
+    // pin low for length edges, vd_valid watched throughout
+    core_reset_kind = LONE;
+    while (cyc < fall_at + length) begin
+      if (cyc == fall_at) core_rst_n <= 1'b0;
+      if (vd_valid) begin
+        pulses++;
+        pulse_cycle = cyc + 1;
+      end
+      @(negedge core_clk);
+    end
+    core_rst_n <= 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+
+    if (core_fall != last + offset || (offset > 0 && f.cut_cycle != last)) begin
+      fail_case($sformatf("bench: core_rst_n first sampled low at cycle %0d and the last beat taken at %0d, intended L + %0d with L = %0d",
+                          core_fall, f.cut_cycle, offset, last));
+    end
+    if (offset >= 3) begin
+      if (!f.verdict_seen || pulses != 1 || pulse_cycle != last + 5) begin
+        fail_case($sformatf("core reset sampled first at L + %0d (L = %0d): %0d vd_valid pulses, the last at cycle %0d, but the verdict due at L + 5 comes before reset entry",
+                            offset, last, pulses, pulse_cycle));
+      end
+    end else if (pulses != 0 || f.verdict_seen) begin
+      fail_case($sformatf("core reset sampled first at L + %0d (L = %0d): vd_valid at cycle %0d, but the verdict was due after reset entry",
+                          offset, last, pulse_cycle));
+    end
+    applied = f.verdict_seen && f.code == CODE_APPLIED;
+  endtask
+
+  // A string ternary comes out padded with spaces to the longer text
+  function automatic string outcome(bit applied);
+    string text;
+    text = "no verdict";
+    if (applied) text = "CONFIG_APPLIED given";
+    return text;
+  endfunction
+
+  // The records must take effect exactly when CONFIG_APPLIED came. The host
+  // keeps its old settings otherwise, since vd_ is its only confirmation.
+  task automatic records_cut_by_reset();
+    int streams[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int ringed[$] = '{0, 1, 2, 3, 4, 5, 6};
+    logic [127:0] records[$];
+    logic [31:0] new_id [8];
+    int old_log2 [8];
+    logic [63:0] ring_base [8];
+    int slots [8];
+    logic [63:0] value;
+    tb_frame list[$];
+    bit applied;
+    string wrong;
+    string offsets_a;
+    string offsets_b;
+    pw_mode = PW_HIGH;
+    wait_drain();
+    foreach (streams[i]) plan_stream(streams[i], 2, 8, 20);
+    configure(streams);
+    cycles(100);
+    offsets_a = "";
+    offsets_b = "";
+
+    // stream configurations: a new Data ID for each of the eight streams
+    for (int offset = 0; offset <= 3; offset++) begin
+      records.delete();
+      foreach (streams[i]) begin
+        new_id[i] = rng.bits32();
+        records.push_back(record(1, streams[i], {host_timeout[streams[i]], host_max_delta[streams[i]], new_id[i]}));
+      end
+      cut_config(records, offset, applied);
+      if (applied) begin
+        foreach (streams[i]) host_data_id[streams[i]] = new_id[i];
+      end
+      recover_core(streams, core_rise + 3);
+      cycles(100);
+
+      list.delete();
+      foreach (streams[i]) list.push_back(wanting(mk(streams[i], 100, rng.chance(50), 1), CODE_PASS));
+      send_all(list);
+      wrong = "";
+      foreach (list[i]) begin
+        if (!list[i].verdict_seen || list[i].code != CODE_PASS) begin
+          wrong = {wrong, $sformatf(" %0d (%s)", list[i].stream,
+                                    list[i].verdict_seen ? code_name(list[i].code) : "no verdict")};
+        end
+      end
+      if (wrong != "") begin
+        fail_case($sformatf("core reset sampled first at L + %0d, %s: frames with the %s Data IDs failed on streams%s",
+                            offset, outcome(applied), applied ? "new" : "old", wrong));
+        offsets_a = {offsets_a, $sformatf(" L+%0d", offset)};
+      end
+      wait_arrived(list, 1500);
+    end
+
+    // rings: new base, size and write count for seven streams
+    foreach (ringed[i]) begin
+      ring_base[i] = ref_ring[ringed[i]].base;
+      slots[i] = ref_ring[ringed[i]].size;
+    end
+    for (int offset = 0; offset <= 3; offset++) begin
+      records.delete();
+      foreach (ringed[i]) begin
+        old_log2[i] = host_ring_log2[ringed[i]];
+        host_ring_log2[ringed[i]] = rng.range(1, 4);
+        records.push_back(record(2, ringed[i], ring_value(ringed[i], rng.range(0, 255))));
+      end
+      cut_config(records, offset, applied);
+      foreach (ringed[i]) begin
+        if (applied) begin
+          value = records[i][63:0];
+          ring_base[i] = {value[63:11], 11'd0};
+          slots[i] = 1 << value[10:8];
+        end else begin
+          host_ring_log2[ringed[i]] = old_log2[i];
+        end
+      end
+      recover_core(streams, core_rise + 3);
+      cycles(100);
+
+      list.delete();
+      foreach (ringed[i]) list.push_back(wanting(mk(ringed[i], 100, rng.chance(50), 1), CODE_PASS));
+      send_all(list);
+      wait_arrived(list, 1500);
+      wrong = "";
+      foreach (list[i]) begin
+        if (!list[i].arrived) begin
+          wrong = {wrong, $sformatf(" %0d (never arrived)", list[i].stream)};
+        end else if (list[i].slot < ring_base[i] || list[i].slot >= ring_base[i] + 64'(slots[i]) * 2048) begin
+          wrong = {wrong, $sformatf(" %0d (slot 0x%0h)", list[i].stream, list[i].slot)};
+        end
+      end
+      if (wrong != "") begin
+        fail_case($sformatf("core reset sampled first at L + %0d, %s: frames missed the %s rings on streams%s",
+                            offset, outcome(applied), applied ? "new" : "old", wrong));
+        offsets_b = {offsets_b, $sformatf(" L+%0d", offset)};
+      end
+      // frames written elsewhere would hold up the next round
+      foreach (ringed[i]) begin
+        while (arrivals[ringed[i]].size() > 0) begin
+          release_count(arrivals[ringed[i]][0]);
+          void'(arrivals[ringed[i]].pop_front());
+        end
+      end
+    end
+    $display("configuration frames cut off by a core reset: stream configurations wrong at%s, rings at%s",
+             (offsets_a == "") ? " none" : offsets_a, (offsets_b == "") ? " none" : offsets_b);
   endtask
 
   // reset_pcie: lone pcie resets in mid-traffic
