@@ -760,7 +760,12 @@ builder's open-frame record, the core-side credit FIFO pointer and the
 synchronizers of the pcie side's pointers. It also keeps the configuration
 unit's record ring and drain register and the builder's ring record not yet
 written, so the records of a frame that got CONFIG_APPLIED reach their tables
-after the reset. Control records still in the ring are dropped, because the
+after the reset. The lookups of the checker and the parser find a passing
+frame's records from the cycle after its checks, but the records are committed
+to the ring, and may leave it, only at the edge that samples the frame's
+CONFIG_APPLIED on ``vd_valid``. A core reset that enters before that edge
+clears the verdict and the pending commit together, so the frame's records are
+dropped. Control records still in the ring are dropped, because the
 reset clears enables and quotas. A pcie reset alone clears
 ``tlp_former`` and the ``cr_`` port registers, and keeps the former's read
 position at the start of its current frame, its count of frames sent, the
