@@ -3795,6 +3795,24 @@ module teide_sgw_tb;
     for (int i = 0; i < 20; i++) send(mk(streams[i % 6], rng.range(64, 1522), rng.chance(50), 1));
     wait_sent();
     line_rate_train(streams);
+    page_reuse(streams[0]);
+  endtask
+
+  // One short frame at a time on an idle buffer, so that each frame takes the
+  // page the one before it freed and a bank is written twice in a row at one
+  // address. The gap before each frame varies, which moves the egress read
+  // against the write buffer's cycles.
+  task automatic page_reuse(int stream);
+    tb_frame f;
+    pw_mode = PW_HIGH;
+    auto_credit[stream] = 1;
+    wait_drain();
+    for (int i = 0; i < 32; i++) begin
+      f = wanting(mk(stream, rng.range(64, 110), 0, 1), CODE_PASS);
+      send(f);
+      wait_drain();
+      cycles(i % 8);
+    end
   endtask
 
   // ratio: the crossing with pcie_clk slower and faster than core_clk
