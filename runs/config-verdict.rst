@@ -85,9 +85,30 @@ checker reads ``cu_applied`` only in the cycle after ``check_q``, where the
 mutant gives the same value, and the command proved it equivalent on the RTL
 before the mend (its property-directed proof ended in 0.37 s). On 3cb2631 the
 same proof was still running at frame 15 when its 29 s CPU limit ended, so the
-mutant counts as a survivor. With survivors 6, 18, 20 and 28 of
-runs/mutants-survivors.rst the draw misses its bar by one. The item stands in
-signoff/pending.
+mutant counts as a survivor, and the draw missed its bar by one.
+
+Survivor 28 (bank 4's write-buffer held flag stuck on) was then answered with
+a test. Built by hand with that mutation and a print of the buffer, the bench
+showed both slots of bank 4 holding one address with different data in every
+run, and the buffer rewriting the older beat in idle cycles. That needs two
+writes in a row to one address of a bank, which happens when a short frame
+takes the page its predecessor freed. ``page_reuse`` (5f84343) ends the
+``frames`` run with 32 frames of 64 to 110 bytes on one stream, each sent
+once the one before has arrived. With the mutation, frames 170, 171 and 173
+arrived with beat 4 of the frame before (BENCH FAIL); the unchanged RTL
+passes all twelve runs, and ``frames`` takes 265 us instead of 168.
+``make signoff-function`` on 5f84343:
+
+::
+
+   PASS  bench        16 of 16 items passed, 151 s
+   PASS  coverage     11 of 11 items passed, 178 s
+   PASS  mutants      2 of 2 items passed, 472 s
+           all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+           control: 95 % (at least 70), 19 of 20 caught (5 others proved equivalent)
+
+Lines 99.626%, branches 99.402%. Survivors 6, 11, 18 and 20 of the whole
+draw and 111 of the control draw remain.
 
 Not covered
 -----------
