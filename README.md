@@ -94,8 +94,8 @@ of the four release 1.0 defects (652a34f, cc4e3cb) change the RTL again.
 | Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r39 (the head's RTL and bench) and of r36 | met on RTL |
 | Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r39 and of r36 | met on RTL |
 | Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP; on the head also with the four directed tests of the release 1.0 defects, which fail on 1784e26's RTL | sign-off bench of r36; function run of 3bb8dab's files, runs/defects-1.0.rst; runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 19 of 20 on 5f84343 (survivor 28 answered by the page-reuse test; mutant 11, proved equivalent before, is undecided by the command on 3cb2631); earlier: 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it; 26 of 30 and 19 of 20 on the head's RTL and bench (a new draw), the same in r39's sign-off | r36 and its release, 1784e26; r39; `make signoff-function` of the bench after 1.0; function run of 3bb8dab's files; runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
-| Coverage of lines and branches at least 90% | 99.626% of lines, 99.402% of branches on 5f84343; earlier: 99.618% of lines, 99.630% of branches; 99.623% and 99.396% on the head | sign-off function run of 0c8954a and r36; function run of 3bb8dab's files | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 19 of 20 on 5f84343 (survivor 28 answered by the page-reuse test; mutant 11, proved equivalent before, is undecided by the command on 3cb2631); earlier: 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it; 26 of 30 and 19 of 20 on 3bb8dab's RTL and bench (a new draw), the same in r39's sign-off | r36 and its release, 1784e26; r39; `make signoff-function` of the bench after 1.0; function run of 3bb8dab's files; runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
+| Coverage of lines and branches at least 90% | 99.626% of lines, 99.402% of branches on 5f84343; earlier: 99.618% of lines, 99.630% of branches; 99.623% and 99.396% on 3bb8dab | sign-off function run of 0c8954a and r36; function run of 3bb8dab's files | met |
 | Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.016 ns core_clk, +0.569 ns pcie_clk after detailed placement; +0.094 / +0.196 ns after the tree and its repair (r36 at 1784e26: +0.112 / +1.059 and +0.217 / +0.610) | r38, 894c8ad (runs/r38-layout.rst) | met |
 | No overflow hotspot in the bank channels | r41: 0 overflow at every global route and router 0 (r40: 3 at the ring channel's mouth, mended by a soft blockage); before: 0 overflow at every route (r37: 61 at the configuration channel's mouth, mended by a soft blockage; r22: 29); the router reached 0 violations in its first round, after each antenna round and the ECO's route, and after each of r39's three electrical passes | r38, 894c8ad; r39, eb106a5 | met |
 | Setup and hold at slow and fast, every mode, extracted | setup +0.17619 ns at slow (func and mbist), hold +0.038559 ns at fast, met at every corner and mode (r36 at 1784e26: +0.26624 / +0.02798); clocks pass in every mode and corner (port skew 0.24921 ns, clock slew 99.726 ps at typ; r38: 1.1661 ns and 157.65 ps); electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[32] 0.5855 ns against 0.5952 at slow, worst capacitance 597.5 fF against 600; r38: bank 5's slot 1 clock gate at 322.2 fF against 300) | r39 sign-off, eb106a5 | met |
