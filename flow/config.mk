@@ -190,6 +190,13 @@ export TEIDE_ECO_HOLD_MARGIN = 0.02
 # The clock and antenna items below take a pass, and the hold that their
 # change moves may take another.
 export TEIDE_ELECTRICAL_PASSES = 3
+# Each endpoint under TEIDE_ECO_HOLD_MARGIN at a pass's start whose driver
+# the pass's hold repair leaves in place gets this delay cell ahead of it
+# (eco_electrical.tcl, hold_delay_cells), if its setup slack at every corner
+# is at least TEIDE_HOLD_DELAY_SETUP ns. r41 ended its three passes with two
+# such misses.
+export TEIDE_HOLD_DELAY_CELL = sg13g2_dlygate4sd1_1
+export TEIDE_HOLD_DELAY_SETUP = 1.0
 # Clock gates whose output slew at the slow corner is over this (ns) get a
 # clock buffer beside them in the electrical pass (eco_nets.tcl,
 # clock_gate_buffers). On r38's routed database four gates stood at 1.46 to

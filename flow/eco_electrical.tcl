@@ -135,6 +135,104 @@ proc buffer_over_pins {nets names cell prefix} {
   return $inserted
 }
 
+# Endpoints under the hold margin at any corner, on the parasitics loaded
+# now (the last extraction): a dict from pin name to its worst hold slack.
+# Ports are left out, since no cell of the block drives into them.
+proc hold_miss_pins {margin} {
+  set pins [dict create]
+  foreach scene $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+                    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[llength [get_ports -quiet $name]]} continue
+      set slack [get_property $path slack]
+      if {![dict exists $pins $name] || $slack < [dict get $pins $name]} {
+        dict set pins $name $slack
+      }
+    }
+  }
+  return $pins
+}
+
+# Worst setup slack into a pin over every corner, on the parasitics loaded now
+proc pin_setup_slack {name} {
+  set worst ""
+  foreach scene $::env(CORNERS) {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins $name] -scenes $scene \
+                        -group_path_count 1] 0]
+    if {$path eq ""} {
+      return ""
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A delay cell between each hold-miss pin and its net, placed at the net's
+# driver. repair_timing -hold left r41's two misses (fast hold -0.019 and
+# -0.015 ns at A_ADDR[8] and A_ADDR[5] of the link SRAM, each behind an
+# sg13g2_buf_2) unchanged in all three passes, since it times on estimates
+# once it starts, on which both met. PINS comes from hold_miss_pins, read on
+# the extraction before the pass changed anything; a pin whose driver the
+# repair has since replaced, or whose setup slack (read then too, in SETUP)
+# is under TEIDE_HOLD_DELAY_SETUP ns, gets none, and the log says so.
+proc hold_delay_cells {pins setup snapshot cell prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted {}
+  dict for {name slack} $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 945 [format "%s (hold %.3f ns): its net %s has no driving cell, no delay cell." \
+        $name $slack [$net getName]]
+      continue
+    }
+    set driver_name [[$driver getInst] getName]
+    if {![dict exists $snapshot $driver_name]} {
+      utl::info FLW 946 "$name: driven by $driver_name, which the hold repair added, no delay cell."
+      continue
+    }
+    set setup_slack [dict get $setup $name]
+    if {$setup_slack eq "" || $setup_slack < $::env(TEIDE_HOLD_DELAY_SETUP)} {
+      utl::warn FLW 945 [format "%s (hold %.3f ns): setup slack %s ns, under %s, no delay cell." \
+        $name $slack $setup_slack $::env(TEIDE_HOLD_DELAY_SETUP)]
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set index [expr {[llength $inserted] + 1}]
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    # With one load pin insert_buffer need not keep the names (RSZ-0069):
+    # the cell is found as the new driver of the pin
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [[$other getInst] getName]
+      }
+    }
+    if {$buffer eq "" || [[[[ord::get_db_block] findInst $buffer] getMaster] getName] ne $cell} {
+      utl::error FLW 947 "hold_delay_cells: no $cell found driving $name"
+    }
+    lappend inserted [list $buffer $x $y]
+    utl::info FLW 946 [format "%s (%s) ahead of %s: hold %.3f ns, setup %.3f ns, driver %s at (%.1f, %.1f)" \
+      $buffer $cell $name $slack $setup_slack $driver_name $x $y]
+  }
+  return $inserted
+}
+
 # Takes out the decap beside each added or resized cell (as flow/eco.tcl
 # does, TEIDE_ECO_DECAP_CLEAR um across and two rows up and down), so that
 # the legalizer finds room near it
@@ -212,6 +310,12 @@ for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
     break
   }
   set tag "electrical pass $pass"
+  set hold_pins [hold_miss_pins $::env(TEIDE_ECO_HOLD_MARGIN)]
+  set hold_setup [dict create]
+  foreach name [dict keys $hold_pins] {
+    dict set hold_setup $name [pin_setup_slack $name]
+  }
+  utl::info FLW 946 "$tag: [dict size $hold_pins] endpoints under the hold margin of $::env(TEIDE_ECO_HOLD_MARGIN) ns."
 
   # Fill out, so that new and resized cells find sites
   set fill_removed 0
@@ -247,6 +351,8 @@ for {set pass 1} {$pass <= $::env(TEIDE_ELECTRICAL_PASSES)} {incr pass} {
   # and the summary below reads it
   set ::env(HOLD_SLACK_MARGIN) $::env(TEIDE_ECO_HOLD_MARGIN)
   repair_timing_helper -hold
+  set buffers [concat $buffers [hold_delay_cells $hold_pins $hold_setup $snapshot \
+    $::env(TEIDE_HOLD_DELAY_CELL) hold_eco${pass}]]
 
   # Legalization of the new and resized cells, every other cell held
   foreach inst $locked {
