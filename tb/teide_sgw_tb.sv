@@ -1586,10 +1586,17 @@ module teide_sgw_tb;
     tb_frame f;
     bit vlan;
     int header;
+    int stream;
+    logic [15:0] counter;
     logic [7:0] record_byte;
     vlan = rng.chance(30);
     header = vlan ? 18 : 14;
-    f = new_frame(rng.range(0, 63), header + 12 + 16 * records.size(), vlan);
+    // new_frame steps the data counter of the drawn stream, but the frame
+    // carries the configuration counter. Put the data counter back.
+    stream = rng.range(0, 63);
+    counter = host_counter[stream];
+    f = new_frame(stream, header + 12 + 16 * records.size(), vlan);
+    host_counter[stream] = counter;
     f.config_frame = 1;
     f.tuser[7] = 1'b1;
     foreach (records[r]) begin
