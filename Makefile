@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/teide_sgw.toml
 PYTHON ?= python3
 
-.PHONY: all ci ci-function ci-flow bench signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final release clean
+.PHONY: all ci ci-function ci-flow bench bench-seeds bench-seeds-bad signoff-function early model model-test unit signoff signoff-run signoff-scripts check-floorplan-final release clean
 
 all: bench
 
@@ -13,6 +13,28 @@ bench:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
+
+# The testbench at more seeds than sign-off's seed 1, on the bench binary
+# that signoff-function builds
+BENCH_SEEDS ?= 2-11
+
+bench-seeds:
+	$(PYTHON) scripts/bench_seeds.py build/signoff-function/bench/obj/bench --seeds $(BENCH_SEEDS)
+
+# The sweep must fail on a stand-in bench that fails every run at seed 3 and
+# gives no verdict in the ratio run at seed 4
+bench-seeds-bad:
+	@log=build/bench-seeds-bad.log; mkdir -p build; \
+	if $(PYTHON) scripts/bench_seeds.py tests/cases/bench_seeds_bad.sh --seeds 2-4 \
+	    --logs build/bench-seeds-bad > $$log 2>&1; then \
+	  echo "bench_seeds passed the stand-in bench (see $$log)"; exit 1; \
+	elif [ "$$(tail -n1 $$log)" != "BENCH_SEEDS FAIL" ] || [ "$$(grep -c '^FAIL  seed 3 ' $$log)" != 12 ] \
+	    || ! grep -q '^FAIL  seed 4 +test=ratio +pcie_ns=9.5: no BENCH line' $$log \
+	    || ! grep -q '^bench_seeds: 23 of 36 runs pass' $$log; then \
+	  echo "bench_seeds failed the stand-in bench without the 13 expected misses (see $$log)"; exit 1; \
+	else \
+	  echo "bench_seeds rejected the stand-in bench: $$(grep '^bench_seeds:' $$log)"; \
+	fi
 
 # reference model tests
 model-test:
@@ -41,7 +63,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	$(MAKE) --no-print-directory -j1 model-test unit signoff-function
+	$(MAKE) --no-print-directory -j1 model-test unit signoff-function bench-seeds bench-seeds-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place place-checks-bad check-floorplan check-floorplan-bad early
