@@ -446,6 +446,26 @@ is not measured before detailed routing.
      - router 0 after each of three electrical passes; drc 3 of 3; strict antenna no marker
      - not counted
      - 4,770,130
+   * - `r41-layout <r41-layout.rst>`_ (r40)
+     - make signoff of 3cb2631 (r40), then of d5a628b (r41), from clean clones
+     - r40: global route, stopped by GRT-0232; r41: electrical pass and sign-off, not ended (slack FAIL at fast hold)
+     - r40: +0.067 / +0.799 placed; r41: +0.104 / +0.957 placed, +0.225 / +0.560 at global route, -0.615 after the ECO, +0.174 after the electrical pass (slow, extracted)
+     - not read
+     - r41: -0.019 at fast after the electrical pass
+     - r40: 3 after the antenna diodes (ring channel's mouth); r41: 0 at every route
+     - r41: router 0 after each round, the ECO and each pass; drc not ended
+     - not counted
+     - 4,770,130
+   * - `r42-eco <r42-eco.rst>`_
+     - r41's build from 5_4_eco.odb: make eco-electrical finish gds and sign-off from a checkout of 858630f
+     - sign-off, not ended (drc and rtl running when the session stopped; build lost with the machine)
+     - +0.213 after the electrical pass (slow, extracted); slack 57 of 57 in sign-off
+     - not read
+     - +0.031 at fast after the pass
+     - 0 (no global route of its own)
+     - router 0 after each pass; drc not ended
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture

@@ -1,9 +1,8 @@
 r40 and r41: layout of the configuration-verdict mend
 =====================================================
 
-Both are ``make signoff`` from a clean clone at the pinned thread counts. The
-layout of the head is not signed off: r41 was still in its electrical pass
-when these records were written, and its sign-off has not run.
+Both are ``make signoff`` from a clean clone at the pinned thread counts.
+Neither is signed off.
 
 r40 (3cb2631) stopped at global route. The incremental route after the
 antenna diodes left 3 overflowing edges at the left mouth of the channel
@@ -52,4 +51,15 @@ hold +0.043 ns. Fast hold stayed at -0.019 ns on two ends,
 which neither the ECO's hold repair nor the electrical pass cleared. The
 pass added 7 diodes in its first round and nothing in its third.
 
-Not run on r41: fill, GDS, the sign-off command and the own scripts.
+r41's ``make signoff`` then went on through fill and GDS into the sign-off
+run, which stopped unfinished when its session ended (``make: ***
+[Makefile:55: signoff] Killed``). Of the groups that had ended by then, slack
+failed, at fast in all three modes::
+
+   fail hold/func/fast_1p32V_m40C: -0.019001 ns (at least 0), u_buffer_manager.link_addr[8]$_DFFE_PN0P_/Q to u_link_sram.u_macro/A_ADDR[8]; 2 of 24449 endpoints miss, by 0.03422 ns in all
+
+and lock, design, size, structure, antenna, placement, bench, crossings,
+equiv, grid, parasitics, electrical, corners, coverage, exceptions,
+constrained, clocks, sdc, gatesim, power and macros passed. drc, lvs,
+routing, ir, mutants and rtl had not ended. r42 (runs/r42-eco.rst) took
+r41's database at its timing ECO.

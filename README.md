@@ -131,6 +131,7 @@ on a bad input of tests/cases/ (the `-bad` target beside it).
 | `check-tm2` | scripts/check_tm2.py | TopMetal2 shapes and the TM2.bR spacing on the final GDS |
 | `check-views` | scripts/check_views.py | the six hand-off views of `make views` against the final DEF and each other: LEF size, pins, order, sides, layers and antenna figures, Liberty directions, corners and arcs of every data port, GDS top cell and outline, both netlists, SPEF nets and corner scaling, the clocks and port delays of each mode's SDC; `check-views-bad` rejects 19 damaged copies |
 | `check-antenna-strict` | scripts/check_antenna_strict.py | the kit's antenna rules on the final GDS with a net counted as protected at a layer only when a diode joins it at that layer (the kit's deck takes the diode of the whole net, so a gate whose diode joins it only on a higher metal, as at the macros' edges, passes the deck); the deck is generated at run time from the kit's |
+| `bench-seeds` | scripts/bench_seeds.py | every bench run of design.json at seeds 2 to 11 (sign-off runs seed 1) on the bench that `make signoff-function` builds; `bench-seeds-bad` runs it on a stand-in bench (tests/cases/bench_seeds_bad.sh) that it must fail at seeds 3 and 4; in CI (runs/bench-seeds.rst) |
 | `fill-gds` | scripts/fill_active.py | Activ, GatPoly, Metal2 and Metal3 fill into 6_filled.gds, failing when a density limit of Activ, GatPoly, Metal1 to Metal5 or TopMetal1 is missed (the kit's deck's limits, whole die and 800 um windows) |
 
 Not written, with the reason: the script that joins flat timing across a
@@ -155,9 +156,10 @@ SDC of the project limits slew on clock paths.
 
 | Command | What it does |
 |---|---|
-| `make ci` | everything CI runs (`.ci/run` calls it): model tests, unit benches, sign-off function checks with mutants and coverage, the flow through placement with its checks and their bad cases, early sign-off |
+| `make ci` | everything CI runs (`.ci/run` calls it): model tests, unit benches, sign-off function checks with mutants and coverage, the bench at seeds 2 to 11, the flow through placement with its checks and their bad cases, early sign-off |
 | `make signoff` | the layout from a clean build folder to the filled GDS, `signoff run` in every mode and corner, and the own checks above. It takes hours. |
 | `make bench` | the testbench on the RTL through sign-off |
+| `make bench-seeds` | every bench run at seeds 2 to 11 (`BENCH_SEEDS=first-last`), after `make signoff-function` |
 | `make model-test` | pytest on the reference model |
 | `make unit` | unit benches of each RTL group |
 | `make model` | Murphi models, outside CI (a few minutes) |
