@@ -466,10 +466,21 @@ is not measured before detailed routing.
      - router 0 after each pass; drc not ended
      - not counted
      - 4,770,130
+   * - `r43-signoff <r43-signoff.rst>`_
+     - make signoff of 2211e04 from a clean clone (pinned threads: 8, 10 for the router and the ECO)
+     - electrical pass 2 (not ended when recorded); no sign-off
+     - +0.104 / +0.957 placed; +0.225 / +0.560 at global route; +0.134 before the ECO, -0.615 after it, +0.213 after electrical pass 1 (slow, extracted)
+     - -1.299 after the ECO (3 endpoints, one start point)
+     - -0.019 at fast after the ECO, +0.031 after electrical pass 1
+     - 0 at every route
+     - router 0 after each round, the ECO and its antenna rounds
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture
-routed.png is drawn from the final database of r39 by scripts/layout_picture.py. Records of runs of
+routed.png is drawn from r43's database after its timing ECO (5_4_eco.odb) by
+scripts/layout_picture.py. Records of runs of
 the testbench and of sign-off's function checks are `bench-runt <bench-runt.rst>`_,
 `mutants-yosys <mutants-yosys.rst>`_, `bench-ready <bench-ready.rst>`_ and
 `mutants-survivors <mutants-survivors.rst>`_.

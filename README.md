@@ -11,8 +11,8 @@ core_clk at 118 MHz and pcie_clk at 125 MHz.
 
 ![Routed block](runs/routed.png)
 
-The routed block of run r39 (r38's routed database of 894c8ad through the
-electrical pass of eb106a5, runs/r39-eco.rst): SRAM
+The routed block of r43 (`make signoff` of 2211e04, runs/r43-signoff.rst) after
+its timing ECO, not signed off: SRAM
 macros in blue, standard-cell density in grey (fill and decap left out), signal pins in
 red on the north and south edges.
 
@@ -24,6 +24,22 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 
 ## Status
 
+**The head's RTL has no signed-off layout.** r43, `make signoff` of 2211e04
+from a clean clone (runs/r43-signoff.rst), reproduced r41's
+flow figures to its timing ECO and was in its electrical pass when these
+records were written, with fill, GDS and sign-off still to run. The last signed-off
+layout is r39's, of the RTL of 5b15dc5 (runs/r39-eco.rst), whose sign-off
+ended with
+
+    SIGNOFF PASS teide_sgw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(lock 2 of 2 in a run of its own), and `make release` on its build gave
+SIGNOFF PASS, 30 passed. That RTL still applies the records of a
+configuration frame whose CONFIG_APPLIED a lone core reset cuts off. r39 is
+not one `make signoff` from a clean clone, and runs/signoff.csv is its
+`--record`. Layout figures in the table below are r39's unless a row names
+r43, and function figures are of the head's RTL and testbench.
+
 **Release 1.0** (commit 1784e26) is signed off: r36, `make signoff` from a
 clean clone of 1784e26 in one command (runs/r36-signoff.rst), ended with
 
@@ -33,52 +49,18 @@ and every own script passing, and `make release` on r36's build then gave
 
     SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with every figure of runs/signoff.csv met again (record 17 of 17). Under
-the release bars drc ran the deck without the kit's extra rules, which the
-sign-off run had passed on the same GDS (runs/r36-signoff.rst holds r36's
-figures).
+with every figure of r36's record met again (record 17 of 17).
 
-**The head's RTL has no signed-off layout.** 3cb2631 commits a passing
-configuration frame's records at the edge that samples its CONFIG_APPLIED on
-`vd_valid`, not two cycles earlier at the pass, so a lone core reset that
-cuts the verdict off also drops the records (runs/config-verdict.rst). The
-`reset_core` run tests it (fails on the RTL before, passes on the head), and
-`make signoff-function` on 5f84343 passes bench, coverage (99.626% of lines,
-99.402% of branches) and mutants (26 of 30, 19 of 20). r40 stopped at
-global route on an overflow at the ring SRAM's channel, and r41 (d5a628b,
-with a soft blockage there) routed clean but has not reached sign-off; its
-ECO left fast hold at -0.019 ns on two link SRAM address pins
-(runs/r41-layout.rst). The layout figures in the table below are of the RTL
-before 3cb2631 unless a row names r41.
-
-**The layout of 5b15dc5's RTL is signed off by r39** (runs/r39-eco.rst). Four defects
-of release 1.0's RTL lost or corrupted data at the ports: configuration
-records reported CONFIG_APPLIED were lost by a lone core reset, a frame right
-behind one of its stream got NO_ROOM for pages already returned, a credit
-taken at the first `pcie_clk` edge of a pcie reset was kept, and MBIST
-started with frames crossing wrote port A of the crossing SRAMs while their
-port B was marched. The RTL after 1784e26 mends them, and the testbench has a
-directed test for each that fails on 1784e26's RTL and passes on the head
-(runs/defects-1.0.rst). r37 stopped at global route (runs/r37-grt.rst); r38,
-`make signoff` of 894c8ad from a clean clone, routed clean and its sign-off
-failed crossings, electrical, clocks and the strict antenna check
-(runs/r38-layout.rst). r39 took r38's database at its timing ECO and ran the
-rest of `make signoff` from a checkout of eb106a5, whose electrical pass
-buffers far clock-gate outputs and a register clock pin and puts diodes on
-gates near their antenna limit; the RTL, constraints and flow stages before
-that pass are unchanged from 894c8ad. Its sign-off ended with
-
-    SIGNOFF PASS teide_sgw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-(lock 2 of 2 in a run of its own, since that checkout had no locked limits
-beside it), every own script passing, and runs/signoff.csv is its
-`--record`. `make release` on r39's build (04:48 to 06:53) then gave
-
-    SIGNOFF PASS teide_sgw: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-with lock 2 of 2 and every figure of runs/signoff.csv met again (record 17
-of 17). r39 is not one `make signoff` from a clean clone. Layout figures in the table below are r39's
-(r38's up to its timing ECO) unless a row names another run.
+The head's RTL mends four defects of release 1.0's RTL
+(runs/defects-1.0.rst). Configuration records reported applied were lost by
+a lone core reset. A frame right behind one of its stream got NO_ROOM for
+pages already returned. A credit taken at the first `pcie_clk` edge of a
+pcie reset was kept. MBIST started with frames crossing wrote port A of the
+crossing SRAMs while their port B was marched. The first of these mends let
+the records of a configuration frame take effect when a lone core reset cut
+off its CONFIG_APPLIED, and 3cb2631 mends that (runs/config-verdict.rst).
+Each has a directed test in the testbench that fails on the RTL before its
+mend.
 
 `signoff` (the installed sign-off command) is the tool this project needs
 for sign-off; `make signoff` and `make release` call it.
@@ -87,17 +69,18 @@ for sign-off; `make signoff` and `make release` call it.
 rtl/tlp_former.v after it, for the specification's rule that block ports are
 registered and for r22's slack report (pw_ready into the posted-write output
 register, -0.582 ns); the bench, mutants and coverage pass on it. The mends
-of the four release 1.0 defects (652a34f, cc4e3cb) change the RTL again.
+of the four release 1.0 defects (652a34f, cc4e3cb) and of the configuration
+verdict (3cb2631) change the RTL again.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | sign-off bench of r39 (the head's RTL and bench) and of r36 | met on RTL |
-| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | sign-off bench of r39 and of r36 | met on RTL |
-| Testbench, twelve runs | 16 of 16 bench items pass, with `pw_ready` low on every beat position of a TLP; on the head also with the four directed tests of the release 1.0 defects, which fail on 1784e26's RTL | sign-off bench of r36; function run of 3bb8dab's files, runs/defects-1.0.rst; runs/bench-ready.rst | met |
-| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 19 of 20 on 5f84343 (survivor 28 answered by the page-reuse test; mutant 11, proved equivalent before, is undecided by the command on 3cb2631); earlier: 26 of 30 and 17 of 20 at release 1.0 (r36); 26 of 30 and 19 of 20 with the bench after it; 26 of 30 and 19 of 20 on 3bb8dab's RTL and bench (a new draw), the same in r39's sign-off | r36 and its release, 1784e26; r39; `make signoff-function` of the bench after 1.0; function run of 3bb8dab's files; runs/mutants-survivors.rst; runs/mutants-yosys.rst | met |
-| Coverage of lines and branches at least 90% | 99.626% of lines, 99.402% of branches on 5f84343; earlier: 99.618% of lines, 99.630% of branches; 99.623% and 99.396% on 3bb8dab | sign-off function run of 0c8954a and r36; function run of 3bb8dab's files | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.016 ns core_clk, +0.569 ns pcie_clk after detailed placement; +0.094 / +0.196 ns after the tree and its repair (r36 at 1784e26: +0.112 / +1.059 and +0.217 / +0.610) | r38, 894c8ad (runs/r38-layout.rst) | met |
-| No overflow hotspot in the bank channels | r41: 0 overflow at every global route and router 0 (r40: 3 at the ring channel's mouth, mended by a soft blockage); before: 0 overflow at every route (r37: 61 at the configuration channel's mouth, mended by a soft blockage; r22: 29); the router reached 0 violations in its first round, after each antenna round and the ECO's route, and after each of r39's three electrical passes | r38, 894c8ad; r39, eb106a5 | met |
+| Throughput of the workload at least 7.5 Gb/s | 7.553 Gb/s (`FIGURE ingress_gbps`) | `make signoff-function` in CI on ac6ab03 (RTL and bench of 2211e04); sign-off bench of r36 | met on RTL |
+| Verdict within 6 cycles of the last beat | 5 cycles (`FIGURE verdict_cycles`) | `make signoff-function` in CI on ac6ab03; sign-off bench of r36 | met on RTL |
+| Testbench, twelve runs | 16 of 16 bench items pass at seed 1, with `pw_ready` low on every beat position of a TLP and the directed tests of the four release 1.0 defects and of the configuration verdict, each of which fails on the RTL before its mend; 120 of 120 runs pass at seeds 2 to 11 (348 of 348 at seeds 2 to 30 on 858630f) | `make signoff-function` and `make bench-seeds` in CI on ac6ab03; runs/defects-1.0.rst, runs/config-verdict.rst, runs/bench-seeds.rst, runs/bench-ready.rst | met |
+| Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 19 of 20 (survivors 6, 11, 18, 20 and 111; the command's equivalence proof of 11 is undecided); 26 of 30 and 17 of 20 at release 1.0 | `make signoff-function` in CI on ac6ab03; r36; runs/mutants-survivors.rst, runs/mutants-yosys.rst | met |
+| Coverage of lines and branches at least 90% | 99.626% of lines, 99.402% of branches | `make signoff-function` in CI on ac6ab03 | met |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.071 ns core_clk, +0.882 ns pcie_clk after detailed placement; +0.067 / +0.847 ns after the tree and its repair (r36 at 1784e26: +0.112 / +1.059 and +0.217 / +0.610) | r43, 2211e04 (runs/r43-signoff.rst) | met |
+| No overflow hotspot in the bank channels | 0 overflow at every global route (soft blockages over the configuration and ring channels' mouths, which overflowed in r37 and r40); the router reached 0 violations in its first round, after each antenna round, and after the ECO and its antenna rounds | r43, 2211e04 | met |
 | Setup and hold at slow and fast, every mode, extracted | setup +0.17619 ns at slow (func and mbist), hold +0.038559 ns at fast, met at every corner and mode (r36 at 1784e26: +0.26624 / +0.02798); clocks pass in every mode and corner (port skew 0.24921 ns, clock slew 99.726 ps at typ; r38: 1.1661 ns and 157.65 ps); electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[32] 0.5855 ns against 0.5952 at slow, worst capacitance 597.5 fF against 600; r38: bank 5's slot 1 clock gate at 322.2 fF against 300) | r39 sign-off, eb106a5 | met |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
