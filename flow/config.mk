@@ -172,7 +172,7 @@ export POST_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/route_gate.tcl
 # Decap put in by the fill step after routing meets the routed Metal1; in
 # every free site before routing it left no room for diodes (r14, DPL-0036).
 # The fill step closes what is left with fill alone. Detailed routing runs on
-# ten threads (ROUTE_CORES in flow/flow.mk), the other stages on eight.
+# fourteen threads (ROUTE_CORES in flow/flow.mk), the other stages on eight.
 export PRE_DETAIL_ROUTE_TCL = $(TEIDE_FLOW)/decap.tcl
 # The ECO takes decap out within this many um of each cell it adds or resizes
 export TEIDE_ECO_DECAP_CLEAR = 10

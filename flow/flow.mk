@@ -80,7 +80,10 @@ grt:
 
 # Detailed routing takes most of the run and runs on more threads than the
 # other stages; the count is pinned, since the router's result follows it.
-ROUTE_CORES = 10
+# Fourteen of the machine's fifteen cores: on ten, r43's detailed routing took
+# 3 h 5 min and its ECO and electrical pass 2 h more, so that a build from a
+# clean folder could not reach the end of sign-off within eight hours.
+ROUTE_CORES = 14
 
 route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
