@@ -79,10 +79,11 @@ grt:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Detailed routing takes most of the run and runs on more threads than the
-# other stages; the count is pinned, since the router's result follows it.
-# Fourteen of the machine's fifteen cores: on ten, r43's detailed routing took
-# 3 h 5 min and its ECO and electrical pass 2 h more, so that a build from a
-# clean folder could not reach the end of sign-off within eight hours.
+# other stages. The count is pinned: r44 on fourteen threads repeated every
+# figure of r43 on ten to the end of the ECO, but that is one reading, not a
+# proof that the router's result is free of it. Fourteen of the machine's
+# fifteen cores: routing took 2 h 43 min instead of 3 h 5 min, and the ECO
+# 1 h 12 min instead of 1 h 15 min (runs/r44-signoff.rst).
 ROUTE_CORES = 14
 
 route:

@@ -476,6 +476,16 @@ is not measured before detailed routing.
      - router 0 after each round, the ECO and its antenna rounds
      - not counted
      - 4,770,130
+   * - `r44-signoff <r44-signoff.rst>`_
+     - make signoff of b2c45b4 from a clean clone (pinned threads: 8, 14 for the router and the ECO)
+     - electrical pass (not ended when recorded); no sign-off
+     - +0.104 / +0.957 placed; +0.225 / +0.560 at global route; +0.134 before the ECO, -0.615 after it (slow, extracted); every figure r43's
+     - -1.299 after the ECO (3 endpoints, one start point)
+     - -0.019 at fast after the ECO
+     - 0 at every route
+     - router 0 after each round, the ECO and its antenna rounds
+     - not counted
+     - 4,770,130
 
 Logic cells count every cell of the synthesized netlist except the buffers
 that ABC inserts, which the flow removes before placement. The layout picture

@@ -24,10 +24,14 @@ registers, outcomes where requests meet), [units](doc/units.rst),
 
 ## Status
 
-**The head's RTL has no signed-off layout.** r43, `make signoff` of 2211e04
-from a clean clone (runs/r43-signoff.rst), reproduced r41's
-flow figures to its timing ECO and was in its electrical pass when these
-records were written, with fill, GDS and sign-off still to run. The last signed-off
+**The head's RTL has no signed-off layout.** r44, `make signoff` of b2c45b4
+from a clean clone (runs/r44-signoff.rst), the head's RTL and flow with the
+router on fourteen threads, repeated r43's and r41's flow figures to the end
+of its timing ECO and was in its electrical pass when these records were
+written, with fill, GDS and sign-off still to run. r44 took 4 h 48 min to
+the end of its ECO; with r43's electrical pass (over 1 h 30 min), fill and GDS,
+and sign-off's 1 h 45 min to 2 h (r36, r39), a clean `make signoff` takes
+more than eight hours (runs/r44-signoff.rst, Where the time goes). The last signed-off
 layout is r39's, of the RTL of 5b15dc5 (runs/r39-eco.rst), whose sign-off
 ended with
 
@@ -38,7 +42,7 @@ SIGNOFF PASS, 30 passed. That RTL still applies the records of a
 configuration frame whose CONFIG_APPLIED a lone core reset cuts off. r39 is
 not one `make signoff` from a clean clone, and runs/signoff.csv is its
 `--record`. Layout figures in the table below are r39's unless a row names
-r43, and function figures are of the head's RTL and testbench.
+r43 or r44, and function figures are of the head's RTL and testbench.
 
 **Release 1.0** (commit 1784e26) is signed off: r36, `make signoff` from a
 clean clone of 1784e26 in one command (runs/r36-signoff.rst), ended with
@@ -79,8 +83,8 @@ verdict (3cb2631) change the RTL again.
 | Testbench, twelve runs | 16 of 16 bench items pass at seed 1, with `pw_ready` low on every beat position of a TLP and the directed tests of the four release 1.0 defects and of the configuration verdict, each of which fails on the RTL before its mend; 120 of 120 runs pass at seeds 2 to 11 (348 of 348 at seeds 2 to 30 on 858630f) | `make signoff-function` and `make bench-seeds` in CI on ac6ab03; runs/defects-1.0.rst, runs/config-verdict.rst, runs/bench-seeds.rst, runs/bench-ready.rst | met |
 | Mutants caught (26 of 30 over all modules, 14 of 20 in control) | 26 of 30 and 19 of 20 (survivors 6, 11, 18, 20 and 111; the command's equivalence proof of 11 is undecided); 26 of 30 and 17 of 20 at release 1.0 | `make signoff-function` in CI on ac6ab03; r36; runs/mutants-survivors.rst, runs/mutants-yosys.rst | met |
 | Coverage of lines and branches at least 90% | 99.626% of lines, 99.402% of branches | `make signoff-function` in CI on ac6ab03 | met |
-| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.071 ns core_clk, +0.882 ns pcie_clk after detailed placement; +0.067 / +0.847 ns after the tree and its repair (r36 at 1784e26: +0.112 / +1.059 and +0.217 / +0.610) | r43, 2211e04 (runs/r43-signoff.rst) | met |
-| No overflow hotspot in the bank channels | 0 overflow at every global route (soft blockages over the configuration and ring channels' mouths, which overflowed in r37 and r40); the router reached 0 violations in its first round, after each antenna round, and after the ECO and its antenna rounds | r43, 2211e04 | met |
+| Placed setup, slow corner, 5% OCV, 250/240 ps, within -0.42 / -0.40 ns | WNS +0.071 ns core_clk, +0.882 ns pcie_clk after detailed placement; +0.067 / +0.847 ns after the tree and its repair (r36 at 1784e26: +0.112 / +1.059 and +0.217 / +0.610) | r43, 2211e04 (runs/r43-signoff.rst); the same figures in r44, b2c45b4 (runs/r44-signoff.rst) | met |
+| No overflow hotspot in the bank channels | 0 overflow at every global route (soft blockages over the configuration and ring channels' mouths, which overflowed in r37 and r40); the router reached 0 violations in its first round, after each antenna round, and after the ECO and its antenna rounds | r43, 2211e04; the same in r44, b2c45b4 | met |
 | Setup and hold at slow and fast, every mode, extracted | setup +0.17619 ns at slow (func and mbist), hold +0.038559 ns at fast, met at every corner and mode (r36 at 1784e26: +0.26624 / +0.02798); clocks pass in every mode and corner (port skew 0.24921 ns, clock slew 99.726 ps at typ; r38: 1.1661 ns and 157.65 ps); electrical: no pin over its slew, capacitance or fanout limit in any mode or corner (worst slew u_ring_sram A_DIN[32] 0.5855 ns against 0.5952 at slow, worst capacitance 597.5 fF against 600; r38: bank 5's slot 1 clock gate at 322.2 fF against 300) | r39 sign-off, eb106a5 | met |
 | Outline 1.5:1, long edge north, 54% start; die at most 4,865,500 um2 | 2,692.80 x 1,806.84 um die (4,865,459 um2), 2,673.60 x 1,784.16 um core, 53.94% from the synthesized area of 0a87121; frozen in flow/config.mk, held by check_floorplan | check_floorplan on r22's placement | met |
 | Planned size about 31,000 cells (doc/plan.rst corrected to the measured count) | 55,713 standard cells synthesized and 80,348 in the final layout without fill, decap and diodes, at 16 scoreboard entries; 10,971 flops, with the per-stream arrays and the configuration record store in flops | r22 | over the first plan, under the 62,000 limit |
